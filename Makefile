@@ -1,0 +1,133 @@
+# Valerian-VPT build: synthesis, layout, checks and sign-off of vpt_part and vpt_top
+
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD := build
+comma := ,
+space := $(subst ,, )
+LEVELS := vpt_part vpt_top
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CONTEXT_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+RING_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+LOOP_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+sram_lib_slow = $(foreach sram,$(1),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+sram_lef = $(foreach sram,$(1),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+PART_LIBERTY := $(CELL_LIB_SLOW) $(call sram_lib_slow,$(CONTEXT_SRAM))
+
+# Sources, as the design descriptions list them
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL := $(call design_files,designs/vpt_part.json)
+TOP_RTL := $(call design_files,design.json)
+
+# Synthesized netlists and the constraints that the layout reads
+NETLIST_vpt_part := $(BUILD)/vpt_part/synth/vpt_part.v
+NETLIST_vpt_top := $(BUILD)/vpt_top/synth/vpt_top.v
+SDC_vpt_part := constraints/vpt_part_func.sdc
+SDC_vpt_top := constraints/vpt_top_func.sdc
+
+# The partition's stage that CI places, checks and proves
+PLACED_STAGE := 5_dpl
+PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
+
+.PHONY: all synth synth-part synth-top bench eqcheck test-eqcheck check-placed test-check-placed signoff-early ci \
+  signoff validate clean
+.DELETE_ON_ERROR:
+
+all: synth
+
+include flow/layout.mk
+
+# Synthesis
+synth: synth-part synth-top
+synth-part: $(NETLIST_vpt_part)
+synth-top: $(NETLIST_vpt_top)
+
+# LEVEL, SRAMS, BLACK_BOXES, RTL
+# The top takes the partition as a black box, since each copy is the partition's own hardened layout.
+define synthesis
+$$(NETLIST_$(1)): $(4) $$(SDC_$(1)) constraints/$(1)_ports.sdc tools/synth.tcl
+	mkdir -p $$(@D)
+	$$(SYNTHESIZE) $(1) $$(@D) $$(SDC_$(1)) "$$(CELL_LIB_SLOW) $$(call sram_lib_slow,$(2))" \
+	  "$$(CELL_LEFS) $$(call sram_lef,$(2))" "$(3)" $(4) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]' $$(@D)/synth.log; cat $$(@D)/summary.txt
+endef
+
+$(eval $(call synthesis,vpt_part,$(CONTEXT_SRAM),,$(PART_RTL)))
+$(eval $(call synthesis,vpt_top,$(RING_SRAM) $(LOOP_SRAM),vpt_part,$(TOP_RTL)))
+
+# Testbench on the RTL, as sign-off runs it
+bench:
+	$(SIGNOFF_RUN) signoff/vpt_part.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_part.bench
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_top.bench
+
+# Equivalence of the placed partition with its RTL
+# The checker refuses linked paths and inputs in its working folder, so the job runs in the real build
+# folder with its inputs one level below. Scan is added in the layout: the job holds scan_en at 0, and
+# scan_out, which the RTL ties low, comes off both designs.
+EQ_DIR = $(realpath $(BUILD))/vpt_part/eqcheck
+eqcheck: $(PLACED_PART).v $(NETLIST_vpt_part) tools/eqcheck_part.yaml tools/drop_outputs.py
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQUIV_REFERENCE) --top vpt_part $(addprefix --lib ,$(PART_LIBERTY)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(PART_RTL)
+	$(PYTHON) tools/drop_outputs.py vpt_part scan_out < $< > $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/vpt_part/synth/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck_part.yaml $(EQ_DIR)/job.yaml
+	echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(PART_LIBERTY)))]" >> $(EQ_DIR)/job.yaml
+	echo "threads: $(EQ_THREADS)" >> $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV_CHECK) job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+	grep Verdict $(EQ_DIR)/eqcheck.log
+
+# The same job on a copy of the netlist with one gate swapped, which it must refuse
+test-eqcheck: eqcheck
+	rm -rf $(EQ_DIR)_fault && cp -r $(EQ_DIR) $(EQ_DIR)_fault
+	sed -i '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(EQ_DIR)_fault/in/netlist.v
+	cd $(EQ_DIR)_fault && $(EQUIV_CHECK) job.yaml > eqcheck.log 2>&1; test $$? -eq 1 \
+	  || (echo "the job did not refuse a netlist with a swapped gate"; tail -5 eqcheck.log; exit 1)
+	grep Verdict $(EQ_DIR)_fault/eqcheck.log
+
+# Placed partition, in each mode: constraints that match nothing or leave endpoints unconstrained,
+# illegal macros, unconnected supplies
+check-placed: $(PLACED_PART).odb flow/check_placed.tcl
+	status=0; for mode in func shift; do \
+	  SDC_FILE=constraints/vpt_part_$$mode.sdc DATABASE=$< LIBERTY="$(PART_LIBERTY)" \
+	  $(PLACE_AND_ROUTE) flow/check_placed.tcl > $(BUILD)/vpt_part/check_placed_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(Checked|FINDING|No findings|[0-9]+ findings)' $(BUILD)/vpt_part/check_placed_$$mode.log; \
+	done; exit $$status
+
+# The same check on a copy with faults planted, which must report each finding that the case lists
+PLACED_FAULTS := tests/cases/placed_faults
+test-check-placed: $(PLACED_PART).odb flow/check_placed.tcl $(wildcard $(PLACED_FAULTS)/*)
+	GOOD_DATABASE=$< BAD_DATABASE=$(BUILD)/vpt_part/placed_faults.odb $(PLACE_AND_ROUTE) $(PLACED_FAULTS)/break.tcl \
+	  > $(BUILD)/vpt_part/placed_faults.log 2>&1 || (tail -20 $(BUILD)/vpt_part/placed_faults.log; exit 1)
+	if SDC_FILE=$(PLACED_FAULTS)/unmatched.sdc DATABASE=$(BUILD)/vpt_part/placed_faults.odb LIBERTY="$(PART_LIBERTY)" \
+	  $(PLACE_AND_ROUTE) flow/check_placed.tcl > $(BUILD)/vpt_part/placed_faults_check.log 2>&1; then \
+	  echo "the check passed a layout with faults"; exit 1; fi
+	while read -r line; do grep -qF "$$line" $(BUILD)/vpt_part/placed_faults_check.log \
+	  || { echo "missing finding: $$line"; exit 1; }; done < $(PLACED_FAULTS)/expected.txt
+	grep -c FINDING $(BUILD)/vpt_part/placed_faults_check.log
+
+# Constraints of both levels before routing: the partition on its placed layout, the top on its netlist
+signoff-early: $(PLACED_PART).def $(NETLIST_vpt_top)
+	$(SIGNOFF_RUN) signoff/vpt_part.toml --early $(PLACED_PART).def
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --early $(NETLIST_vpt_top)
+
+validate:
+	$(SIGNOFF_VALIDATE) signoff/vpt_part.toml
+	$(SIGNOFF_VALIDATE) signoff/vpt_top.toml
+
+# Continuous integration
+ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
+  check-floorplan test-check-floorplan
+
+# Sign-off of both levels from a clean build, the partition first
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+	$(SIGNOFF_RUN) signoff/vpt_part.toml
+	$(SIGNOFF_RUN) signoff/vpt_top.toml
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff)

@@ -1,0 +1,23 @@
+# vpt_top, scan shift mode
+
+# Clocks
+# The tester drives all three clock ports at 20 MHz in phase, so they are timed together in this mode.
+create_clock -name core_clk -period 50.0 [get_ports core_clk]
+create_clock -name sample_clk -period 50.0 [get_ports sample_clk]
+create_clock -name hclk -period 50.0 [get_ports hclk]
+
+# The tester holds both test pins at 1 while it shifts the chains.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Scan port budget, half of the period after setup uncertainty: (50.0 - 0.26) / 2
+set scan_budget 24.8
+
+source [file join [file dirname [info script]] vpt_top_ports.sdc]
+
+# Resets from the tester
+# test_mode bypasses the reset synchronizers, so the tester drives the resets in step with the clocks.
+set_input_delay {*}$core_side -max $scan_budget [get_ports core_rst_n]
+set_input_delay {*}$core_side -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$sample_side -max $scan_budget [get_ports sample_rst_n]
+set_input_delay {*}$sample_side -min 0.0 [get_ports sample_rst_n]

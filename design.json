@@ -1,0 +1,104 @@
+{
+  "top": "vpt_top",
+  "files": [
+    "rtl/vpt_clock_gate.sv",
+    "rtl/vpt_sram_ctx.sv",
+    "rtl/vpt_sine_table.sv",
+    "rtl/vpt_carrier_nco.sv",
+    "rtl/vpt_code_nco.sv",
+    "rtl/vpt_correlator.sv",
+    "rtl/vpt_sample_path.sv",
+    "rtl/vpt_ctx_unit.sv",
+    "rtl/vpt_lane.sv",
+    "rtl/vpt_part.sv",
+    "rtl/vpt_sync.sv",
+    "rtl/vpt_reset_sync.sv",
+    "rtl/vpt_sram_ring.sv",
+    "rtl/vpt_sram_loop.sv",
+    "rtl/vpt_sample_front.sv",
+    "rtl/vpt_sample_fifo.sv",
+    "rtl/vpt_ring_writer.sv",
+    "rtl/vpt_ring_reader.sv",
+    "rtl/vpt_launch.sv",
+    "rtl/vpt_pass_seq.sv",
+    "rtl/vpt_ctx_link.sv",
+    "rtl/vpt_loop_divider.sv",
+    "rtl/vpt_loop_engine.sv",
+    "rtl/vpt_regs.sv",
+    "rtl/vpt_host_bridge.sv",
+    "rtl/vpt_ahb_slave.sv",
+    "rtl/vpt_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "sample_clk",
+      "period_ns": 97.75,
+      "target_ns": 97.75
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.67,
+      "target_ns": 16.67
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sample_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vpt_tb",
+    "files": [
+      "tb/vpt_model_pkg.sv",
+      "tb/vpt_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/ca_g2_start.hex"
+    ],
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/vpt_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "vpt_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/vpt_top.cfg.tcl",
+    "sdc": [
+      "constraints/vpt_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_epoch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
