@@ -4,10 +4,23 @@ Valerian-VPT interface specification
 Valerian-VPT records 2-bit complex baseband into a ring of SRAMs and replays each
 1 ms epoch to eight correlator lanes, two in each of four ``vpt_part`` partitions.
 Every lane correlates one slot per pass, and a loop engine at the top closes the
-carrier and code loops of all 320 slots once per epoch. This document gives what
+carrier and code loops of every slot once per epoch. This document gives what
 is seen at the ports, in the registers and in the memory windows, and the
-arithmetic that the reference model repeats bit for bit. The sizing parameter
-``SAMPLES_PER_CYCLE`` (S) is 4 throughout, so a lane serves 40 slots.
+arithmetic that the reference model repeats bit for bit.
+
+The sizing parameter ``SAMPLES_PER_CYCLE`` (S) sets the samples a lane takes per
+core cycle. Trial synthesis fixed it at 2 (see the specification, section Sizing),
+and the figures below are given for any S from 2 to 5 with the values at S = 2 in
+parentheses.
+
+=================================== ============================= ==========
+Quantity                            Rule                          S = 2
+=================================== ============================= ==========
+slots per lane, passes per epoch    ``N = 10 S``                  20
+slots in the block                  ``8 N``                       160
+beats per pass                      ``B = ceil(10230 / S)``       5,115
+samples in the last beat            ``10230 - S (B - 1)``         2
+=================================== ============================= ==========
 
 Clocks and resets
 -----------------
@@ -81,8 +94,8 @@ Port               Dir   Width  Clock        Function
 ``hresp``          out   1      hclk         1 for ERROR
 ``irq_epoch``      out   1      core_clk     epoch-done interrupt, registered
 ``irq_spoof``      out   1      core_clk     spoof interrupt, registered
-``scan_en``        in    1                   scan shift enable
-``test_mode``      in    1                   bypasses reset synchronizers, enables clock gates
+``scan_en``        in    1                   scan shift enable, also holds every clock gate open
+``test_mode``      in    1                   bypasses the reset synchronizers
 ``scan_in``        in    20                  chain inputs
 ``scan_out``       out   20                  chain outputs
 ================== ===== ====== ============ ====================================================
@@ -111,13 +124,16 @@ where ``base`` is the ring write address when the stream started. Ring address
 (2.40 ms). Epoch ``e`` is complete once the word that holds its last sample is
 written.
 
-The sequencer starts an epoch when it is idle, ``CTRL.RUN`` is 1 and an epoch is
-complete that has not been started. If more than one is waiting it takes the
-newest, and each older one counts once in ``OVERRUN_COUNT``. The epoch parity
+An epoch that completes while ``CTRL.RUN`` is 1 waits to be replayed; one that
+completes while it is 0 is dropped, and clearing ``RUN`` drops a waiting epoch.
+The sequencer starts the waiting epoch when it is idle and ``RUN`` is 1. If an
+epoch completes while another is still waiting, the newer one takes its place and
+the older counts once in ``OVERRUN_COUNT``. An epoch that was waiting at a sample
+reset is still replayed, since its samples are intact. The epoch parity
 ``p`` is bit 0 of ``EPOCH_COUNT`` (epochs processed since reset), not of the
 stream's epoch number, so a skipped epoch cannot leave a primary on a stale copy.
 
-An epoch's work is 40 passes. Pass ``j`` (0 to 39) processes lane-local slot ``j``
+An epoch's work is ``N`` passes. Pass ``j`` (0 to ``N - 1``) processes lane-local slot ``j``
 on every lane. The slot enables are sampled once, when the epoch starts. The
 epoch's work ends when the last update of its last pass has been acknowledged;
 then ``EPOCH_COUNT`` increments, ``EPOCH_CYCLES`` takes the core cycles from the
@@ -127,7 +143,7 @@ Slots and roles
 ---------------
 
 Lane ``L`` (0 to 7) is lane ``L mod 2`` of partition ``L / 2``. Its slots are
-global slots ``s = 40L + j``. Slot ``j = 10g + k`` serves signal ``g`` (0 to 3).
+global slots ``s = NL + j``. Slot ``j = 10g + k`` serves signal ``g`` (0 to ``S - 1``).
 ``k = 0`` is the signal's primary and ``k`` from 1 to 9 are its secondaries.
 
 A slot's effective enable is its own ``SLOT_ENABLE`` bit AND that of its primary,
@@ -158,8 +174,8 @@ Offset          Name                          Access Fields
 0x0030          ``SPOOF_THRESHOLD``           RW     [23:0] carrier rate difference threshold
 0x0040          ``IRQ_STATUS``                W1C    [0] EPOCH_DONE, [1] SPOOF
 0x0044          ``IRQ_ENABLE``                RW     [0] EPOCH_DONE, [1] SPOOF
-0x0100 + 4n     ``SLOT_ENABLE[n]``, n = 0..9  RW     bit b enables slot ``32n + b``
-0x0200 + 4n     ``SPOOF_FLAG[n]``, n = 0..9   W1C    bit b is the flag of slot ``32n + b``
+0x0100 + 4n     ``SLOT_ENABLE[n]``, n = 0..4  RW     bit b enables slot ``32n + b``
+0x0200 + 4n     ``SPOOF_FLAG[n]``, n = 0..4   W1C    bit b is the flag of slot ``32n + b``
 0x2000..0x3FFF  loop window                   RW     see below
 0x4000..0x7FFF  context window                RW     see below
 0x8000..0xBFFF  ring window                   RO     see below
@@ -223,7 +239,9 @@ Loop SRAM banks                  engine collection and processing;       engine 
 Ring SRAM                        writer on port A, reader on port B      never the same row in one cycle, because
                                                                          only complete epochs are replayed.
 Ring SRAM port B                 replay reader, software ring window     reader first; a window read waits for a
-                                                                         free cycle.
+                                                                         free cycle. A window read of the row that
+                                                                         port A writes in the same cycle returns
+                                                                         an undefined value.
 ``IRQ_STATUS``, ``SPOOF_FLAG``   hardware set, software clear            set wins in the same cycle.
 Slot enables                     software write, epoch-start sample      the value before the write's edge is sampled.
 ================================ ======================================= ========================================
@@ -268,9 +286,11 @@ Port                Dir   Width Function
 Sample beats
 ~~~~~~~~~~~~
 
-``smp_valid`` is a thermometer code: a pass sends 2,557 beats of ``4'b1111`` and a
-last beat of ``4'b0011`` (10,230 samples) in consecutive cycles, and then at least
-one beat of ``4'b0000``. Sample ``k`` of a beat follows sample ``k - 1``. The first
+``smp_valid`` is a thermometer code, and codes at invalid positions are 0. A pass
+sends ``B`` beats in consecutive cycles, all with every bit of ``smp_valid`` set
+but the last, which has as many low bits set as it carries samples (10,230 samples
+in all), and then at least one beat with ``smp_valid`` at 0. At S = 2 every one of
+the 5,115 beats carries two samples. Sample ``k`` of a beat follows sample ``k - 1``. The first
 beat of a pass reaches the partition ports exactly 32 cycles after its
 ``pass_start`` does. The sequencer sends no ``pass_start`` until the results of the
 previous pass have been read.
@@ -320,14 +340,14 @@ Result words of a disabled lane are 0.
 Context record
 --------------
 
-Each lane's context SRAM (256 words of 64 bits) holds its 40 slots.
+Each lane's context SRAM (256 words of 64 bits) holds its ``N`` slots.
 
 ============================== ============================================
 Record                         Words
 ============================== ============================================
 secondary slot ``j``           ``4j``, ``4j + 1``, ``4j + 2``
 primary slot ``j = 10g``, copy 0  ``4j``, ``4j + 1``, ``4j + 2``
-primary slot ``j = 10g``, copy 1  ``160 + 4g``, ``161 + 4g``, ``162 + 4g``
+primary slot ``j = 10g``, copy 1  ``4N + 4g``, ``4N + 4g + 1``, ``4N + 4g + 2``
 ============================== ============================================
 
 ======= ========= ==========================================================================
@@ -388,14 +408,16 @@ Products. With ``x = 2b - 3`` for each sample's I and Q codes, and ``>>>`` an
 arithmetic shift (rounding toward minus infinity):
 
 - replica, secondaries only: ``rI = (A_p * cos_p) >>> 6`` and ``rQ = (A_p * sin_p) >>> 6``,
-  from the primary's amplitude and carrier; ``s = d(n) * c_p(n)``, where ``c_p(n)`` is
+  from the primary's amplitude and carrier; ``s = d(n) * u(n)``, where ``u(n)`` is
   the primary's prompt chip and ``d(n)`` is the primary's sign ``sa`` before the
   primary's first code wrap and ``sb`` from it on;
 - residual: ``eI = 64 xI - s rI`` and ``eQ = 64 xQ - s rQ`` (primaries: ``64 xI`` and ``64 xQ``);
 - mix with the slot's own carrier: ``mI = (eI cos + eQ sin) >>> 6`` and
   ``mQ = (eQ cos - eI sin) >>> 6``;
 - accumulate: early I/Q add ``c_e(n) mI`` and ``c_e(n) mQ``, late likewise with
-  ``c_l(n)``, and prompt with ``c_p(n)`` into part a or part b (``PIa``, ``PQa``, ``PIb``, ``PQb``).
+  ``c_l(n)``, and prompt with ``c_p(n)`` into part a or part b (``PIa``, ``PQa``, ``PIb``, ``PQb``),
+  where ``c_e``, ``c_p`` and ``c_l`` are the slot's own early, prompt and late chips and
+  the parts are split at the slot's own first code wrap.
 
 Accumulators are 32-bit two's complement and start at 0 in each pass.
 
@@ -424,12 +446,12 @@ correlation ``s``           ``{PQ16, PI16, EQ16, EI16}``, each ``sat16(word >>> 
 loop ``s`` [31:0]           ``{LQ16, LI16}``
 loop ``s`` [55:32]          carrier rate copy (written by processing)
 loop ``s`` [63:56]          lock count (written by processing)
-correlation ``320 + 2L``    ``{code rate, carrier rate}`` of lane ``L``'s last pass
-correlation ``321 + 2L``    ``{programmed offset, measured offset}`` of lane ``L``'s last pass
+correlation ``8N + 2L``     ``{code rate, carrier rate}`` of lane ``L``'s last pass
+correlation ``8N + 2L + 1`` ``{programmed offset, measured offset}`` of lane ``L``'s last pass
 =========================== ==========================================================
 
 Then it processes the lanes in order 0 to 7. For slot ``s`` (lane ``L``, ``j = 10g + k``,
-primary slot ``sp = 40L + 10g``), with all arithmetic signed:
+primary slot ``sp = NL + 10g``), with all arithmetic signed:
 
 - ``mag = |PI16| + |PQ16|``; the lock count becomes ``min(count + 1, 255)`` if
   ``mag > LOCK_THRESHOLD``, else 0; the slot is locked when the new count is at
