@@ -55,7 +55,19 @@
       "tests/cases/ca_g2_start.hex"
     ],
     "instance": "dut.u_part0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=scenarios",
+      "+test=slot_writes",
+      "+test=core_reset",
+      "+test=sample_reset",
+      "+test=host_reset",
+      "+test=resets_together",
+      "+test=replay_reset",
+      "+test=overrun +period_ns=25"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "tb/vpt_model_pkg.sv",
