@@ -1,0 +1,158 @@
+Valerian-VPT design review
+==========================
+
+Before design work began, the architecture was reviewed against the requirements
+alone by working concrete cases through it. Rows R1 to R12 come from that review and
+rows S1 to S4 from a second reading of the corrected architecture. Every fix stands
+in the Valerian-VPT specification or the Valerian-VPT interface specification.
+
+The last column names the runs that cover each case. A run named ``test=...`` is a
+run of the self-checking testbench on the RTL at S = 2, and every one named here
+passes.
+The others are layout and sign-off runs. Those marked planned have not been made,
+so those cases are fixed in the design but not yet shown to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The secondaries' replica of the primary carried no data sign. In an epoch
+       whose navigation bit is -1 against the Costas lock, the subtraction doubled
+       the primary instead of removing it.
+     - high
+     - The primary runs first, its prompt sign is kept for its secondaries, and its
+       record has two copies selected by epoch parity.
+     - ``test=scenarios`` (data bit edges at random offsets, both lock signs),
+       ``test=workload``
+   * - R2
+     - A secondary with no second peak ran its loops on noise, drifted in carrier
+       rate and out of the ±2 chip window, and raised spoof flags in clean
+       operation.
+     - high
+     - A lock detector is added. Unlocked secondaries are slaved to their primary,
+       and only locked ones are compared.
+     - ``test=scenarios`` (lock and slaving), ``test=workload`` (a spoofer among
+       160 slots)
+   * - R3
+     - A code loop correction added to the stored code phase moved the chip index
+       without stepping G1 and G2, and wrapped at 1,024 chips instead of 1,023.
+     - high
+     - The code loop changes the code rate only. The lane's NCO alone moves the
+       phase, steps the generators and wraps at 1,023.
+     - ``test=scenarios`` (code wraps, G1 and G2 directed cases),
+       ``test=workload``
+   * - R4
+     - Only the context SRAM held the old amplitude, so the loop engine could write
+       only the noisy single-epoch estimate.
+     - medium
+     - The amplitude is smoothed in place inside the partition by an update
+       operation.
+     - ``test=scenarios`` (amplitude smoothing)
+   * - R5
+     - A core reset left an AHB transfer stalled for the whole reset, or for good
+       with the core clock stopped, and then ran it. A host reset could pair a
+       stale acknowledge with a new request.
+     - high
+     - A core-ready flag is synchronized into ``hclk``, and while it is low every
+       transfer ends with a two-cycle ERROR. Both handshake ends return to idle on
+       either reset, and a new request waits for the acknowledge to be low.
+     - ``test=core_reset``, ``test=host_reset`` (``hresetn`` in each cycle of
+       four transfer kinds), ``test=resets_together``
+   * - R6
+     - The two ends of the sample FIFO reset apart. A sample reset jumped the write
+       pointer by several Gray bits, and a short core reset let the core read more
+       words than the FIFO holds.
+     - high
+     - The FIFO resets as one unit, the front end writes only once the read side is
+       ready, and a sample reset restarts the epoch count.
+     - ``test=core_reset``, ``test=sample_reset`` (at each of the 8 pointer
+       values), ``test=resets_together``
+   * - R7
+     - Registering every partition port put a scan flop on ``scan_en``, which
+       shifted chain data into the scan enables and broke every chain in shift.
+     - high
+     - ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` are buffered only.
+     - scan shift simulation of every chain (planned)
+   * - R8
+     - A software write to an enabled slot was lost to the write-back or the loop
+       update, or a half-written record ran with new and old fields.
+     - medium
+     - Enables are sampled once an epoch, software rewrites only disabled slots, and
+       the outcome of a write to an enabled slot is specified.
+     - ``test=slot_writes`` (rule followed and broken)
+   * - R9
+     - A disabled primary's frozen replica was still subtracted, and disabled
+       secondaries with stale rates raised false spoof flags.
+     - medium
+     - Disabling a primary disables its signal. Only enabled, locked secondaries
+       are compared.
+     - ``test=scenarios`` (disabled primary, 3 of 9 secondaries enabled)
+   * - R10
+     - SRAM clock taps 0.5 ns early did not cover the SRAM input holds at either
+       corner and left about 1,000 pins short.
+     - medium
+     - Taps about 0.8 ns early at slow and 0.4 ns at fast, with a delay cell where
+       a pin still lacks hold.
+     - flat hold into every SRAM input at both corners, hold-buffer area per level
+       (planned)
+   * - R11
+     - The top's grid never crossed the top SRAMs' Metal4 supply pins, and about 440
+       link wires a row had to cross the SRAM rows on TopMetal1.
+     - high
+     - Metal5 stripes over the top SRAMs. Context and correlation links run along
+       the interface bands, so only the replay stream, clock, reset and scan cross
+       a row.
+     - power grid check and global route of the top (planned)
+   * - R12
+     - The interrupt outputs seemed to miss their 4.3 ns output delay by 0.84 ns,
+       counted from the clock port.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the registers,
+       and the integration notes give the mean core clock latency.
+     - sign-off timing of ``irq_*`` at slow and fast, insertion-delay table
+       (planned)
+   * - S1
+     - A single data sign per epoch fails when the navigation bit changes inside
+       the epoch.
+     - high
+     - The primary's prompt is split at its first code wrap, and the replica's sign
+       switches at that sample.
+     - ``test=scenarios``
+   * - S2
+     - A sample reset cleared core-clock logic feeding the ring writer
+       asynchronously.
+     - high
+     - The sample reset is synchronized into ``core_clk`` and acts as a synchronous
+       flush. It never resets the FIFO write pointer.
+     - ``test=replay_reset``, ``test=sample_reset``
+   * - S3
+     - An AHB transfer in the first cycles after ``hresetn`` was lost while the
+       slave's synchronizer still held it in reset.
+     - high
+     - ``hresetn`` resets the slave directly, with recovery and removal timed at the
+       port.
+     - ``test=registers`` (a write in the first ``hclk`` cycle after ``hresetn``
+       and its read-back), ``test=host_reset``
+   * - S4
+     - A restarted primary loaded its stale copy.
+     - medium
+     - Software writes both copies of a primary's record before enabling it.
+     - ``test=scenarios``
+
+The review also recomputed and confirmed the pass length, the slot count, the ring's
+capacity, both outlines, the SRAM read paths, the four-cycle replay path, the pin
+counts and the IR split, all at S = 4. Trial synthesis then set S at 2, and the
+specification's sections Sizing and Floorplan give those figures again at S = 2. The
+review left two orders open, on the context SRAM and between set and clear on the
+flag registers, which the interface specification now fixes. ``test=slot_writes``
+drives software writes against the lane and the engine at every phase of a pass. No
+run yet makes a set and a software clear meet on one flag bit in the same cycle.
+The review's figure for the epoch work assumed a short gap between passes, and the
+specification's section Epoch work recomputes it from the interface.
+``test=workload`` measures 106,406 core cycles an epoch against the 115,000 limit.

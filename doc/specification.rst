@@ -1,0 +1,470 @@
+Valerian-VPT specification
+==========================
+
+Valerian-VPT is the vestigial-peak tracking correlator of our GNSS timing receiver.
+It tracks the correlation peaks of 160 slots at once and watches the code phases
+next to each tracked peak for a second, weaker one, which is how a spoofer shows
+itself. The block records 2-bit complex baseband into a ring of SRAMs and replays
+every 1 ms epoch to eight lanes that run in lockstep. In each replay, called a
+pass, every lane correlates one slot against the whole epoch. A loop engine closes
+the carrier and code loops of every slot once per epoch and flags each secondary
+whose Doppler rate leaves that of its primary.
+
+The block has two levels. ``vpt_part`` is a hardened partition with two lanes and
+their two context SRAMs. ``vpt_top`` holds four copies of it (``u_part0`` to
+``u_part3``), the sample ring, the loop engine and the host interface. The ports,
+registers, memory windows and the lanes' and loop engine's arithmetic are given in
+the Valerian-VPT interface specification. This document covers the structure,
+sizes, floorplan, clocking and power that carry it out.
+
+Data flow
+---------
+
+Samples arrive on ``sample_clk`` at 10.23 Msps, 2 bits of I and 2 bits of Q each.
+The sample front end registers them and packs eight samples into a 32-bit word,
+which crosses to ``core_clk`` through a four-entry asynchronous FIFO with
+Gray-coded pointers. The ring writer stores the words in six two-port 512x32 SRAMs
+used as one circular buffer of 3,072 words (24,576 samples, 2.40 ms), and it counts
+samples to find the epoch boundaries. An epoch is 10,230 samples, which is not a
+multiple of 8, so an epoch starts at sample 0, 2, 4 or 6 of a word.
+
+When an epoch is complete and the work of the previous one is done, the pass
+sequencer replays it 20 times. For each pass it broadcasts the lane-local slot, the
+epoch parity and the lane enables to the four partitions, and then streams the epoch
+at two samples per cycle with a valid bit per sample. Each lane loads its slot's
+record from its own context SRAM, correlates, writes the advanced carrier and code
+state back, and hands ten result words to the loop engine. The loop engine collects
+them into its two 512x64 SRAMs, runs the carrier and code loop filters and the lock
+detector for each slot, and sends its corrections back to the context SRAMs as
+update operations. Software reaches all of it through the AHB-Lite slave on
+``hclk``.
+
+Slots and their order
+~~~~~~~~~~~~~~~~~~~~~
+
+Slot ``10g + k`` of a lane serves signal ``g``. Slot ``k = 0`` is the primary, and
+``k`` from 1 to 9 are secondaries placed within ±2 chips of it. The primary runs
+first in every epoch. Its record is kept twice and selected by epoch parity, so its
+pass reads one copy and writes the advanced state into the other, and the
+secondaries that follow still load the primary's epoch-start state. The parity is
+that of the epochs processed, not of the stream's epoch number, so an epoch skipped
+after an overrun cannot leave a primary on a stale copy.
+
+A secondary's pass regenerates the primary's replica from that state, subtracts it
+from each sample, mixes the residual with the secondary's own carrier and
+accumulates early, prompt and late correlations. A primary pass skips the replica
+and the subtraction. Navigation data bits last 20 code periods and change only at a
+code period boundary, so within one epoch the data sign can change once at most, at
+a code wrap of the primary. The lane therefore splits the primary's prompt at its
+first code wrap and keeps one sign for each part, and a secondary's replica switches
+sign at that sample (Valerian-VPT interface specification, section Lane pass).
+
+The code loop acts on the code rate only. The lane's own code NCO is the only thing
+that moves the code phase, and it steps the G1 and G2 generators with it and wraps
+at 1,023 chips. The amplitude is smoothed in place inside the partition, because
+only the context SRAM holds its old value. A secondary that is not locked is slaved
+to its primary, and only enabled and locked secondaries are compared for the spoof
+flag.
+
+Slot enables are sampled once, at the start of each epoch, and disabling a primary
+disables its whole signal. Software rewrites a slot only while it is disabled, and
+it writes both copies of a primary's record before it enables the primary, because
+the next epoch may load either copy. The outcome of a write to an enabled slot, and
+the order of every pair of requests that can meet on one memory or register, are
+given in the Valerian-VPT interface specification, sections Memory windows and
+Ordering where requests meet.
+
+Replay path
+~~~~~~~~~~~
+
+The path from a ring read to the input register of every lane is exactly four core
+cycles, the same in every partition. Only the partition's input port register and
+the lane register lie inside ``vpt_part``, so the one model gives the same path in
+all four placements.
+
+===== ============================================================ ======================================
+Cycle Stage                                                        Placed in
+===== ============================================================ ======================================
+1     ring port B read, DOUT captured in flops beside the pins     spine centre channel
+2     select of the active SRAM, alignment to the epoch's          spine, launch register in the
+      sample offset, launch register of the partition              interface band opposite the pin group
+3     partition input port register                                ``vpt_part``, at its pins
+4     lane input register                                          each lane
+===== ============================================================ ======================================
+
+The ring SRAMs read in 6.6 ns at the slow corner and the context SRAMs in 5.2 ns, so
+the cycle of an SRAM read holds nothing but the read and the capture flops. The
+margins in section Budgets are counted before the capture flop's setup and the 5%
+derate.
+
+Sizing
+------
+
+The sizing parameter is ``SAMPLES_PER_CYCLE`` (S), the samples that a lane takes
+in one core cycle. It is 2, and the other sizes follow from it.
+
+=================================== ============================ ===============================
+Quantity                            Rule                         S = 2
+=================================== ============================ ===============================
+samples in an epoch                 10.23 Msps over 1 ms         10,230
+pass length                         ceil(10,230 / S) beats       5,115 (every beat holds 2)
+slots per lane, passes in an epoch  10 S                         20
+signals per lane                    S                            2
+slots in the block                  8 lanes x 10 S               160
+ring read per cycle                 4 S bits                     8
+core cycles in an epoch             115 MHz over 1 ms            115,000
+=================================== ============================ ===============================
+
+10,230 is even, so at S = 2 every one of the 5,115 beats carries two samples and the
+last beat is full. A ring word holds 32 bits and the replay takes 8 bits a cycle, so
+port B needs a new word only every fourth cycle, and the software ring window reads
+in the free cycles.
+
+Choice of S
+~~~~~~~~~~~
+
+The plan set S at 4 and estimated 17,000 cells a partition and 13,000 for the top's
+own logic. It left trial synthesis free to move S within the range that the
+memories allow, to come nearest the partition estimate. The first synthesis (run
+r01) gave these counts:
+
+============================= =========== ===========
+Netlist of run r01            S = 4       S = 2
+============================= =========== ===========
+``vpt_part``                  43,263      26,012
+``vpt_top``, its own logic    15,836      13,670
+============================= =========== ===========
+
+S = 2 is the lowest value in the range and the one nearest 17,000 cells, so we chose
+it. Even there a partition is about 1.5 times the estimate, and we corrected the
+planned size to the synthesized one rather than cut the design to meet the estimate.
+As synthesized, the block holds 4 x 26,012 + 13,670 = 117,718 cells and 16 SRAMs. At
+S = 2 it tracks 160 slots, which are 16 signals with nine secondaries each.
+
+The memories bound S from above. In a lane's context SRAM each slot takes four words
+at ``4j``, of which it uses three, and each primary's second copy takes four more at
+``4N + 4g`` (Valerian-VPT interface specification, section Context record). That is
+4 x 10 S + 4 S = 44 S words of 256, which is 88 at S = 2 (66 of them hold data) and
+allows S up to 5 (220 words). Each loop bank keeps one word per slot, 80 S words of
+512, and the correlation bank also keeps two scratch words per lane at ``8N + 2L``,
+16 in all. The correlation bank therefore holds 80 S + 16 words, 176 at S = 2, which
+would allow S up to 6, so the context SRAM sets the bound at 5.
+
+Epoch work
+~~~~~~~~~~
+
+The work of an epoch runs from its first ``pass_start`` to the acknowledge of its
+last update, which the ``EPOCH_CYCLES`` register counts, and it must fit in the
+115,000 core cycles of one epoch. A pass is made of the 32-cycle lead from
+``pass_start`` to the first beat at the partition ports, the 5,115 beats, the lane's
+drain ``d`` through its pipeline and write-back, and the reads of ten result words
+from each of the eight lanes, each read costing the link's round trip ``r`` on top of
+its ten cycles. The next ``pass_start`` waits for the last read (Valerian-VPT
+interface specification, section Sample beats). The loop engine processes a pass's
+results while the next pass streams, so only the processing ``P`` of the last pass
+adds to the epoch::
+
+    W = 20 x (32 + 5,115 + d + 8 x (10 + r)) + P
+      = 20 x 5,227 + 20 d + 160 r + P
+      = 104,540 + 20 d + 160 r + P
+
+Every data port is registered on both sides of the boundary, so ``r`` is at least
+3 cycles (top launch register, partition input register, partition output register,
+top capture register). With ``r = 3`` the fixed part is 104,540 + 480 = 105,020
+cycles, which leaves 115,000 − 105,020 = 9,980 cycles (8.7%) for ``20 d + P``. We
+budget the processing of a pass to end within the lead and beats of the next one,
+32 + 5,115 = 5,147 cycles, so that it never holds up the next result reads. Taking
+``P`` at that bound leaves 9,980 − 5,147 = 4,833 cycles, which allows a drain of up
+to 241 cycles a pass. Each cycle of round trip beyond 3 takes 8 cycles from that
+allowance.
+
+The testbench's workload run (``test=workload``) reads ``EPOCH_CYCLES`` over two
+sustained epochs with all 160 slots enabled and measures 106,406 cycles, which
+sign-off reports as ``bench_epoch_cycles = 1.0641e+05``. That is 5,320 cycles a pass
+on average, 93 more than the fixed 5,227, and it leaves 115,000 − 106,406 = 8,594
+cycles (7.5%) of the epoch free. Drain, round trips and processing together take
+106,406 − 105,020 = 1,386 cycles of the 9,980 that the budget allows them. The run
+does not measure ``d``, ``r`` and ``P`` one by one.
+
+The beats of an epoch come to about 10,230 / S x 10 S = 102,300 cycles whatever S is,
+but the lead, the result reads and the drain are paid once a pass, and an epoch has
+10 S passes. The work therefore grows with S. At S = 4 the fixed part alone is
+40 x (32 + 2,558 + 80) + 320 x 3 = 107,760 cycles. The same bench measured the work
+on the RTL built at each S in the range:
+
+====== ================ ==================
+S      Epoch work       Margin of 115,000
+====== ================ ==================
+2      106,406          8,594 (7.5%)
+3      108,252          6,748 (5.9%)
+4      110,082          4,918 (4.3%)
+5      111,872          3,128 (2.7%)
+====== ================ ==================
+
+Every S in the range fits the epoch, so the cell count alone decided the choice.
+
+An epoch spans 1,280 ring words at most (10,236 / 8 rounded up, starting at sample
+6 of a word). The writer comes back to its first word 3,072 words after it, so a
+complete epoch stays in the ring for another 1,792 words, 14,336 samples or 1.40 ms.
+With the work under 1 ms the sequencer is idle whenever an epoch completes, so each
+replay ends at most 1 ms after its epoch is complete and at least 0.40 ms before its
+words are overwritten. An overrun therefore cannot happen at the 8.70 ns core period.
+The testbench's overrun run (``test=overrun``) slows ``core_clk`` to 25 ns, where an
+epoch's work outlasts two epochs of samples, to check that a waiting epoch is replaced
+and that clearing ``RUN`` drops it.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper, which ties the BIST inputs off, ties ``A_DLY`` and
+``B_DLY`` to 1, registers address and data at the inputs and captures DOUT in flops
+placed next to the pins. Sizes are from the kit's LEF views, and words used are at
+S = 2.
+
+============ ================================= ===== ============ ================ ============== ===============================
+Memory       Macro                             Count Level        Size (um)        Words used     Ports
+============ ================================= ===== ============ ================ ============== ===============================
+sample ring  RM_IHPSG13_2P_512x32_c2_bm_bist   6     ``vpt_top``  685.49 x 219.77  3,072 of 3,072 A writes, B reads, both on
+                                                                                                  ``core_clk``
+loop store   RM_IHPSG13_1P_512x64_c2_bm_bist   2     ``vpt_top``  784.48 x 191.34  176 and 160    loop engine, then software
+                                                                                   of 512
+lane context RM_IHPSG13_1P_256x64_c2_bm_bist   8     ``vpt_part`` 784.48 x 118.78  88 of 256      lane, then loop updates, then
+                                                     (2 each)                                     software
+============ ================================= ===== ============ ================ ============== ===============================
+
+Clocks, resets and modes
+------------------------
+
+The block has three clocks, ``core_clk`` (115 MHz), ``sample_clk`` (10.23 MHz) and
+``hclk`` (60 MHz), all asynchronous to each other. There is no divided or generated
+clock. A partition sees ``core_clk`` on its ``clk`` port. The sample FIFO, the
+AHB-Lite request and acknowledge handshake and the reset and ready levels that go
+with them are the only paths between domains, and every synchronizer sits behind a
+wrapper.
+
+Each domain has its own active-low reset, and what each does alone, its minimum
+length and the first transfer that a port accepts after it are given in the
+Valerian-VPT interface specification, section Clocks and resets. The points that
+shape the logic are these:
+
+- ``core_rst_n`` and ``sample_rst_n`` assert asynchronously and release through a
+  two-flop synchronizer, which ``test_mode`` bypasses. The partition's ``rst_n`` is
+  the top's synchronized core reset, used as an asynchronous reset inside the
+  partition and timed by recovery and removal.
+- A core reset resets the sample FIFO as one unit. A sample reset never resets the
+  FIFO's write pointer. Its level is synchronized into ``core_clk``, on assertion and
+  on release, and acts there as a synchronous flush of the read side and a restart
+  of the epoch count, so no core-clock flop that feeds the ring writer is cleared
+  asynchronously by the sample domain.
+- ``hresetn`` resets the AHB-Lite slave directly, without a synchronizer, because
+  AHB releases it synchronously to ``hclk``. Its recovery and removal are timed at
+  the port, so the slave answers from the first ``hclk`` edge after the release.
+- A core-ready flag, synchronized into ``hclk``, is low while the core domain is in
+  reset. While it is low the slave raises no request and ends every transfer with
+  the two-cycle ERROR response. Both ends of the handshake return to idle on either
+  reset, and a new request waits until the acknowledge has been seen low.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1 and each clock runs at 20 MHz from its own port. Scan is full, and each chain
+stays in one clock domain, so no lock-up latches are needed. Every partition has
+four chains, which the top wires straight to its own ports, and the top adds four of
+its own (two on ``core_clk``, one on ``sample_clk`` and one on ``hclk``). Clock gates
+are ``sg13g2_slgcp_1`` behind a wrapper, held open by ``scan_en`` on their test pin. They stop each
+lane's datapath clock between passes and for disabled slots, and the loop engine's
+clock while it is idle. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach
+their loads in a partition through buffers only, because a scan flop on any of them
+would be shifted along with the chains.
+
+Floorplan
+---------
+
+The figures in this section come from the netlist of the first synthesis (run r01)
+and the first placement (run r02), both at S = 2. The outline is frozen with the RTL.
+
+Partition
+~~~~~~~~~
+
+The partition is a 2:1 rectangle sized for 53% utilization, counting its standard
+cells and both context SRAMs over the core area. The netlist of run r01 is this:
+
+::
+
+    cells            26,012, of which 2,597 are registers (24,946 without buffers)
+    area             536,329 um2, both context SRAMs included
+    SRAMs            2 x 784.48 x 118.78 um2 = 186,361 um2
+    standard cells   536,329 − 186,361 = 349,968 um2, about 13.5 um2 a cell
+
+The floorplan stage counts every flop at the area of its scan twin, because the twins
+replace the flops before placement. It divides the total by 0.53, rounds the height
+of a 2:1 core to whole rows of 3.78 um, and adds one row above and below and 13 sites
+(6.24 um) at each side as margins. Run r02 gave:
+
+::
+
+    core rows        195 x 3.78 = 737.10 um
+    die              197 x 3.78 = 744.66 um high, 2 x 744.66 = 1,489.32 um wide
+    core width       (1,489.32 − 2 x 6.24) / 0.48 gives 3,076 whole sites, 1,476.48 um
+    core area        1,476.48 x 737.10 = 1,088,313 um2
+
+The netlist fills 52.8% of that core, and the rounding to whole rows takes it 0.2%
+under the target. The plan's estimate of 17,000 cells at 21 um\ :sup:`2` a cell came
+to 357,000 um\ :sup:`2`, more than the 349,968 um\ :sup:`2` that the 26,012
+synthesized cells take before scan, so the outline grew only from the plan's
+1,436 x 718 um to 1,489.32 x 744.66 um although the cell count is 1.5 times the
+estimate.
+
+Two context SRAMs side by side would need 2 x 784.48 = 1,569 um, more than the
+partition's width, so they are stacked face to face at the north-centre. The upper
+one faces south and the lower one is mirrored to face north, with an 80 um channel
+between them that holds both wrappers' flops. The pair is 2 x 118.78 + 80 = 318 um
+tall and leaves (1,476.48 − 784.48) / 2 = 346 um of core on each side. Lane 0 fills
+the west half and lane 1 the east half as mirror images. Every pin is on the south
+edge in the master orientation, and the port registers and the clock pin sit at its
+middle. At S = 2 the partition has 149 pins (Valerian-VPT interface specification,
+section Partition ports), fewer than one for every 10 um of the 1,489 um edge.
+Signals route on Metal1 to Metal5.
+
+Top
+~~~
+
+The top is a 3:2 rectangle of height H. The front end's synthesizer sits at its
+south-west corner, and a square keep-out of H/5 on a side there takes no cells,
+macros or signal routes. Only the TopMetal2 supply straps pass over it. The partitions stand in two rows with a horizontal
+spine between them. The north copies (``u_part0`` west, ``u_part1`` east) are
+placed R0 with their pins facing south, and the south copies (``u_part2`` west,
+``u_part3`` east) are mirrored (MX) to face north. Both columns start east of the
+keep-out and stand 30 um apart at most, so the four copies are mirror images about
+the spine's centre line and about the gap between the columns. The width holds the
+keep-out, a 20 um gap after it, two partitions, the channel between the columns and
+a 20 um margin at the east edge, and the height is a whole number of rows::
+
+    W = 1.5 H = H/5 + 20 + 2 x 1,489.32 + 30 + 20
+    1.3 H = 3,048.64 um, so H = 2,345.11 um
+    H in whole rows: 621 x 3.78 = 2,347.38 um, W = 1.5 H = 3,521.07 um
+    keep-out = H/5 = 469.5 um
+    spine = H − 2 x 744.66 − 2 x 20 = 818 um
+
+The columns stand on the site grid. The west column starts at the first site 20 um
+east of the keep-out, at 489.60 um, and the east column at the last site that keeps
+the channel within 30 um, at 2,008.80 um, so the channel is
+2,008.80 − 489.60 − 1,489.32 = 29.88 um. These are the figures of run r02.
+
+The spine holds two rows of top SRAMs, each with three ring SRAMs and then one loop
+SRAM from the west, facing each other across a centre channel. A row is
+3 x 685.49 + 784.48 = 2,841 um long and 219.77 um tall, so the two rows take 440 um
+of the spine's height and leave 378 um for the centre channel and the two interface
+bands. The rows end 500 um short of the east edge. A row starts 16.24 um inside the
+west edge (the core margin and the SRAM halo), so it has
+3,521.07 − 500 − 16.24 − 2,840.95 = 163.88 um to share out as three gaps of about
+55 um between its SRAMs.
+
+The centre channel holds the ring writer and reader and the pass sequencer, and the
+loop engine sits next to the loop SRAMs. The host interface and the rest of the loop
+engine fill the east end of the spine, which has no SRAMs. The spine's edges are the
+interface bands, which hold each partition's launch and capture registers opposite
+its pin group. Context and correlation links run along the bands to the east end, so
+only the replay stream, the clock branches, ``rst_n`` and the scan signals cross an
+SRAM row. At S = 2 the replay stream is 20 bits a partition (10 bits of samples and
+valid bits, 10 bits of pass control). Metal5 runs east to west, so these crossings
+use TopMetal1 or the gaps between SRAMs. The sample front end sits in the corner above
+the keep-out, next to its pins.
+
+The top's own logic synthesized to 13,670 cells (run r01). At the partition's
+13.5 um\ :sup:`2` a cell that is about 184,000 um\ :sup:`2`, an estimate that
+borrows the partition's average. The spine is about 3,481 x 818 = 2,847,000
+um\ :sup:`2`, of which the eight SRAMs take 1,204,000, so the top is set by the
+partitions and the SRAM rows rather than by its logic.
+
+Clock tree
+----------
+
+The clock is the main risk of the block. Flops, the ring SRAMs and each partition's
+context SRAMs sit at very different insertion delays, links cross the partition
+boundary in both directions, and the south-east copy, beyond the keep-out, is the
+farthest from the root. Skew that helps setup on a link in one direction costs hold
+on the link in the other at the fast corner, so we keep every boundary link a plain
+flop-to-flop path and balance its two ends rather than skew them.
+
+The root is ``core_clk`` on the west edge above the keep-out. One trunk runs from it
+into the spine's centre channel and east to the point midway between the partition
+columns, where an H splits it to the four partition clock pins with equal wire.
+Every branch is built to the latency of the farthest copy. Each partition's own
+tree starts at its south-edge clock pin, and the top's flops are balanced to the
+same latency as the partitions' flops. The top's launch and capture registers of a
+link sit on the branch next to their partition's clock pin, so the skew on a link
+stays small.
+
+SRAM clock pins are tapped about 0.8 ns earlier than the flops at the slow corner,
+and about 0.4 ns at the fast corner, because the SRAM inputs need up to 1.0 ns of
+hold at the slow corner and 0.4 ns at the fast one. The early tap also gives time to
+the SRAM read paths. An SRAM input that still lacks hold gets a delay cell. Hold on a
+link into a partition is fixed inside the partition, so that one model holds in all
+four placements.
+
+The targets are an insertion delay of 4.2 ns at most at the slow corner, against the
+limit of 5.1 ns, and a skew of 0.4 ns at most over all flops of both levels, against
+the limit of 0.6 ns. Port budgets count from the mean clock arrival at each level's
+registers, so the block's mean core clock latency is handed to chip integration at
+both corners.
+
+Power
+-----
+
+Each level has its own grid. The partition has Metal1 rails, Metal5 stripes that also
+cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes that are its supply pins.
+The top has its own Metal1 rails, Metal5 stripes over its eight SRAMs to reach their
+Metal4 supply pins, TopMetal1 stripes outside the partitions, and TopMetal2 stripes
+across the whole outline, the keep-out included. TopMetal2 carries power only and drops onto
+the partitions' TopMetal1 pins.
+
+The drops of the two levels add, so the 3% static limit per rail is shared out as
+1.5% for the top and 1.5% for the partition. TopMetal2 shapes keep 5 um apart
+wherever one of them is wider than 5 um and they run side by side for more than
+50 um, in stripes and rings too. This is the kit's TM2.bR rule, and it is measured on
+the final layout.
+
+Budgets
+-------
+
+============================== ================================================= ===========================
+Budget                         How it is spent                                   Margin
+============================== ================================================= ===========================
+ring SRAM read at slow         6.6 ns read, DOUT captured beside the pins        1.84 ns of 8.70 − 0.26
+context SRAM read at slow      5.2 ns read, DOUT captured beside the pins        3.24 ns of 8.70 − 0.26
+ring read to lane input        4 cycles in every partition                       none, fixed
+insertion delay                4.2 ns target                                     0.9 ns of 5.1
+flop skew, flat                0.4 ns target                                     0.2 ns of 0.6
+SRAM input hold                taps 0.8 ns early (slow), 0.4 ns (fast)           delay cells where short
+hold buffers                   about 2% of standard-cell area (estimate)         about 8% of the area
+static IR drop                 1.5% top, 1.5% partition                          none, shared out
+partition utilization          52.8% on 1,476.48 x 737.10 um (run r02)           0.2%
+channel between partitions     29.88 um between the columns (run r02)            0.12 um
+epoch work                     106,406 cycles (``test=workload``)                8,594 cycles (7.5%)
+============================== ================================================= ===========================
+
+Targets
+-------
+
+All of these hold flat, on extracted parasitics across both levels, with one
+partition model in all four placements.
+
+=================================================== ============================================
+Target                                              Limit
+=================================================== ============================================
+core clock at slow, 1.08 V, 125 C                   115 MHz (8.70 ns)
+setup uncertainty, hold uncertainty                 260 ps, 50 ps
+hold                                                met at the fast corner as well
+sample clock, fabric clock (``hclk``)               10.23 MHz and 60 MHz, each asynchronous
+sample input delay                                  44 ns
+AHB-Lite input and output delay                     8.0 ns
+interrupt output delay, on ``core_clk``             4.3 ns
+core clock skew over all flops of both levels       0.6 ns
+insertion delay to any flop or SRAM clock pin       5.1 ns
+hold buffers                                        under 10% of standard-cell area
+partition utilization                               53%
+plain channels between partitions                   30 um wide at most
+static IR drop                                      3% per rail
+ring read to every lane input                       4 core cycles at most, equal in all partitions
+epoch work                                          115,000 core cycles
+scan shift                                          20 MHz on every clock
+=================================================== ============================================
