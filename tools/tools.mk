@@ -33,3 +33,8 @@ EQUIV_CHECK = $(EQCHECK) --config
 # Sign-off
 SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 SIGNOFF_VALIDATE = $(SIGNOFF) validate
+
+# Simulation of a file list with cell timing off: LIST TOP
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+simulate_list = $(SIMULATE) --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify -f $(1) --top $(2)
