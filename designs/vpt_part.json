@@ -65,7 +65,8 @@
       "+test=host_reset",
       "+test=resets_together",
       "+test=replay_reset",
-      "+test=overrun +period_ns=25"
+      "+test=overrun +period_ns=25",
+      "+test=limits"
     ],
     "seconds": 40
   },

@@ -919,6 +919,15 @@ module vpt_tb;
         slot_quiet[PASSES * lane + 10 * g + k] = 0;
   endfunction
 
+  // Every lane's signals at stream epoch 0, with the lock sign turned on alternate groups
+  function automatic void plan_all_groups();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < GROUPS; g++) begin
+        plan_group(lane, g, lane_signal[lane][g], 0, (lane + g) % 2 == 1, 10'd0);
+        calibrate_primary(lane, g, 0);
+      end
+  endfunction
+
   // Sustained workload: every slot, one spoofer, two epochs
 
   task automatic test_workload();
@@ -946,11 +955,7 @@ module vpt_tb;
     if (!found)
       return;
     program_loops(1, 400, 10, 40000);
-    for (int lane = 0; lane < LANES; lane++)
-      for (int g = 0; g < GROUPS; g++) begin
-        plan_group(lane, g, lane_signal[lane][g], 0, (lane + g) % 2 == 1, 10'd0);
-        calibrate_primary(lane, g, 0);
-      end
+    plan_all_groups();
     plan_peak_slot(SPOOFED, spoofer, 0);
     mark_near_peak(5, 1, 256);
     slot_spoofer[SPOOFED] = 1;
@@ -2120,6 +2125,108 @@ module vpt_tb;
     compare_flags();
   endtask
 
+  // Limits: one primary off per lane, rates past sat24, large discriminator operands, flags beside other writes
+
+  // Carrier rate of every record of a signal group, both primary copies included
+  function automatic void set_group_rate(int lane, int g, bit [31:0] rate);
+    record_t r;
+    for (int k = 0; k < 10; k++) begin
+      r = model.read_record(lane, 10 * g + k, 0);
+      r.w0[31:0] = rate;
+      model.write_record(lane, 10 * g + k, 0, r);
+      if (k == 0)
+        model.write_record(lane, 10 * g, 1, r);
+    end
+  endfunction
+
+  // One primary per lane disabled: signal `off_even` on even lanes, the other signal on odd ones
+  function automatic void disable_one_primary(int off_even);
+    model.slot_enable = '1;
+    for (int lane = 0; lane < LANES; lane++)
+      model.slot_enable[PASSES * lane + 10 * (lane % 2 == 0 ? off_even : 1 - off_even)] = 0;
+  endfunction
+
+  task automatic test_limits();
+    localparam bit [15:0] UNMAPPED = 16'h0300;
+    localparam int STRONG_REPLICA[2] = '{4, 5};
+    bit [31:0] word;
+    bit found;
+    int epoch;
+
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < GROUPS; g++)
+        lane_signal[lane][g] = tracking_signal((GROUPS * lane + g) % 32 + 1, 0.5);
+    bring_up_stream(found);
+    if (!found)
+      return;
+
+    // Every secondary with any prompt power is locked, and any rate difference flags it
+    program_loops(1, 0, 10, 0);
+    plan_all_groups();
+
+    // Rates beyond both ends of sat24, on signals that run in the first and in the second epoch
+    set_group_rate(2, 0, 32'hFF00_0000);
+    set_group_rate(3, 1, 32'h0100_0000);
+    set_group_rate(6, 1, 32'(-(1 << 23) - 20000));
+    set_group_rate(7, 0, 32'((1 << 23) + 20000));
+
+    // Primary amplitudes far above their signals, so that the secondaries divide large early and late sums
+    for (int k = 0; k < 2; k++) begin
+      record_t r;
+      r = model.read_record(STRONG_REPLICA[k], 0, 0);
+      r.w2[9:0] = 10'd1023;
+      model.write_record(STRONG_REPLICA[k], 0, 0, r);
+      model.write_record(STRONG_REPLICA[k], 0, 1, r);
+    end
+
+    // Signal 1's primary off on even lanes and signal 0's on odd lanes, then the other way round
+    disable_one_primary(1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      upload_lane(lane);
+      upload_loop_words(lane);
+    end
+    write_slot_enables();
+    for (int step = 0; step < 2; step++) begin
+      start_epoch(epoch);
+      hold_after_start(epoch);
+      if (step == 0) begin
+        disable_one_primary(0);
+        write_slot_enables();
+      end
+      wait_epoch_done(epoch);
+      model_epoch(epoch);
+      compare_all();
+    end
+
+    // The flags under test are set in every word
+    for (int n = 0; n < ENABLE_WORDS; n++)
+      if (model.spoof_flag[32 * n +: 32] == 0)
+        fail($sformatf("no spoof flag set in SPOOF_FLAG[%0d] to test against", n));
+    expect_register("IRQ_STATUS with spoof flags set", REG_IRQ_STATUS, {30'd0, model.irq_status});
+
+    // Writes of ones to read-only, reserved and unmapped bits and a rewrite of the enables keep every flag
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_EPOCH_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_OVERRUN_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFC);
+    for (int n = 0; n < ENABLE_WORDS; n++)
+      reg_write(UNMAPPED + 16'(4 * n), 32'hFFFF_FFFF);
+    write_slot_enables();
+    compare_flags();
+    expect_register("IRQ_STATUS after writes elsewhere", REG_IRQ_STATUS, {30'd0, model.irq_status});
+
+    // One flag cleared in each word
+    for (int n = 0; n < ENABLE_WORDS; n++) begin
+      word = model.spoof_flag[32 * n +: 32];
+      word &= -word;
+      reg_write(REG_SPOOF_FLAG + 16'(4 * n), word);
+      model.spoof_flag[32 * n +: 32] &= ~word;
+    end
+    compare_flags();
+  endtask
+
+
   initial begin
     bit [9:0] table_states[32];
     longint unsigned stream_seed;
@@ -2145,6 +2252,7 @@ module vpt_tb;
       "replay_reset": test_replay_reset();
       "resets_together": test_resets_together();
       "overrun": test_overrun();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
