@@ -41,6 +41,8 @@ PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 all: synth
 
 include flow/layout.mk
+include sim/sim.mk
+include checks/checks.mk
 
 # Synthesis
 synth: synth-part synth-top
@@ -50,7 +52,7 @@ synth-top: $(NETLIST_vpt_top)
 # LEVEL, SRAMS, BLACK_BOXES, RTL
 # The top takes the partition as a black box, since each copy is the partition's own hardened layout.
 define synthesis
-$$(NETLIST_$(1)): $(4) $$(SDC_$(1)) constraints/$(1)_ports.sdc tools/synth.tcl
+$$(NETLIST_$(1)): $(4) $$(wildcard constraints/$(1)_*.sdc) tools/synth.tcl
 	mkdir -p $$(@D)
 	$$(SYNTHESIZE) $(1) $$(@D) $$(SDC_$(1)) "$$(CELL_LIB_SLOW) $$(call sram_lib_slow,$(2))" \
 	  "$$(CELL_LEFS) $$(call sram_lef,$(2))" "$(3)" $(4) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
@@ -61,9 +63,10 @@ $(eval $(call synthesis,vpt_part,$(CONTEXT_SRAM),,$(PART_RTL)))
 $(eval $(call synthesis,vpt_top,$(RING_SRAM) $(LOOP_SRAM),vpt_part,$(TOP_RTL)))
 
 # Testbench on the RTL, as sign-off runs it
+# The top's design holds every RTL module, so its coverage and mutants cover the partition's RTL too.
 bench:
 	$(SIGNOFF_RUN) signoff/vpt_part.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_part.bench
-	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_top.bench
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vpt_top.bench
 
 # Equivalence of the placed partition with its RTL
 # The checker refuses linked paths and inputs in its working folder, so the job runs in the real build

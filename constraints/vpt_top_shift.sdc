@@ -1,7 +1,8 @@
 # vpt_top, scan shift mode
 
 # Clocks
-# The tester drives all three clock ports at 20 MHz in phase, so they are timed together in this mode.
+# The tester drives all three clock ports at 20 MHz. Every chain stays inside one clock domain, so the only
+# paths between domains are the functional crossings, which keep their synchronizer bound in this mode too.
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name sample_clk -period 50.0 [get_ports sample_clk]
 create_clock -name hclk -period 50.0 [get_ports hclk]
@@ -21,3 +22,5 @@ set_input_delay {*}$core_side -max $scan_budget [get_ports core_rst_n]
 set_input_delay {*}$core_side -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$sample_side -max $scan_budget [get_ports sample_rst_n]
 set_input_delay {*}$sample_side -min 0.0 [get_ports sample_rst_n]
+
+source [file join [file dirname [info script]] vpt_top_crossings.sdc]
