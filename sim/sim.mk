@@ -1,0 +1,98 @@
+# Scan shift through every chain of the layout's netlists, and unknown control outputs after reset in the RTL
+
+SCAN_NETLIST_vpt_part ?= build/vpt_part/final.v
+SCAN_NETLIST_vpt_top ?= build/vpt_top/final.v
+SIM_BUILD := build/sim
+
+.PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x sim-checks
+
+# Kit models
+CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SRAM_CORES := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+sram_model = $(foreach sram,$(1),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+PART_MODELS := $(call sram_model,$(CONTEXT_SRAM))
+TOP_MODELS := $(call sram_model,$(CONTEXT_SRAM) $(RING_SRAM) $(LOOP_SRAM))
+
+# Chains traced from scan_in to scan_out, and scan flop outputs into scan enables, resets and clock-gate
+# test pins: OUT_DIR, LEVEL, SRAM models, block netlists, netlist. The chain lengths are written even
+# when a rule fails, so that a bad netlist can still be shifted.
+scan_trace = $(PYTHON) sim/scan_netlist.py --top $(2) --liberty $(CELL_LIB_SLOW) $(addprefix --views ,$(3)) \
+  $(addprefix --block ,$(4)) --plusargs $(1)/chains.args $(5) > $(1)/chains.log
+
+# Shift through every chain: OUT_DIR, testbench, models and netlists
+scan_shift = printf '%s\n' sim/scan_flush.sv sim/$(2).sv $(CELL_MODELS) $(SRAM_CORES) $(3) > $(1)/shift.f \
+  && $(call simulate_list,$(1)/shift.f,$(2)) $$(cat $(1)/chains.args) > $(1)/shift.log 2>&1
+
+# LEVEL, testbench, SRAM models, block netlists
+define scan_level
+$(SIM_BUILD)/$(1)/chains.log: $$(SCAN_NETLIST_$(1)) $(4) sim/scan_netlist.py
+	mkdir -p $$(@D)
+	$$(call scan_trace,$$(@D),$(1),$(3),$(4),$$<) || (grep -E '^(FAIL|chain)' $$@; mv $$@ $$@.failed; exit 1)
+
+$(SIM_BUILD)/$(1)/shift.log: $(SIM_BUILD)/$(1)/chains.log $$(SCAN_NETLIST_$(1)) $(4) sim/scan_flush.sv sim/$(2).sv
+	$$(call scan_shift,$$(@D),$(2),$(3) $(4) $$(SCAN_NETLIST_$(1))) || (tail -30 $$@; mv $$@ $$@.failed; exit 1)
+
+scan-$(1): $(SIM_BUILD)/$(1)/shift.log
+	grep -E '^(chain [0-9]+:|[0-9]+ flops on|vpt_|PASS|FAIL)' $(SIM_BUILD)/$(1)/chains.log
+	grep -E '^(chain [0-9]+: [0-9]+ flops|PASS|FAIL)' $$<
+endef
+
+$(eval $(call scan_level,vpt_part,scan_part_tb,$(PART_MODELS),))
+$(eval $(call scan_level,vpt_top,scan_top_tb,$(TOP_MODELS),$(SCAN_NETLIST_vpt_part)))
+
+scan: scan-vpt_part scan-vpt_top
+
+# Bad netlists of the partition, each with the lines that its check must print
+SCAN_ENABLE_CUT := tests/cases/scan_enable_cut
+SCAN_INTO_CONTROLS := tests/cases/scan_into_controls
+
+$(SIM_BUILD)/scan_enable_cut/shift.log: $(SCAN_NETLIST_vpt_part) $(SCAN_ENABLE_CUT)/cut.py sim/scan_netlist.py \
+  sim/scan_flush.sv sim/scan_part_tb.sv
+	mkdir -p $(@D)
+	$(PYTHON) $(SCAN_ENABLE_CUT)/cut.py < $< > $(@D)/netlist.v
+	$(call scan_trace,$(@D),vpt_part,$(PART_MODELS),,$(@D)/netlist.v) || true
+	test $$(grep -c chain_length $(@D)/chains.args) -eq 4
+	if $(call scan_shift,$(@D),scan_part_tb,$(PART_MODELS) $(@D)/netlist.v); then \
+	  echo "the shift passed a chain with a flop out of scan"; exit 1; fi
+	grep -F -f $(SCAN_ENABLE_CUT)/expected.txt $@
+
+$(SIM_BUILD)/scan_into_controls/chains.log: $(SCAN_NETLIST_vpt_part) $(SCAN_INTO_CONTROLS)/rewire.py sim/scan_netlist.py
+	mkdir -p $(@D)
+	$(PYTHON) $(SCAN_INTO_CONTROLS)/rewire.py < $< > $(@D)/netlist.v
+	if $(call scan_trace,$(@D),vpt_part,$(PART_MODELS),,$(@D)/netlist.v); then \
+	  echo "the scan-path rules passed scan flops on a clock gate and a reset"; exit 1; fi
+	while read -r line; do grep -qF "$$line" $@ || { echo "missing: $$line"; exit 1; }; done \
+	  < $(SCAN_INTO_CONTROLS)/expected.txt
+	grep FAIL $@
+
+test-scan: $(SIM_BUILD)/scan_enable_cut/shift.log $(SIM_BUILD)/scan_into_controls/chains.log
+
+# Four-state RTL with the kit's SRAM models: resets applied and released, then a few transfers
+rtl_list = printf '%s\n' sim/control_x_tb.sv $(1) $(TOP_MODELS) $(SRAM_CORES) $(CELL_MODELS) > $(2)
+
+$(SIM_BUILD)/control_x/control_x.log: $(TOP_RTL) sim/control_x_tb.sv
+	mkdir -p $(@D)
+	$(call rtl_list,$(TOP_RTL),$(@D)/rtl.f)
+	$(call simulate_list,$(@D)/rtl.f,control_x_tb) > $@.part 2>&1 || (grep -vi warning $@.part | tail -20; exit 1)
+	mv $@.part $@
+
+control-x: $(SIM_BUILD)/control_x/control_x.log
+	grep -E 'edges checked|PASS' $<
+
+# The same run on a copy of the RTL with one reset removed by a patch
+RESET_REMOVED := tests/cases/reset_removed
+$(SIM_BUILD)/reset_removed/control_x.log: $(TOP_RTL) sim/control_x_tb.sv $(RESET_REMOVED)/irq_status.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -p1 -d $(@D) < $(RESET_REMOVED)/irq_status.patch
+	$(call rtl_list,$(addprefix $(@D)/,$(TOP_RTL)),$(@D)/rtl.f)
+	if $(call simulate_list,$(@D)/rtl.f,control_x_tb) > $@.part 2>&1; then \
+	  echo "the check passed RTL with a reset removed"; exit 1; fi
+	grep -F -f $(RESET_REMOVED)/expected.txt $@.part | head -3
+	grep 'edges checked' $@.part
+	mv $@.part $@
+
+test-control-x: $(SIM_BUILD)/reset_removed/control_x.log
+
+sim-checks: scan control-x test-scan test-control-x
