@@ -48,3 +48,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Test mode at the partition
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset synchronizer and its test bypass sit at the top, which hands each partition a synchronized rst_n; the pin stays so that the partition has the test pins of the plan"

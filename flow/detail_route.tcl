@@ -1,0 +1,35 @@
+# Filler cells, detailed route, and the final database with its timing on extracted parasitics
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common.tcl
+load_stage 7_grt $timing_corners
+set_propagated_clock [all_clocks]
+
+# Filler cells
+# Fillers go in ahead of the router, which then keeps its wires clear of them.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Detailed route
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -or_seed $route_seed -output_drc $results/8_drt_drc.rpt -verbose 1
+check_antennas
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+# Router's rule check of the finished layout
+drt::check_drc -output_file $results/final_drc.rpt
+
+# Timing on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef $results/final.spef
+report_scene_slacks $timing_corners
+report_clock_arrivals $timing_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_wire_length -summary

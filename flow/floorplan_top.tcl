@@ -1,0 +1,186 @@
+# Floorplan of vpt_top: 3:2 outline sized from the partition, keep-out at the south-west corner,
+# four partitions around the spine, two facing rows of SRAMs in the spine
+
+source $::env(FLOW_DIR)/common.tcl
+load_netlist
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Outline from the partition's size
+# W = 1.5 H must hold the keep-out (H/5), its gap, two partition columns, their channel and a margin.
+set partition [[ord::get_db] findMaster $partition_master]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set height [expr {(2 * $partition_width + $column_channel + $keepout_gap + $east_margin) \
+  / ($outline_aspect - $keepout_fraction)}]
+set rows [expr {int(ceil($height / $row_height))}]
+set die_height [format %.3f [expr {$rows * $row_height}]]
+set die_width [format %.3f [expr {$die_height * $outline_aspect}]]
+set keepout [expr {$keepout_fraction * $die_height}]
+set spine_bottom [expr {$edge_margin + $partition_height}]
+set spine_top [expr {$die_height - $edge_margin - $partition_height}]
+puts "Outline $die_width x $die_height um, keep-out $keepout um, spine [expr {$spine_top - $spine_bottom}] um"
+
+set margin_x [expr {$core_margin_sites * $site_width}]
+set margin_y [expr {$core_margin_rows * $row_height}]
+set sites [expr {int(($die_width - 2 * $margin_x) / $site_width)}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $sites * $site_width}] [expr {$die_height - $margin_y}]]
+
+make_tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# Keep-out for the synthesizer
+# No cells, macros or signal wires; the TopMetal2 supply straps may pass over it.
+create_blockage -region [list 0 0 $keepout $keepout]
+set keepout_dbu [expr {round($keepout * [$block getDbUnitsPerMicron])}]
+foreach layer $keepout_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] 0 0 $keepout_dbu $keepout_dbu
+}
+
+# Partitions
+# Columns start east of the keep-out; columns sit at most the channel apart, on the site grid.
+set west_x [expr {ceil(($keepout + $keepout_gap) / $site_width) * $site_width}]
+set east_x [expr {floor(($west_x + $partition_width + $column_channel) / $site_width) * $site_width}]
+set row_y [dict create north [expr {$die_height - $edge_margin - $partition_height}] south $edge_margin]
+set column_x [dict create west $west_x east $east_x]
+foreach inst [instances_of $partition_master] place $partition_places {
+  lassign $place row column orientation
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+    -location [list [dict get $column_x $column] [dict get $row_y $row]]
+  $inst setPlacementStatus FIRM
+}
+
+# The channel between the columns stays plain
+foreach y [dict values $row_y] {
+  create_blockage -region [list [expr {$west_x + $partition_width}] $y $east_x [expr {$y + $partition_height}]]
+}
+
+# Keeps the cells whose unescaped names match one of the patterns inside a box
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "Fence $name: $members cells in $box"
+}
+
+# Interface bands
+# Each partition's launch registers and context link stay in the spine's edge band opposite its pin group,
+# so that links run along the band and only the replay stream crosses the SRAM rows.
+set pin_west 1e9
+set pin_east 0
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pin_west [expr {min($pin_west, [microns [$box xMin]])}]
+  set pin_east [expr {max($pin_east, [microns [$box xMax]])}]
+}
+foreach inst [instances_of $partition_master] pattern $partition_links {
+  lassign [box_of $inst] x1 y1 x2 y2
+  if {[$inst getOrient] eq "R0"} {
+    set band [list [expr {$x1 + $pin_west - $band_margin}] [expr {$y1 - $macro_halo - $band_depth}] \
+      [expr {$x1 + $pin_east + $band_margin}] [expr {$y1 - $macro_halo}]]
+  } else {
+    set band [list [expr {$x1 + $pin_west - $band_margin}] [expr {$y2 + $macro_halo}] \
+      [expr {$x1 + $pin_east + $band_margin}] [expr {$y2 + $macro_halo + $band_depth}]]
+  }
+  fence "band_[$inst getName]" $band [list $pattern]
+}
+
+# SRAM rows in the spine
+# Each row holds ring SRAMs then a loop SRAM from the west, ending short of the east edge, which the
+# host interface takes. The upper row faces south and the lower row is mirrored to face north.
+set rings [instances_of $ring_master]
+set loops [instances_of $loop_master]
+set ring_width [microns [[[lindex $rings 0] getMaster] getWidth]]
+set loop_width [microns [[[lindex $loops 0] getMaster] getWidth]]
+# Signals cross a row on TopMetal1 or through the gaps; the gaps narrow where the outline is short.
+set row_room [expr {$die_width - $sram_east_clearance - $margin_x - $macro_halo}]
+set sram_gap [expr {min($sram_gap, ($row_room - $rings_per_row * $ring_width - $loop_width) / $rings_per_row)}]
+set row_length [expr {$rings_per_row * ($ring_width + $sram_gap) + $loop_width}]
+set row_start [expr {$die_width - $sram_east_clearance - $row_length}]
+if {$sram_gap < 0} {
+  error "SRAM rows of [expr {$row_length - $rings_per_row * $sram_gap}] um do not fit the outline"
+}
+puts "SRAM rows from $row_start um, $sram_gap um apart"
+set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
+foreach row {0 1} orientation {R0 MX} {
+  set members [concat [lrange $rings [expr {$row * $rings_per_row}] [expr {($row + 1) * $rings_per_row - 1}]] \
+    [lindex $loops $row]]
+  set x $row_start
+  foreach inst $members {
+    set master [$inst getMaster]
+    if {$orientation eq "R0"} {
+      set y [expr {round(($spine_centre + $sram_channel / 2) / $row_height) * $row_height}]
+    } else {
+      set y [expr {round(($spine_centre - $sram_channel / 2) / $row_height) * $row_height \
+        - [microns [$master getHeight]]}]
+    }
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+      -location [list [expr {round($x / $site_width) * $site_width}] $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [microns [$master getWidth]] + $sram_gap}]
+  }
+}
+
+# Sample front end in the corner above the keep-out, next to its pins
+fence front_corner [list $margin_x [expr {$keepout + $keepout_gap}] \
+  [expr {$west_x - $macro_halo}] [expr {$spine_bottom - $macro_halo}]] $front_end_units
+
+# The kit's cells tie their own wells, so the rows take no tap or end cap cells.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows of the keep-out
+# cut_rows leaves rows under placement blockages, and their rails would enter the keep-out.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_dbu || [$box xMin] >= $keepout_dbu} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set spacing [$row getSpacing]
+  set origin_y [lindex [$row getOrigin] 1]
+  set orientation [$row getOrient]
+  set start [expr {int(ceil(double($keepout_dbu) / $spacing)) * $spacing}]
+  set count [expr {([$box xMax] - $start) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$count > 0} {
+    odb::dbRow_create $block $name $row_site $start $origin_y $orientation HORIZONTAL $count $spacing
+  }
+}
+
+# Pins
+# Clock and samples enter on the west edge above the keep-out, scan on the west edge in the spine
+# band, and the host interface and interrupts on the east edge.
+set names [expand_ports $west_pins_above_keepout]
+set start [expr {round(($keepout + $pin_gap) / $pin_track) * $pin_track}]
+place_pin_row $names $pin_layer west $start $pin_pitch
+foreach {edge patterns} [list west $west_pins_spine east $east_pins_spine] {
+  set names [expand_ports $patterns]
+  set start [expr {$spine_centre - ([llength $names] - 1) * $pin_pitch / 2}]
+  place_pin_row $names $pin_layer $edge [expr {round($start / $pin_track) * $pin_track}] $pin_pitch
+}
+
+save_stage 1_floorplan

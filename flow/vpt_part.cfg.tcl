@@ -1,0 +1,87 @@
+# Layout settings of vpt_part, by stage
+
+# Libraries
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_views {}
+
+# Routing layers
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 0.5
+set core_margin_rows 1
+set core_margin_sites 13
+set sram_channel 80.0
+set macro_halo 10.0
+
+# Pins, west to east along the south edge, with the clock at the middle
+set pin_layer Metal4
+set pin_pitch 2.88
+set pin_track 0.48
+set clock_port clk
+set pin_order {
+  smp_valid* smp_i* smp_q* pass_start pass_slot* pass_enable*
+  ctx_valid ctx_lane ctx_op* ctx_addr* ctx_wdata*
+  rst_n clk
+  ctx_ack ctx_rdata*
+  corr_valid corr_lane corr_index* corr_data*
+  scan_en test_mode scan_in* scan_out*
+}
+
+# Power grid
+set grid_rail_width 0.44
+set grid_tm1_width 4.0
+set grid_tm1_pitch 75.6
+set grid_tm1_offset 20.0
+set grid_sram_m5_width 4.0
+set grid_sram_m5_pitch 20.0
+
+# Scan
+set scan_enable_port scan_en
+# chain index, clock; chain n runs from scan_in[n] to scan_out[n]
+set scan_chains {
+  {0 core_clk}
+  {1 core_clk}
+  {2 core_clk}
+  {3 core_clk}
+}
+set synchronizer_first_stage {*.meta*}
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Clock tree
+# Leaves drive at most 8 pins, the kit's fanout limit, which binds clock nets too. The tree builder
+# spaces its own buffers on this kit, so no buffer distance is set.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# The SRAM clock pins take the clock this much ahead of the flops' mean at the slow corner, which covers
+# most of the 1.0 ns of hold that the SRAM inputs need there.
+set sram_clock_pin A_CLK
+set sram_clock_lead 0.8
+set sram_tap_cell sg13g2_buf_4
+set sram_feed_cell sg13g2_buf_16
+set root_delay_cell sg13g2_buf_8
+
+# Timing repair, from the clock tree on
+set timing_corners {slow fast}
+set hold_slack_margin 0.1
+
+# Global route
+# Crowding Metal2 slows detailed routing most, so it and Metal3 keep the widest reserves.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Sign-off times the slow corner with 12% more wire capacitance than the estimates, and the long nets that
+# run round an SRAM into the channel extract slower than their global routes foretold. The repair therefore
+# keeps 40% of each slew limit and a fifth of each load limit in hand.
+set slew_margin 40
+set cap_margin 20
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed route
+# Plain fillers only, since the kit's decap cells break its Metal1 spacing rule (M1.b).
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set route_seed 1

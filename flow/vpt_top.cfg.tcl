@@ -1,0 +1,140 @@
+# Layout settings of vpt_top, by stage
+
+# Libraries
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set partition_master vpt_part
+set block_views [list $::env(BUILD_DIR)/$partition_master/$partition_master]
+
+# Routing layers
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) TopMetal1
+
+# Floorplan
+set outline_aspect 1.5
+set keepout_fraction 0.2
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set keepout_gap 20.0
+set column_channel 30.0
+set east_margin 20.0
+set edge_margin 20.0
+set core_margin_rows 1
+set core_margin_sites 13
+set macro_halo 10.0
+# Partitions in name order: row, column and orientation, pins toward the spine
+set partition_places {
+  {north west R0}
+  {north east R0}
+  {south west MX}
+  {south east MX}
+}
+# Launch registers and context link of each partition, in the partitions' name order, on unescaped names
+set partition_links {
+  {g_partition\[0\].*}
+  {g_partition\[1\].*}
+  {g_partition\[2\].*}
+  {g_partition\[3\].*}
+}
+set band_depth 120.0
+set band_margin 40.0
+set front_end_units {u_sample_front.*}
+# SRAM rows from the west, facing each other across the spine's centre channel
+set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set loop_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set rings_per_row 3
+set sram_gap 80.0
+set sram_channel 80.0
+set sram_east_clearance 500.0
+
+# Pins
+set pin_layer Metal5
+set pin_pitch 2.52
+set pin_track 0.42
+set pin_gap 20.0
+set west_pins_above_keepout {
+  core_clk core_rst_n sample_clk sample_rst_n sample_i* sample_q*
+}
+set west_pins_spine {
+  scan_en test_mode scan_in* scan_out*
+}
+set east_pins_spine {
+  hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp
+  irq_epoch irq_spoof
+}
+
+# Power grid
+set grid_rail_width 0.44
+set grid_tm1_width 4.0
+set grid_tm1_pitch 75.6
+set grid_tm1_offset 20.0
+set grid_tm2_width 10.0
+set grid_tm2_pitch 100.0
+set grid_tm2_offset 30.0
+set grid_sram_m5_width 4.0
+set grid_sram_m5_pitch 20.0
+
+# Scan
+set scan_enable_port scan_en
+# chain index, clock; chains 0 to 15 are the partitions', wired through in the netlist
+set scan_chains {
+  {16 core_clk}
+  {17 core_clk}
+  {18 sample_clk}
+  {19 hclk}
+}
+set partition_chain_count 16
+set synchronizer_first_stage {*.meta*}
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Clock tree
+# The core clock's trunk and H are placed by the clock tree stage itself; the tree builder builds only
+# the nets below their taps. Leaves drive at most 8 pins, the kit's fanout limit, which binds clock nets too.
+set clock_port core_clk
+# The partitions' clock pin, and the clock that reaches it
+set block_clock_pin clk
+set block_clock core_clk
+set clock_gate_cell sg13g2_slgcp_1
+set trunk_cell sg13g2_buf_16
+set trunk_spacing 450.0
+set trunk_edge_gap 4.0
+set tap_cell sg13g2_buf_8
+set sram_tap_cell sg13g2_buf_4
+set cts_cluster_size 8
+set cts_max_skew 0.1
+# The SRAM clock pins take the clock this much ahead of the flops at the slow corner, which covers most
+# of the 1.0 ns of hold that the SRAM inputs need there.
+set sram_clock_pin ?_CLK
+set sram_clock_lead 0.8
+# Delay cells that balance the taps, longest first, each with its delay in a chain at the slow corner
+set pad_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.10}
+
+# Timing repair, from the clock tree on
+# The clock tree stage repairs setup with a margin, since the long nets of the crowded centre channel come
+# out several tenths of a nanosecond slower once global routing leads them round it. Hold keeps a wider
+# margin than the partition's, because extraction took up to 0.03 ns more from the top's short paths
+# than their global routes had foretold.
+set timing_corners {slow fast}
+set setup_slack_margin 0.3
+set hold_slack_margin 0.15
+
+# Global route
+# The top's cells crowd the narrow centre channel, where the partition's wide reserves on Metal2 and Metal3
+# overflowed 8,000 tracks at placement; these leave the channel routable.
+set route_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# The trunk, H and spine keep to Metal5 and TopMetal1. On any layer, the data wires that cross the loop SRAMs
+# on TopMetal1 pushed the east legs of the H round the SRAMs' east end, 1.2 mm further than the west legs.
+set clock_route_layers Metal5-TopMetal1
+# Sign-off extracts vias at ten times the platform's resistance, which slowed the edges of long reset and
+# SRAM output nets past their limits where the partition's margins had left them in hand. The repair
+# therefore keeps half of each slew limit and 30% of each load limit in hand.
+set slew_margin 50
+set cap_margin 30
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed route
+# Plain fillers only, since the kit's decap cells break its Metal1 spacing rule (M1.b).
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set route_seed 1
