@@ -72,9 +72,9 @@ check pin_layers [expr {[llength $misplaced] == 0}] \
   "signal pins up to $top_layer, supply pins on $top_supply_layer; wrong: [lrange $misplaced 0 9]"
 
 # Utilization
-# Partition utilization counts the synthesized cells, with flops at their scan twins, and the SRAMs
-# over the core. Placement drops and adds buffers, so the cells come from the netlist; the placed
-# figure is shown beside it.
+# Partition utilization counts the synthesized cells, with flops at their scan twins and the growth that
+# layout adds, and the SRAMs over the core. Placement drops and adds buffers, so the cells come from the
+# netlist; the placed figure is shown beside it.
 if {$design eq "vpt_part"} {
   set planned 0.0
   set netlist [open $::env(NETLIST)]
@@ -86,9 +86,14 @@ if {$design eq "vpt_part"} {
       set master_name [dict get $scan_twins $master_name]
     }
     set master [[ord::get_db] findMaster $master_name]
-    if {$master ne "NULL"} {
-      set planned [expr {$planned + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {$master eq "NULL"} {
+      continue
     }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {![$master isBlock]} {
+      set area [expr {$area * $layout_growth}]
+    }
+    set planned [expr {$planned + $area}]
   }
   close $netlist
   set placed 0.0
@@ -100,7 +105,7 @@ if {$design eq "vpt_part"} {
   set planned [expr {100 * $planned / $core_area}]
   set placed [expr {100 * $placed / $core_area}]
   check utilization [expr {abs($planned - 53.0) <= 1.0}] \
-    [format "%.1f%% of the core from the netlist (target 53 +/- 1), %.1f%% as placed" $planned $placed]
+    [format "%.1f%% of the core from the netlist after layout growth (target 53 +/- 1), %.1f%% as placed" $planned $placed]
 }
 
 # Outline

@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
+set cell_area [expr {$cell_area * $layout_growth}]
 set core_height [expr {sqrt(($cell_area + $sram_area) / $core_utilization * $core_aspect)}]
 set rows [expr {round($core_height / $row_height)}]
-puts [format "Core area %.0f um2 for %.0f um2 of cells and %.0f um2 of SRAM" \
+puts [format "Core area %.0f um2 for %.0f um2 of cells after layout and %.0f um2 of SRAM" \
   [expr {($cell_area + $sram_area) / $core_utilization}] $cell_area $sram_area]
 
 # Die of exactly twice its height

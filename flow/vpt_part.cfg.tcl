@@ -9,7 +9,11 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 
 # Floorplan
+# The target is the utilization of the finished layout. The clock tree, timing repair, the scan-enable tree,
+# hold cells and antenna diodes added 6.5% to the synthesized cell area in the first routed partition, so
+# the core is sized for the cells as they stand after layout.
 set core_utilization 0.53
+set layout_growth 1.065
 set core_aspect 0.5
 set core_margin_rows 1
 set core_margin_sites 13
