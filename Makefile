@@ -35,7 +35,7 @@ PLACED_STAGE := 5_dpl
 PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 
 .PHONY: all synth synth-part synth-top bench eqcheck test-eqcheck check-placed test-check-placed signoff-early ci \
-  signoff validate clean
+  signoff own-checks validate clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -128,9 +128,18 @@ ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck 
   check-floorplan test-check-floorplan
 
 # Sign-off of both levels from a clean build, the partition first
+# Both levels run whole even when the first fails, then the project's own checks of what sign-off does
+# not judge; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
-	$(SIGNOFF_RUN) signoff/vpt_part.toml
-	$(SIGNOFF_RUN) signoff/vpt_top.toml
+	status=0; \
+	$(SIGNOFF_RUN) signoff/vpt_part.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/vpt_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area \
+  check-floorplan test-check-floorplan
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff)
