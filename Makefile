@@ -131,7 +131,8 @@ ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck 
 # Both levels run whole even when the first fails, then the project's own checks of what sign-off does
 # not judge; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
+PART_VIEWS := $(BUILD)/vpt_part/vpt_part.lef $(foreach corner,slow typ fast,$(BUILD)/vpt_part/vpt_part_$(corner).lib)
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds) $(PART_VIEWS)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vpt_part.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) signoff/vpt_top.toml $(SIGNOFF_FLAGS) || status=1; \
