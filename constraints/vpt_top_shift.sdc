@@ -17,10 +17,10 @@ set scan_budget 24.8
 source [file join [file dirname [info script]] vpt_top_ports.sdc]
 
 # Resets from the tester
-# test_mode bypasses the reset synchronizers, so the tester drives the resets in step with the clocks.
-set_input_delay {*}$core_side -max $scan_budget [get_ports core_rst_n]
-set_input_delay {*}$core_side -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$sample_side -max $scan_budget [get_ports sample_rst_n]
-set_input_delay {*}$sample_side -min 0.0 [get_ports sample_rst_n]
+# test_mode bypasses the reset synchronizers, so core_rst_n and sample_rst_n reach registers of every clock
+# domain straight from their ports. The tester holds them still while it shifts, so we bound them like
+# asynchronous inputs, as in functional mode, and drop their removal check.
+set_max_delay 8.70 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]
 
 source [file join [file dirname [info script]] vpt_top_crossings.sdc]

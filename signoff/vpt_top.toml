@@ -91,6 +91,12 @@ from = ["u_ahb_slave.host_req", "u_host_bridge.host_ack"]
 reason = "request and acknowledge of the four-phase handshake between hclk and core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_release.q"]
+to = ["u_ahb_slave.u_core_sync.meta*"]
+reason = "the core-ready flag, which is the synchronized core reset, into the AHB slave's two-flop synchronizer on hclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset.u_release.q", "u_host_bridge.core_ready", "u_sample_fifo.u_sample_reset_sync.q"]
 reason = "the synchronized core reset into the sample side of the FIFO and, as the core-ready flag, into hclk; the sample reset level back into sample_clk as the read side's ready flag"
@@ -115,3 +121,10 @@ reason = "address, data and direction that the AHB slave holds while its request
 scheme = "qualified"
 from = ["u_host_bridge.host_rdata"]
 reason = "read data that the bridge holds while it acknowledges; the slave takes it on the synchronized acknowledge"
+
+# AHB transfer type
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ are served alike, so htrans[1] alone decides"
+
