@@ -98,8 +98,8 @@ reason = "the core-ready flag, which is the synchronized core reset, into the AH
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.u_release.q", "u_host_bridge.core_ready", "u_sample_fifo.u_sample_reset_sync.q"]
-reason = "the synchronized core reset into the sample side of the FIFO and, as the core-ready flag, into hclk; the sample reset level back into sample_clk as the read side's ready flag"
+from = ["u_core_reset.u_release.q", "u_sample_fifo.u_sample_reset_sync.q"]
+reason = "the synchronized core reset into the sample side of the FIFO; the sample reset level back into sample_clk as the read side's ready flag"
 
 [[crossing]]
 scheme = "reset"
