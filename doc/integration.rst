@@ -54,32 +54,32 @@ registers, chip integration balances its own flops that face the block to the
 block's mean latency of that clock. For ``core_clk`` these are the flops that
 capture ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch
 flops, and for ``hclk`` the AHB-Lite master's. The mean latencies at both corners
-come from the flat timing run on the extracted layout of both levels. That run is
-planned and has not been made, so the tables below name what it will give and hold
-no figures yet.
+come from the flat clock measurement of run r07 on the extracted layout of both
+levels (``make clock-table``, build/checks/clock_table.rst).
 
 ============== ====== ============================================
 Clock          Corner Mean latency at the block's registers (ns)
 ============== ====== ============================================
-``core_clk``   slow   planned
-``core_clk``   fast   planned
-``sample_clk`` slow   planned
-``sample_clk`` fast   planned
-``hclk``       slow   planned
-``hclk``       fast   planned
+``core_clk``   slow   2.907
+``core_clk``   fast   1.277
+``sample_clk`` slow   0.789
+``sample_clk`` fast   0.355
+``hclk``       slow   0.597
+``hclk``       fast   0.243
 ============== ====== ============================================
 
-The same run gives the insertion delay at each partition clock port and each SRAM
+The ``core_clk`` figure is the mean over the 13,265 flops of both levels (2.995 ns at
+the top's own flops and 2.883 ns in the partitions, at slow). The same run gives the insertion delay at each partition clock port and each SRAM
 clock pin, at both corners. Each ring SRAM has two clock pins, so the 16 SRAMs have
 22, and with the four partition clock ports the run reports 26 pins a corner.
 
 =========================================================== ===== ====================== ======================
 Pins                                                        Count Insertion at slow (ns) Insertion at fast (ns)
 =========================================================== ===== ====================== ======================
-``clk`` of ``u_part0`` to ``u_part3``                       4     planned                planned
-``A_CLK`` of the context SRAMs, two in each partition       8     planned                planned
-``A_CLK`` and ``B_CLK`` of the six ring SRAMs               12    planned                planned
-``A_CLK`` of the two loop SRAMs                             2     planned                planned
+``clk`` of ``u_part0`` to ``u_part3``                       4     1.621 to 1.634         0.723 to 0.727
+``A_CLK`` of the context SRAMs, two in each partition       8     2.033 to 2.047         0.921 to 0.926
+``A_CLK`` and ``B_CLK`` of the six ring SRAMs               12    2.211 to 2.280         0.959 to 1.003
+``A_CLK`` of the two loop SRAMs                             2     2.128                  0.920
 =========================================================== ===== ====================== ======================
 
 Resets

@@ -313,6 +313,20 @@ synthesized cells take before scan, so the outline grew only from the plan's
 1,436 x 718 um to 1,489.32 x 744.66 um although the cell count is 1.5 times the
 estimate.
 
+Run r03 then showed that the clock tree, timing repair, the scan-enable tree, hold
+cells and antenna diodes add 6.5% to the cell area, which took the finished partition
+to 55.07%. The floorplan stage therefore multiplies the cell area by 1.065 before it
+divides by 0.53, so that the finished layout, not the netlist, lands on the target.
+With the netlist of r01 that gives, in the release run r07:
+
+::
+
+    cells after layout   387,730 x 1.065 = 412,932 um2 (flops at their scan twins)
+    core area            (412,932 + 186,361) / 0.53 = 1,130,743 um2, 1,133,385 um2 in whole rows
+    die                  1,519.56 x 759.78 um = 1,154,531 um2
+
+The partition is 3.9% larger than in r02 and 5.8% wider than the plan's 1,436 um.
+
 Two context SRAMs side by side would need 2 x 784.48 = 1,569 um, more than the
 partition's width, so they are stacked face to face at the north-centre. The upper
 one faces south and the lower one is mirrored to face north, with an 80 um channel
@@ -468,3 +482,21 @@ ring read to every lane input                       4 core cycles at most, equal
 epoch work                                          115,000 core cycles
 scan shift                                          20 MHz on every clock
 =================================================== ============================================
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The outlines that 53%
+partition utilization gives with the frozen RTL are these (run r07):
+
+=========== =================================== ================
+Level       Die                                 Die area
+=========== =================================== ================
+vpt_part    1,519.56 x 759.78 um (2:1)          1,154,531 um2
+vpt_top     3,589.11 x 2,392.74 um (3:2)        8,587,807 um2
+=========== =================================== ================
+
+The top's keep-out is 478.5 um on a side and its spine 833 um tall. A later change to
+the RTL needs a reason from a report, a review or a failing test, and is recorded
+with it in runs/.
+
