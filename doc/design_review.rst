@@ -9,8 +9,8 @@ in the Valerian-VPT specification or the Valerian-VPT interface specification.
 The last column names the runs that cover each case. A run named ``test=...`` is a
 run of the self-checking testbench on the RTL at S = 2, and every one named here
 passes.
-The others are layout and sign-off runs. Those marked planned have not been made,
-so those cases are fixed in the design but not yet shown to hold.
+The others are layout and sign-off runs, recorded in runs/ (r07 is the release
+build).
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ so those cases are fixed in the design but not yet shown to hold.
        shifted chain data into the scan enables and broke every chain in shift.
      - high
      - ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` are buffered only.
-     - scan shift simulation of every chain (planned)
+     - scan shift simulation of all 20 chains and the scan-path rule check (r07, pass)
    * - R8
      - A software write to an enabled slot was lost to the write-back or the loop
        update, or a half-written record ran with new and old fields.
@@ -99,8 +99,8 @@ so those cases are fixed in the design but not yet shown to hold.
      - medium
      - Taps about 0.8 ns early at slow and 0.4 ns at fast, with a delay cell where
        a pin still lacks hold.
-     - flat hold into every SRAM input at both corners, hold-buffer area per level
-       (planned)
+     - flat hold into every SRAM input at both corners (r07: +0.037 ns worst flat
+       hold), hold-buffer area 1.14% and 2.23% (r07)
    * - R11
      - The top's grid never crossed the top SRAMs' Metal4 supply pins, and about 440
        link wires a row had to cross the SRAM rows on TopMetal1.
@@ -108,15 +108,16 @@ so those cases are fixed in the design but not yet shown to hold.
      - Metal5 stripes over the top SRAMs. Context and correlation links run along
        the interface bands, so only the replay stream, clock, reset and scan cross
        a row.
-     - power grid check and global route of the top (planned)
+     - sign-off grid check of both levels (r07, pass); the top's global route still
+       overflows 908 edges, 396 on TopMetal1 (r07), and routes with no router marker
    * - R12
      - The interrupt outputs seemed to miss their 4.3 ns output delay by 0.84 ns,
        counted from the clock port.
      - none
      - Not a fault. Port budgets count from the mean clock arrival at the registers,
        and the integration notes give the mean core clock latency.
-     - sign-off timing of ``irq_*`` at slow and fast, insertion-delay table
-       (planned)
+     - sign-off timing of ``irq_*`` in func at slow and fast (r07, pass) and the
+       insertion-delay table of the integration notes (r07)
    * - S1
      - A single data sign per epoch fails when the navigation bit changes inside
        the epoch.
