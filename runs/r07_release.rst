@@ -38,9 +38,10 @@ exceptions, levels, goals among them). Failed:
   by the reset entry): both fixed in the configuration and seen to pass in an
   ``--only crossings,structure`` run on the same layout.
 - electrical: 55 AHB input ports meet logic with no buffer between.
-- lvs: RM_IHPSG13_1P_512x64_c2_bm_bist and vpt_part differ from their own GDS files,
-  because the merge keeps SRAM inner cells that share a name between SRAM sizes apart
-  under a second name.
+- lvs: RM_IHPSG13_1P_512x64_c2_bm_bist and vpt_part differ from their own GDS files.
+  The merge renames inner cells that the partition's layout brings a second time and
+  then rejoins those equal to the kit's; that rejoining is where the copies part from
+  their own GDS, and no corrected merge has been through LVS yet.
 - gatesim: 15 of 22 netlist runs fail from random start states (synthesized netlist,
   seed 2: a context-window transfer at 0x6800 still waits after 4,001 hclk cycles;
   routed netlist: no epoch-done interrupt in time). The RTL bench passes. The cause is

@@ -18,7 +18,8 @@ does not. Its open items stand in `signoff/pending` with their figures:
   shift timing passes, but the top's sign-off has not been repeated;
 - 55 AHB input ports have no buffer before their logic;
 - LVS finds the merged GDS's copies of the 512x64 SRAM and of the partition differing from
-  their own GDS, because SRAM inner cells that share a name are kept apart by renaming;
+  their own GDS; the fault lies in how the GDS merge rejoins inner cells that the partition
+  brings a second time;
 - the top's DRC deck run had not finished.
 
 Weaknesses found along the way are listed in the run records: three surviving mutants with
