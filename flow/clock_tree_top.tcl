@@ -405,8 +405,12 @@ estimate_parasitics -global_routing
 report_scene_slacks $timing_corners
 report_clock_arrivals $timing_corners
 
-# Setup, then hold at both corners
+# Long wires, setup, then hold at both corners
+# A net that crosses an SRAM row can come out of detailed routing at three times its global route, once
+# TopMetal1 over the row is full, and a weak driver then misses its slew limit. We buffer every net at a
+# length limit first, so that each such crossing has a driver sized for it.
 global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_slack_margin

@@ -42,19 +42,31 @@ if missing:
 def content(cell):
     shapes = [(layout.get_info(index).to_s(), str(shape))
               for index in layout.layer_indexes() for shape in cell.shapes(index).each()]
-    instances = [(layout.cell(inst.cell_index).name, str(inst.cplx_trans), inst.size()) for inst in cell.each_inst()]
+    instances = [(layout.cell(inst.cell_index).name, str(inst.cplx_trans), inst.na, inst.nb, str(inst.a), str(inst.b))
+                 for inst in cell.each_inst()]
     return sorted(shapes), sorted(instances)
+
+
+# An edit of one instance can spoil the cell's other instance references, so each parent's instances are
+# taken as copies and put back.
+def join(copy, original):
+    for parent_index in list(copy.each_parent_cell()):
+        parent = layout.cell(parent_index)
+        instances = [(inst.cell_inst.dup(), inst.prop_id) for inst in parent.each_inst()]
+        parent.clear_insts()
+        for array, properties in instances:
+            if array.cell_index == copy.cell_index():
+                array.cell_index = original.cell_index()
+            parent.insert(array, properties)
+    layout.delete_cell(copy.cell_index())
 
 
 joined = 0
 for cell in list(layout.each_cell()):
     base = layout.cell(cell.name.split("$")[0])
-    if "$" not in cell.name or base is None or content(base) != content(cell):
-        continue
-    for parent in list(cell.each_parent_inst()):
-        parent.inst().cell_index = base.cell_index()
-    layout.delete_cell(cell.cell_index())
-    joined += 1
+    if "$" in cell.name and base is not None and content(base) == content(cell):
+        join(cell, base)
+        joined += 1
 
 layout.write(gds_path)
 print("merge_gds: wrote %s, top cell %s, %d instances of %d cells, %d copies of cells joined"

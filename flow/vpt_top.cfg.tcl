@@ -118,6 +118,7 @@ set pad_cells {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 
 set timing_corners {slow fast}
 set setup_slack_margin 0.3
 set hold_slack_margin 0.15
+set max_wire_length 800.0
 
 # Global route
 # The top's cells crowd the narrow centre channel, where the partition's wide reserves on Metal2 and Metal3
