@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline frozen with the RTL: 1,519.56 x 759.78 um, 53% utilization of the finished layout
+[[goal]]
+figure = "die_area_um2"
+max = 1155000

@@ -121,3 +121,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_epoch_cycles"
 max = 115000
+
+# Outline frozen with the RTL: 3,589.11 x 2,392.74 um (3:2), set by the partitions, keep-out and spine
+[[goal]]
+figure = "die_area_um2"
+max = 8590000
