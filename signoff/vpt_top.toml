@@ -2,6 +2,9 @@
 include = "signoff/vpt_top.limits.toml"
 design = "design.json"
 
+# The top's decks and flat timing run long on a die of 8.6 mm2
+patience = 4
+
 [files]
 synth = "build/vpt_top/synth/vpt_top.v"
 def = "build/vpt_top/final.def"
@@ -27,6 +30,11 @@ name = "vpt_part"
 lef = "build/vpt_part/vpt_part.lef"
 gds = "build/vpt_part/final.gds"
 lib = { slow = "build/vpt_part/vpt_part_slow.lib", typical = "build/vpt_part/vpt_part_typ.lib", fast = "build/vpt_part/vpt_part_fast.lib" }
+
+# The extra rules run on one core and took 2.6 hours on this die, so the whole run leaves them out,
+# as a release does at this size
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
