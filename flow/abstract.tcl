@@ -1,23 +1,14 @@
-# Abstract and timing view of the partition at one corner, for the level above, from its routed layout
-# once that exists and from its placement before
+# Abstract and timing view of the routed partition at one corner, for the level above
 # Each corner needs a session of its own, or the fast view takes the slow corner's clock-to-output times.
 
 # The port drivers stay out of the view, or every arc would carry the driver's delay into the top.
 set no_port_drivers 1
-set routed [file exists $::env(RESULTS_DIR)/final.odb]
-if {$routed} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 
-if {$routed} {
-  load_stage final
-  set_propagated_clock [all_clocks]
-  read_spef $results/final.spef
-} else {
-  load_stage 5_dpl
-  estimate_parasitics -placement
-}
+load_stage final
+set_propagated_clock [all_clocks]
+read_spef $results/final.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

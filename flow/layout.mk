@@ -54,11 +54,11 @@ endef
 
 $(eval $(call gds_merge,vpt_part,$(CELL_LEFS) $(call sram_lef,$(CONTEXT_SRAM)),$(CELL_GDS) $(call sram_gds,$(CONTEXT_SRAM))))
 
-# Abstract and timing views of the partition, for the top, one session a corner
-# They come from the routed layout where it exists, and from the placed one before, so the top can start early.
+# Abstract and timing views of the routed partition, for the top, one session a corner
+# The top's clock tree balances to the partition's own tree, so a placed view without one would not serve.
 build/vpt_part/vpt_part.lef: build/vpt_part/vpt_part_slow.lib
 
-build/vpt_part/vpt_part_%.lib: build/vpt_part/5_dpl.odb $(wildcard build/vpt_part/final.odb) flow/abstract.tcl
+build/vpt_part/vpt_part_%.lib: build/vpt_part/final.odb flow/abstract.tcl
 	$(call layout_env,vpt_part) CORNER=$* $(PLACE_AND_ROUTE) flow/abstract.tcl > build/vpt_part/abstract_$*.log 2>&1 \
 	  || (tail -30 build/vpt_part/abstract_$*.log; exit 1)
 
