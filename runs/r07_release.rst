@@ -24,6 +24,13 @@ router violations, DRC, LVS         0, pass, pass
 power on the workload               13.98 mW
 =================================== ====================== =====================
 
+The partition's global route ends with 6 tracks of overflow on 5 edges, as in r03. An
+earlier row of the run table gave 294: that figure is the router's count after the
+incremental reroute of the nets that hold repair touched and before its passes round the
+congestion (GRT-0752 in 7_grt.log), not the final congestion report, which the table now
+quotes. The resize itself moved no congestion, since the core grew by 3.9% for the same
+cells.
+
 vpt_top: SIGNOFF FAIL, 23 checks passed (bench, coverage, mutants, equiv, rtl, macros,
 grid, routing with no router marker, antenna, power, ir, clocks, constrained, sdc,
 exceptions, levels, goals among them). Failed:

@@ -14,6 +14,6 @@ r02 vpt_top  placement     +0.210 / 0                 n/a                       
 r03 vpt_part GDS, sign-off +0.911 / 0                 +0.120                    6        0                55.07%                core resized for layout growth
 r05 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   limits run added; mutants 28 of 30
 r06 both     flat timing   +0.107 / 0                 +0.007 func, -2.154 shift n/a      n/a              n/a                   crossings bounded in shift
-r07 vpt_part GDS, sign-off +1.381 / 0                 +0.136                    294      0                53.08%                SIGNOFF PASS
+r07 vpt_part GDS, sign-off +1.381 / 0                 +0.136                    6        0                53.08%                SIGNOFF PASS
 r07 vpt_top  GDS, sign-off +0.100 / 0 (global routes) +0.098                    908      0 (deck not run) 3,589 x 2,393 um      FAIL: gatesim, shift slack, port buffers, LVS macro GDS
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
