@@ -227,6 +227,35 @@ proc report_clock_arrivals {scenes} {
   }
 }
 
+# Names of the signal ports, clock inputs aside, whose net meets a cell that is neither a buffer nor an
+# inverter, as sign-off's electrical check finds them; macros, blocks and cells without arcs do not count
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set view [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if {[$master isBlock] || $view eq "" || [$view is_buffer] || [$view is_inverter]
+          || ![llength [$view timing_arc_sets]]} {
+        continue
+      }
+      lappend found [$bterm getName]
+      break
+    }
+  }
+  return $found
+}
+
 # Routing layers, and the share of each layer that global routing leaves to detailed routing
 # A level may keep the nets of its clock trunks to a range of its own.
 proc set_global_route_layers {} {

@@ -1,7 +1,29 @@
-# Electrical repair and detailed placement
+# Port buffers, electrical repair and detailed placement
 
 source $::env(FLOW_DIR)/common.tcl
 load_stage 4_gpl
+
+# Port buffers
+# Every port that switches meets a buffer of its own, placed at the pin, so that the outside sees one
+# known load and drive. buffer_ports leaves out clock inputs, which their trees buffer, and it also
+# passes over inout ports and inputs under case analysis; such ports get a buffer by insert_buffer.
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+buffer_ports -buffer_cell $port_buffer_cell
+set port_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set late_buffers 0
+foreach port [unbuffered_ports] {
+  set name [string map {[ _ ] _} $port]
+  insert_buffer -net [get_nets [[[$block findBTerm $port] getNet] getName]] -buffer_cell $port_buffer_cell \
+    -buffer_name port_buffer_$name -net_name port_buffer_${name}_net
+  incr late_buffers
+}
+set left [unbuffered_ports]
+puts [format "Port buffers: %d by buffer_ports, %d by insert_buffer, %d ports still meet logic" \
+  $port_buffers $late_buffers [llength $left]]
+foreach port $left {
+  puts "Port without a buffer: $port"
+}
 
 estimate_parasitics -placement
 repair_design

@@ -53,6 +53,9 @@ set scan_chains {
 }
 set synchronizer_first_stage {*.meta*}
 
+# Port buffers
+set port_buffer_cell sg13g2_buf_2
+
 # Placement
 set place_density 0.62
 set place_seed 1
