@@ -8,7 +8,8 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage final
 set_propagated_clock [all_clocks]
-read_spef $results/final.spef
+# The view of a corner takes that corner's wire capacitance, as sign-off times the partition.
+read_corner_parasitics final [list $corner]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

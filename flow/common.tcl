@@ -20,6 +20,8 @@ set scan_twins {
 }
 
 # Liberty of one corner: slow for the layout stages, any of the three for a partition's timing views
+# The standard cells come from the platform's Liberty, as sign-off times them. The kit's newer release of
+# the same cells, which synthesis reads, timed long paths about 1% slower, 0.1 ns at the top's worst.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
@@ -30,10 +32,13 @@ set corner_files {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# Wire capacitance of each corner against the extracted nominal, as sign-off scales it
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
 # With a list of corners, each corner's Liberty goes into a scene of its own, as the stages from the clock
 # tree on need for repair at slow and fast alike.
 proc read_libraries {{corners {}}} {
-  global kit block_views sram_masters corner corner_files
+  global kit platform block_views sram_masters corner corner_files
   set scene_option {}
   if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -45,7 +50,7 @@ proc read_libraries {{corners {}}} {
       set scene_option [list -corner $name]
     }
     lassign [dict get $corner_files $name] cells srams
-    read_liberty {*}$scene_option $kit/sg13g2_stdcell/lib/$cells.lib
+    read_liberty {*}$scene_option $platform/lib/$cells.lib
     foreach master $sram_masters {
       read_liberty {*}$scene_option $kit/sg13g2_sram/lib/${master}_$srams.lib
     }
@@ -103,6 +108,41 @@ proc save_stage {stage} {
   write_db $results/$stage.odb
   write_def $results/$stage.def
   write_verilog $results/$stage.v
+}
+
+# Extracts a saved stage from its DEF in a session of OpenROAD, which writes STAGE.spef at nominal
+# capacitance and STAGE_CORNER.spef for every corner, and reads those of the session's corners
+# The router's own extraction gave 2.5% more capacitance than sign-off's, and 0.1 ns more delay on the
+# top's worst path, so the stages that time the routed layout take sign-off's extraction instead.
+proc extract_corners {stage corners} {
+  global flow_dir
+  set ::env(STAGE) $stage
+  exec $::env(OPENROAD_EXE) -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  read_routed_parasitics $stage $corners
+}
+
+# Extracted parasitics of a stage at each corner, and the port budgets taken again from the clock
+# arrivals that they give. The budgets count from the register nearest the mean arrival, which
+# load_stage chose before any wire was timed; that choice put the top's scan inputs 0.12 ns late and
+# their hold 0.07 ns better than sign-off found. The files are read once more, as sign-off does, since
+# the timer keeps the reduced nets that the budgets' arrivals were taken on.
+proc read_routed_parasitics {stage corners} {
+  read_corner_parasitics $stage $corners
+  read_constraints
+  set_propagated_clock [all_clocks]
+  read_corner_parasitics $stage $corners
+}
+
+# With one corner in the session, its file is read for all scenes.
+proc read_corner_parasitics {stage corners} {
+  global results
+  if {[llength $corners] == 1} {
+    read_spef $results/${stage}_[lindex $corners 0].spef
+    return
+  }
+  foreach name $corners {
+    read_spef -corner $name $results/${stage}_$name.spef
+  }
 }
 
 # Clock arrival at a pin in one scene for the clock's rising edge, midway between early and late, as the

@@ -16,18 +16,13 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -or_seed $route_seed -output_drc $results/8_drt_drc.rpt -verbose 1
 check_antennas
 
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
+save_stage final
 
 # Router's rule check of the finished layout
 drt::check_drc -output_file $results/final_drc.rpt
 
 # Timing on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+extract_corners final $timing_corners
 report_scene_slacks $timing_corners
 report_clock_arrivals $timing_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -13,7 +13,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 # Settings that every stage of a level reads
 layout_env = DESIGN_NAME=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build \
   RESULTS_DIR=$(CURDIR)/build/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
-  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) LIMITS_FILE=signoff/$(1).limits.toml
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PNR_THREADS) LIMITS_FILE=signoff/$(1).limits.toml \
+  OPENROAD_EXE=$(OPENROAD)
 
 # One stage: LEVEL, STAGE, SCRIPT, INPUTS; its log stays beside the database
 define layout_stage
@@ -30,7 +31,7 @@ $(eval $(call layout_stage,vpt_part,4_gpl,global_place,build/vpt_part/3_scan.odb
 $(eval $(call layout_stage,vpt_part,5_dpl,detail_place,build/vpt_part/4_gpl.odb))
 $(eval $(call layout_stage,vpt_part,6_cts,clock_tree,build/vpt_part/5_dpl.odb))
 $(eval $(call layout_stage,vpt_part,7_grt,global_route,build/vpt_part/6_cts.odb))
-$(eval $(call layout_stage,vpt_part,final,detail_route,build/vpt_part/7_grt.odb))
+$(eval $(call layout_stage,vpt_part,final,detail_route,build/vpt_part/7_grt.odb flow/extract.tcl))
 
 # Figures of the routing stages, from their logs
 route-vpt_part: build/vpt_part/final.gds
@@ -71,7 +72,7 @@ $(eval $(call layout_stage,vpt_top,5_dpl,detail_place,build/vpt_top/4_gpl.odb))
 TOP_CLOCK_INPUTS := build/vpt_top/5_dpl.odb $(foreach corner,slow fast,build/vpt_part/vpt_part_$(corner).lib)
 $(eval $(call layout_stage,vpt_top,6_cts,clock_tree_top,$(TOP_CLOCK_INPUTS)))
 $(eval $(call layout_stage,vpt_top,7_grt,global_route,build/vpt_top/6_cts.odb))
-$(eval $(call layout_stage,vpt_top,final,detail_route,build/vpt_top/7_grt.odb))
+$(eval $(call layout_stage,vpt_top,final,detail_route,build/vpt_top/7_grt.odb flow/extract.tcl))
 
 # GDS of the top, with each partition's own routed layout
 # The stream reads LEF views relative to the DEF's folder, so the partition's views go by full path.
