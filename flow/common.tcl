@@ -319,6 +319,67 @@ proc report_scene_slacks {scenes} {
   }
 }
 
+# Pins of every net and place of every instance, to tell later which nets a repair touched
+proc layout_snapshot {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [list $nets $places]
+}
+
+# Signal nets that are new, joined other pins, or reach an instance that moved or changed its cell
+proc touched_nets {snapshot} {
+  lassign $snapshot nets places
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+      if {$changed || ![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne $place} {
+        set changed 1
+        break
+      }
+    }
+    if {$changed} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+# Legalizes the cells that a repair added or resized, fills the rows again, and routes the nets that it
+# touched afresh, the rest staying as routed. A global route session must have been opened ahead of the
+# repair (global_route -start_incremental).
+proc route_changes {snapshot} {
+  global fill_cells route_seed results
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  set touched [touched_nets $snapshot]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again: [llength $touched]"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $route_seed -verbose 1
+  check_antennas
+}
+
 # Names of all instances, to tell later which cells a step added
 proc instance_names {} {
   set names {}

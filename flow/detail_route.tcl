@@ -1,4 +1,4 @@
-# Filler cells, detailed route, and the final database with its timing on extracted parasitics
+# Filler cells, detailed route, and timing of the routed layout on extracted parasitics
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
@@ -13,16 +13,13 @@ check_placement -verbose
 
 # Detailed route
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -or_seed $route_seed -output_drc $results/8_drt_drc.rpt -verbose 1
+  -or_seed $route_seed -output_drc $results/8_route_drc.rpt -verbose 1
 check_antennas
 
-save_stage final
-
-# Router's rule check of the finished layout
-drt::check_drc -output_file $results/final_drc.rpt
+save_stage 8_route
 
 # Timing on extracted parasitics
-extract_corners final $timing_corners
+extract_corners 8_route $timing_corners
 report_scene_slacks $timing_corners
 report_clock_arrivals $timing_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators

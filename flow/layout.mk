@@ -31,12 +31,14 @@ $(eval $(call layout_stage,vpt_part,4_gpl,global_place,build/vpt_part/3_scan.odb
 $(eval $(call layout_stage,vpt_part,5_dpl,detail_place,build/vpt_part/4_gpl.odb))
 $(eval $(call layout_stage,vpt_part,6_cts,clock_tree,build/vpt_part/5_dpl.odb))
 $(eval $(call layout_stage,vpt_part,7_grt,global_route,build/vpt_part/6_cts.odb))
-$(eval $(call layout_stage,vpt_part,final,detail_route,build/vpt_part/7_grt.odb flow/extract.tcl))
+$(eval $(call layout_stage,vpt_part,8_route,detail_route,build/vpt_part/7_grt.odb flow/extract.tcl))
+$(eval $(call layout_stage,vpt_part,9_repair,route_repair,build/vpt_part/8_route.odb flow/extract.tcl))
+$(eval $(call layout_stage,vpt_part,final,eco,build/vpt_part/9_repair.odb flow/extract.tcl))
 
 # Figures of the routing stages, from their logs
 route-vpt_part: build/vpt_part/final.gds
-	grep -hE '^(SRAM clock|Slack at|Clock arrival|Hold cells|Design area)' \
-	  $(foreach stage,6_cts 7_grt final,build/vpt_part/$(stage).log)
+	grep -hE '^(SRAM clock|Port buffers|Slack at|Clock arrival|Hold cells|ECO|Design area)' \
+	  $(foreach stage,5_dpl 6_cts 7_grt 8_route 9_repair final,build/vpt_part/$(stage).log)
 	grep -A10 'GRT-0096' build/vpt_part/7_grt.log; grep -h 'check_drc' build/vpt_part/final.log
 
 # GDS of a routed level: LEVEL, LEF views, cell and macro layouts
@@ -72,7 +74,9 @@ $(eval $(call layout_stage,vpt_top,5_dpl,detail_place,build/vpt_top/4_gpl.odb))
 TOP_CLOCK_INPUTS := build/vpt_top/5_dpl.odb $(foreach corner,slow fast,build/vpt_part/vpt_part_$(corner).lib)
 $(eval $(call layout_stage,vpt_top,6_cts,clock_tree_top,$(TOP_CLOCK_INPUTS)))
 $(eval $(call layout_stage,vpt_top,7_grt,global_route,build/vpt_top/6_cts.odb))
-$(eval $(call layout_stage,vpt_top,final,detail_route,build/vpt_top/7_grt.odb flow/extract.tcl))
+$(eval $(call layout_stage,vpt_top,8_route,detail_route,build/vpt_top/7_grt.odb flow/extract.tcl))
+$(eval $(call layout_stage,vpt_top,9_repair,route_repair,build/vpt_top/8_route.odb flow/extract.tcl))
+$(eval $(call layout_stage,vpt_top,final,eco,build/vpt_top/9_repair.odb flow/extract.tcl))
 
 # GDS of the top, with each partition's own routed layout
 # The stream reads LEF views relative to the DEF's folder, so the partition's views go by full path.
@@ -82,8 +86,8 @@ build/vpt_top/final.gds: build/vpt_part/final.gds
 
 # Figures of the top's routing stages, from their logs
 route-vpt_top: build/vpt_top/final.gds runs/vpt_top_routed.png
-	grep -hE '^(Core clock|Antenna diodes|Scan enable|Slack at|Clock arrival|Hold cells|Design area)' \
-	  $(foreach stage,6_cts 7_grt final,build/vpt_top/$(stage).log)
+	grep -hE '^(Port buffers|Core clock|Antenna diodes|Scan enable|Slack at|Clock arrival|Hold cells|ECO|Design area)' \
+	  $(foreach stage,5_dpl 6_cts 7_grt 8_route 9_repair final,build/vpt_top/$(stage).log)
 	grep -A10 'GRT-0096' build/vpt_top/7_grt.log; grep -h 'check_drc' build/vpt_top/final.log
 
 # The DEF and netlist of a stage come with its database, and the routed level's parasitics with its own.

@@ -92,3 +92,12 @@ set antenna_ratio_margin 30
 # Plain fillers only, since the kit's decap cells break its Metal1 spacing rule (M1.b).
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_seed 1
+
+# Repair and ECO on the routed layout
+# Both time the layout on its extracted parasitics, which read within about 0.02 ns of sign-off's, so
+# they keep only that much in hand.
+set routed_setup_margin 0.03
+set routed_hold_margin 0.03
+set eco_rounds 3
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_hold_setup_reserve 0.5
