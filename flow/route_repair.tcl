@@ -11,11 +11,13 @@ estimate_parasitics -placement
 read_routed_parasitics 8_route $timing_corners
 report_scene_slacks $timing_corners
 
-# Setup, then hold
-# Cells stay where they stand, so that only the nets of new and resized cells are routed again.
+# Slew and load limits, setup, then hold
+# The few nets that miss a limit once extracted get buffers; timing repair leaves cells where they stand.
+# Only the nets of new, moved and resized cells are routed again.
 set snapshot [layout_snapshot]
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $routed_setup_margin -skip_cell_moves
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $routed_hold_margin
