@@ -115,12 +115,16 @@ put in 142 delay cells in one round and routed them without violations; endpoint
 the setup slack for a cell stayed at -0.011 ns. With the setup uncertainty at 0.55 ns it
 resized one cell and closed the miss.
 
-Not run
--------
+Other checks, and what was not run
+----------------------------------
+
+The project's flat checks passed on the r09 layouts, on sign-off's extraction of both
+levels: setup +0.389 ns and hold +0.097 ns in func, +1.784 and +0.097 ns in shift, core
+skew 0.402 ns at slow over 13,265 registers (0.294 ns in r07) and largest insertion
+3.222 ns. The placed-partition check, its equivalence check, the early constraint check of
+the placed partition, the floorplan checks and the hold-area check passed too.
 
 The whole sign-off of either level, and with it DRC, LVS, the netlist simulations and the
-record, were not run. Of the project's own checks, the placed-partition check, its
-equivalence check, the floorplan checks and the hold-area check ran and passed; flat
-timing and the clock table did not run. The router's check still lists 13 TopMetal1
-spacing faults among cells at the top, as in r07. The top's floorplan and its congestion
+record, was not run, nor were the scan shift and four-state simulations. The router's
+check still lists 13 TopMetal1 spacing faults among cells at the top, as in r07. The top's floorplan and its congestion
 (1,189 global-route edges over capacity) were left as they stand.
