@@ -121,7 +121,10 @@ Other checks, and what was not run
 The project's flat checks passed on the r09 layouts, on sign-off's extraction of both
 levels: setup +0.389 ns and hold +0.097 ns in func, +1.784 and +0.097 ns in shift, core
 skew 0.402 ns at slow over 13,265 registers (0.294 ns in r07) and largest insertion
-3.222 ns. The placed-partition check, its equivalence check, the early constraint check of
+3.222 ns. The skew grew because the partition's own tree, timed on sign-off's extraction,
+now reads a spread of 0.260 ns at slow (0.178 ns before), and the top balances its flops
+to the longest clock path of the partition's view, 0.2 ns after the mean of the partition's
+flops. The placed-partition check, its equivalence check, the early constraint check of
 the placed partition, the floorplan checks and the hold-area check passed too.
 
 The whole sign-off of either level, and with it DRC, LVS, the netlist simulations and the
