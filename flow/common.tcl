@@ -362,7 +362,7 @@ proc touched_nets {snapshot} {
 # touched afresh, the rest staying as routed. A global route session must have been opened ahead of the
 # repair (global_route -start_incremental).
 proc route_changes {snapshot} {
-  global fill_cells route_seed results
+  global fill_cells route_seed
   detailed_placement
   filler_placement $fill_cells
   global_connect
