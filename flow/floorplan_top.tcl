@@ -62,8 +62,9 @@ foreach y [dict values $row_y] {
   create_blockage -region [list [expr {$west_x + $partition_width}] $y $east_x [expr {$y + $partition_height}]]
 }
 
-# Keeps the cells whose unescaped names match one of the patterns inside a box
-proc fence {name box patterns} {
+# Keeps the cells whose unescaped names match one of the patterns inside a box, and any further instances
+# given that belong to no other fence
+proc fence {name box patterns {instances {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -78,6 +79,12 @@ proc fence {name box patterns} {
         incr members
         break
       }
+    }
+  }
+  foreach inst $instances {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
     }
   }
   puts "Fence $name: $members cells in $box"
@@ -106,6 +113,7 @@ foreach inst [instances_of $partition_master] pattern $partition_links {
       [expr {$x1 + $pin_east + $band_margin}] [expr {$y2 + $macro_halo + $band_depth}]]
   }
   fence "band_[$inst getName]" $band [list $pattern]
+  lappend band_boxes $band
 }
 
 # SRAM rows in the spine
@@ -143,6 +151,59 @@ foreach row {0 1} orientation {R0 MX} {
     set x [expr {$x + [microns [$master getWidth]] + $sram_gap}]
   }
 }
+
+# Corridors between the SRAM rows and the partitions
+# Outside the interface bands they take cells only thinly, so that the logic between the links, the loop
+# engine and the host interface settles in the channel and the east end rather than across a row.
+set spine_srams [concat $rings $loops]
+set rows_bottom [tcl::mathfunc::min {*}[lmap inst $spine_srams {lindex [box_of $inst] 1}]]
+set rows_top [tcl::mathfunc::max {*}[lmap inst $spine_srams {lindex [box_of $inst] 3}]]
+set rows_east [tcl::mathfunc::max {*}[lmap inst $spine_srams {lindex [box_of $inst] 2}]]
+foreach {y1 y2} [list $spine_bottom [expr {$rows_bottom - $macro_halo}] [expr {$rows_top + $macro_halo}] $spine_top] {
+  set x1 $margin_x
+  foreach band [lsort -real -index 0 $band_boxes] {
+    lassign $band band_x1 band_y1 band_x2 band_y2
+    if {$band_y1 >= $y1 && $band_y2 <= $y2} {
+      create_blockage -region [list $x1 $y1 $band_x1 $y2] -max_density $corridor_density
+      set x1 $band_x2
+    }
+  }
+  if {$x1 < $rows_east + $macro_halo} {
+    create_blockage -region [list $x1 $y1 [expr {$rows_east + $macro_halo}] $y2] -max_density $corridor_density
+  }
+}
+
+# East end
+# The loop engine, the registers and the host interface fill the east end, where the links along the
+# interface bands reach them without crossing a row. Synthesis keeps module names on registers only, and
+# a fence takes no cells but its own, so the fence also takes every gate on the paths into and out of
+# these registers' data pins. A gate left outside would settle in the spine across a row from them.
+set east_registers {}
+foreach inst [$block getInsts] {
+  set plain [string map {\\ {}} [$inst getName]]
+  foreach pattern $east_end_units {
+    if {[string match $pattern $plain]} {
+      lappend east_registers [$inst getName]
+      break
+    }
+  }
+}
+set data_pins [get_pins -quiet [lmap name $east_registers {string cat $name /D}]]
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set cone {}
+foreach cell [concat [get_fanin -to $data_pins -only_cells -flat] \
+  [get_fanout -from [get_pins -quiet [lmap name $east_registers {string cat $name /Q}]] -only_cells -flat]] {
+  set name [get_full_name $cell]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![dict exists $registers $name] && [[$inst getMaster] getType] eq "CORE"} {
+    dict set cone [$inst getName] $inst
+  }
+}
+fence east_end [list [expr {$rows_east + $macro_halo}] [expr {$spine_bottom + $macro_halo}] \
+  [expr {$margin_x + $sites * $site_width}] [expr {$spine_top - $macro_halo}]] $east_end_units [dict values $cone]
 
 # Sample front end in the corner above the keep-out, next to its pins
 fence front_corner [list $margin_x [expr {$keepout + $keepout_gap}] \
