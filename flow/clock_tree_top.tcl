@@ -224,7 +224,8 @@ dict for {partition sinks} $band_flops {
 }
 
 # Other flops by side of the centre channel and nearest feed
-# Taps of the channel's flops stay in the channel, clear of the SRAMs.
+# Taps of the channel's flops stay in the channel, clear of the SRAMs. The east end's flops form groups of
+# their own, since a tree over flops on both sides of the channel's mouth crowds it with clock nets.
 set regions {}
 foreach iterm $other_flops {
   lassign [pin_place $iterm] x y
@@ -234,6 +235,9 @@ foreach iterm $other_flops {
     set side north
   } else {
     set side channel
+  }
+  if {$x > $row_end} {
+    set side east_$side
   }
   dict lappend regions "$side [[nearest_feed $x] getName]" $iterm
 }

@@ -44,7 +44,7 @@ set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set loop_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set rings_per_row 3
 set sram_gap 80.0
-set sram_channel 80.0
+set sram_channel 110.0
 set sram_east_clearance 500.0
 
 # Pins
