@@ -296,6 +296,7 @@ detailed_placement
 set_max_fanout $cts_cluster_size [current_design]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -no_timing
+join_fences
 set_propagated_clock [all_clocks]
 
 # Mean arrival at the partitions' flops in one scene
@@ -418,6 +419,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_m
 repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_slack_margin
+join_fences
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -250,6 +250,39 @@ proc report_scene_slacks {scenes} {
   }
 }
 
+# Cells that a step put down inside a fence join it. A fence takes no other cells, so without this the
+# buffers that repair and the tree builder add beside their loads would be legalized out of it.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      foreach box [$region getBoundaries] {
+        lappend fences $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {group fence} $fences {
+      lassign $fence x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "Cells joined to the fences they stand in: $joined"
+}
+
 # Names of all instances, to tell later which cells a step added
 proc instance_names {} {
   set names {}

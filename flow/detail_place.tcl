@@ -5,6 +5,7 @@ load_stage 4_gpl
 
 estimate_parasitics -placement
 repair_design
+join_fences
 detailed_placement
 check_placement -verbose
 

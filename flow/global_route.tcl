@@ -17,6 +17,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_slack_margin
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/7_grt_congestion.rpt -verbose
 report_added_cells $before_hold "Hold cells"
