@@ -289,6 +289,7 @@ puts [format "Tap groups: %d, feeds: %d" [dict size $groups] [expr {[llength $fe
 # Trees below the taps, and of the other two clocks from their ports
 set tree_nets [concat [lmap {name group} $groups {dict get $group net}] $gated_nets]
 set tree_nets [lsort -unique [concat [lmap net $tree_nets {$net getName}] sample_clk hclk]]
+join_fences
 detailed_placement
 
 # The tree builder fills each leaf up to the cluster size, but would let a tap drive any number of leaves

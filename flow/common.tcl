@@ -250,8 +250,9 @@ proc report_scene_slacks {scenes} {
   }
 }
 
-# Cells that a step put down inside a fence join it. A fence takes no other cells, so without this the
-# buffers that repair and the tree builder add beside their loads would be legalized out of it.
+# Cells that a step put down inside a fence join it, and so do clock buffers whose sinks all lie in one
+# fence. A fence takes no other cells, so without this the buffers that repair and the tree builder add
+# beside their loads would be legalized out of it, and their nets would run back in.
 proc join_fences {} {
   set block [ord::get_db_block]
   set fences {}
@@ -264,6 +265,7 @@ proc join_fences {} {
     }
   }
   set joined 0
+  set clock_cells {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
@@ -271,16 +273,46 @@ proc join_fences {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
     foreach {group fence} $fences {
       lassign $fence x1 y1 x2 y2
       if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
         $group addInst $inst
         incr joined
+        set inside 1
         break
       }
     }
+    set output [$inst getFirstOutput]
+    if {!$inside && $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+    }
   }
-  puts "Cells joined to the fences they stand in: $joined"
+
+  # Clock buffers join from the leaves up, a level of the tree each round.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach inst $clock_cells {
+      set groups {}
+      foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend groups [[$load getInst] getGroup]
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $inst
+        incr joined
+        set changed 1
+      } else {
+        lappend left $inst
+      }
+    }
+    set clock_cells $left
+  }
+  puts "Cells joined to the fences they stand in or clock: $joined"
 }
 
 # Names of all instances, to tell later which cells a step added
