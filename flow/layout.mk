@@ -102,10 +102,11 @@ handoff-vpt_part: build/vpt_part/final.gds build/vpt_part/final.v build/vpt_part
 
 # Global route of a placed level for its overflow, without saving it
 define congestion
-congestion-$(1): build/$(1)/5_dpl.odb flow/congestion.tcl
+congestion-$(1): build/$(1)/5_dpl.odb flow/congestion.tcl flow/row_crossings.tcl
 	$$(call layout_env,$(1)) $$(PLACE_AND_ROUTE) flow/congestion.tcl > build/$(1)/congestion.log 2>&1 \
 	  || (tail -30 build/$(1)/congestion.log; exit 1)
 	grep -A10 'GRT-0096' build/$(1)/congestion.log; grep 'GRT-9011' build/$(1)/congestion.log
+	grep -A12 '^Row crossings' build/$(1)/congestion.log || true
 endef
 
 $(eval $(call congestion,vpt_part))
