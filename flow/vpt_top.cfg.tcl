@@ -127,8 +127,10 @@ set max_wire_length 800.0
 
 # Global route
 # The top's cells crowd the narrow centre channel, where the partition's wide reserves on Metal2 and Metal3
-# overflowed 8,000 tracks at placement; these leave the channel routable.
-set route_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# overflowed 8,000 tracks at placement; these leave the channel routable. TopMetal1 keeps no reserve: a
+# 7.2 um gcell holds two of its 3.28 um tracks, and a tenth off rounds that down to one, which halved the
+# layer over the SRAM rows. It has no cell pins, so the detailed router needs no room of its own there.
+set route_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 # The trunk, H and spine keep to Metal5 and TopMetal1. On any layer, the data wires that cross the loop SRAMs
 # on TopMetal1 pushed the east legs of the H round the SRAMs' east end, 1.2 mm further than the west legs.
 set clock_route_layers Metal5-TopMetal1
