@@ -202,7 +202,7 @@ foreach cell [concat [get_fanin -to $data_pins -only_cells -flat] \
     dict set cone [$inst getName] $inst
   }
 }
-fence east_end [list [expr {$rows_east + $macro_halo}] [expr {$spine_bottom + $macro_halo}] \
+fence east_end [list [expr {$rows_east + $east_end_gap}] [expr {$spine_bottom + $macro_halo}] \
   [expr {$margin_x + $sites * $site_width}] [expr {$spine_top - $macro_halo}]] $east_end_units [dict values $cone]
 
 # Sample front end in the corner above the keep-out, next to its pins

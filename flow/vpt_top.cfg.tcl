@@ -39,6 +39,9 @@ set band_margin 40.0
 set front_end_units {u_sample_front.*}
 set corridor_density 25
 set east_end_units {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave.* u_pass_seq.*}
+# The east end's fence stands this far from the rows, so that the nets turning out of the channel's mouth
+# have room to climb past the loop SRAMs' corners.
+set east_end_gap 20.0
 # SRAM rows from the west, facing each other across the spine's centre channel
 set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set loop_master RM_IHPSG13_1P_512x64_c2_bm_bist
