@@ -108,8 +108,9 @@ build).
      - Metal5 stripes over the top SRAMs. Context and correlation links run along
        the interface bands, so only the replay stream, clock, reset and scan cross
        a row.
-     - sign-off grid check of both levels (r07, pass); the top's global route still
-       overflows 908 edges, 396 on TopMetal1 (r07), and routes with no router marker
+     - sign-off grid check of both levels (r07, pass); the top's global route has no
+       overflow at the routing stage (r10, 908 edges in r07), about 150 to 190 nets
+       cross a row, and it routes with no router marker
    * - R12
      - The interrupt outputs seemed to miss their 4.3 ns output delay by 0.84 ns,
        counted from the clock port.

@@ -372,16 +372,28 @@ west edge (the core margin and the SRAM halo), so it has
 3,521.07 − 500 − 16.24 − 2,840.95 = 163.88 um to share out as three gaps of about
 55 um between its SRAMs.
 
-The centre channel holds the ring writer and reader and the pass sequencer, and the
-loop engine sits next to the loop SRAMs. The host interface and the rest of the loop
-engine fill the east end of the spine, which has no SRAMs. The spine's edges are the
+The centre channel holds the ring writer and reader, the sample FIFO and the SRAM
+wrappers' flops beside the pins. The loop engine, the control and status registers,
+the host interface and the pass sequencer fill the east end of the spine, which has
+no SRAMs and lies next to the loop SRAMs. They exchange most of their wires with one
+another, with the loop SRAMs' wrappers and with the interface bands, and the pass
+sequencer samples its slot enables from the registers. The spine's edges are the
 interface bands, which hold each partition's launch and capture registers opposite
 its pin group. Context and correlation links run along the bands to the east end, so
 only the replay stream, the clock branches, ``rst_n`` and the scan signals cross an
-SRAM row. At S = 2 the replay stream is 20 bits a partition (10 bits of samples and
-valid bits, 10 bits of pass control). Metal5 runs east to west, so these crossings
-use TopMetal1 or the gaps between SRAMs. The sample front end sits in the corner above
-the keep-out, next to its pins.
+SRAM row, besides the samples from the front end to the FIFO, which cross the lower
+row at its west end. At S = 2 the replay stream is 20 bits a partition (10 bits of
+samples and valid bits, 10 bits of pass control). Metal5 runs east to west, so these
+crossings use TopMetal1 or the gaps between SRAMs. The sample front end sits in the
+corner above the keep-out, next to its pins.
+
+Every wire between the channel and the east end passes the channel's mouth, so the
+channel is 110 um wide, and the east end's cells keep 20 um from the rows' east end.
+Synthesis keeps module names on registers only, so the east end's fence takes its
+units' registers and every gate on their register paths. In run r10 this left 150
+nets across the upper row and 193 across the lower one at the routing stage, against
+367 and 448 before, most of the rest being the replay stream and scan, and global
+route had no overflow.
 
 The top's own logic synthesized to 13,670 cells (run r01). At the partition's
 13.5 um\ :sup:`2` a cell that is about 184,000 um\ :sup:`2`, an estimate that
@@ -432,10 +444,15 @@ across the whole outline, the keep-out included. TopMetal2 carries power only an
 the partitions' TopMetal1 pins.
 
 The drops of the two levels add, so the 3% static limit per rail is shared out as
-1.5% for the top and 1.5% for the partition. TopMetal2 shapes keep 5 um apart
-wherever one of them is wider than 5 um and they run side by side for more than
-50 um, in stripes and rings too. This is the kit's TM2.bR rule, and it is measured on
-the final layout.
+1.5% for the top and 1.5% for the partition. Over the SRAM rows TopMetal1 is the only
+layer that runs upright and Metal5 the only one that runs along, and signals need both
+there, so the top spaces its straps on them out to twice the partition's pitches:
+TopMetal1 every 151.2 um and Metal5 over the SRAMs every 40 um. The top's static drop
+then reads 0.20% (run r10).
+
+TopMetal2 shapes keep 5 um apart wherever one of them is wider than 5 um and they run
+side by side for more than 50 um, in stripes and rings too. This is the kit's TM2.bR
+rule, and it is measured on the final layout.
 
 Budgets
 -------
