@@ -312,7 +312,7 @@ proc join_fences {} {
     }
     set clock_cells $left
   }
-  puts "Cells joined to the fences they stand in or clock: $joined"
+  puts "Cells joined to fences: $joined"
 }
 
 # Names of all instances, to tell later which cells a step added
