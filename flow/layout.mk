@@ -127,6 +127,12 @@ runs/vpt_top_routed.png: build/vpt_top/final.def build/vpt_part/vpt_part.lef flo
 	  $(OPENROAD) -exit flow/picture.tcl > build/vpt_top/picture_routed.log 2>&1 \
 	  || (tail -20 build/vpt_top/picture_routed.log; exit 1)
 
+# Congestion map of the top at its routing stage
+runs/vpt_top_congestion.png: build/vpt_top/7_grt.def build/vpt_part/vpt_part.lef flow/picture.tcl flow/vpt_top.cfg.tcl
+	$(call layout_env,vpt_top) BLOCK_LEFS=build/vpt_part/vpt_part.lef PICTURE_DEF=$< PICTURE_CONGESTION=1 PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -exit flow/picture.tcl \
+	  > build/vpt_top/picture_congestion.log 2>&1 || (tail -20 build/vpt_top/picture_congestion.log; exit 1)
+
 pictures: runs/vpt_part_placed.png runs/vpt_top_placed.png runs/vpt_part_routed.png runs/vpt_top_routed.png
 
 # Floorplan and scan targets on the placed levels
