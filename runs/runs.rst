@@ -16,4 +16,5 @@ r05 RTL      bench         n/a                        n/a                       
 r06 both     flat timing   +0.107 / 0                 +0.007 func, -2.154 shift n/a      n/a              n/a                   crossings bounded in shift
 r07 vpt_part GDS, sign-off +1.381 / 0                 +0.136                    294      0                53.08%                SIGNOFF PASS
 r07 vpt_top  GDS, sign-off +0.100 / 0 (global routes) +0.098                    908      0 (deck not run) 3,589 x 2,393 um      FAIL: gatesim, shift slack, port buffers, LVS macro GDS
+r10 vpt_top  routed        +0.999 / 0 (global routes) +0.150                    0        0 (router)       3,589 x 2,393 um      no overflow; 150 and 193 nets cross the rows
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
