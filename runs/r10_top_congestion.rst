@@ -153,6 +153,14 @@ are the flow's. Macros and partitions show as full.
 .. image:: vpt_top_congestion.png
    :width: 600
 
+Margin
+------
+
+The channel's mouth stays the tightest place. One check with the placement seed at 2
+instead of 1 left 6 tracks over there and at a band's corner (Metal2 1, Metal4 2,
+Metal5 3, none on TopMetal1), with setup +0.688 ns and hold +0.150 ns. A channel of
+130 um left the interface bands too few rows for detailed placement.
+
 Not run
 -------
 
