@@ -174,8 +174,9 @@ foreach {y1 y2} [list $spine_bottom [expr {$rows_bottom - $macro_halo}] [expr {$
 }
 
 # East end
-# The loop engine, the registers and the host interface fill the east end, where the links along the
-# interface bands reach them without crossing a row. Synthesis keeps module names on registers only, and
+# The loop engine, the registers, the host interface and the pass sequencer, which samples its slot enables
+# from the registers, fill the east end, where the links along the interface bands reach them without
+# crossing a row. Synthesis keeps module names on registers only, and
 # a fence takes no cells but its own, so the fence also takes every gate on the paths into and out of
 # these registers' data pins. A gate left outside would settle in the spine across a row from them.
 set east_registers {}

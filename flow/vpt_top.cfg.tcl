@@ -69,7 +69,7 @@ set east_pins_spine {
 # Power grid
 # TopMetal1 is the only layer that crosses an SRAM row upright, and the SRAMs' Metal5 straps take the
 # horizontal tracks over them, so both straps stand twice the partition's pitch apart. The top's static
-# drop read 0.23% with straps every 75.6 and 20 um, and 0.22% with these, against its 1.5% share.
+# drop reads 0.20% with these (0.23% with straps every 75.6 and 20 um), against its 1.5% share.
 set grid_rail_width 0.44
 set grid_tm1_width 4.0
 set grid_tm1_pitch 151.2
