@@ -224,7 +224,8 @@ dict for {partition sinks} $band_flops {
 }
 
 # Other flops by side of the centre channel and nearest feed
-# Taps of the channel's flops stay in the channel, clear of the SRAMs.
+# Taps of the channel's flops stay in the channel, clear of the SRAMs. The east end's flops form groups of
+# their own, since a tree over flops on both sides of the channel's mouth crowds it with clock nets.
 set regions {}
 foreach iterm $other_flops {
   lassign [pin_place $iterm] x y
@@ -234,6 +235,9 @@ foreach iterm $other_flops {
     set side north
   } else {
     set side channel
+  }
+  if {$x > $row_end} {
+    set side east_$side
   }
   dict lappend regions "$side [[nearest_feed $x] getName]" $iterm
 }
@@ -285,6 +289,7 @@ puts [format "Tap groups: %d, feeds: %d" [dict size $groups] [expr {[llength $fe
 # Trees below the taps, and of the other two clocks from their ports
 set tree_nets [concat [lmap {name group} $groups {dict get $group net}] $gated_nets]
 set tree_nets [lsort -unique [concat [lmap net $tree_nets {$net getName}] sample_clk hclk]]
+join_fences
 detailed_placement
 
 # The tree builder fills each leaf up to the cluster size, but would let a tap drive any number of leaves
@@ -292,6 +297,7 @@ detailed_placement
 set_max_fanout $cts_cluster_size [current_design]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -no_timing
+join_fences
 set_propagated_clock [all_clocks]
 
 # Mean arrival at the partitions' flops in one scene
@@ -414,6 +420,7 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_m
 repair_timing -setup -setup_margin $setup_slack_margin
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_slack_margin
+join_fences
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

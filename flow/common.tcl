@@ -363,6 +363,7 @@ proc touched_nets {snapshot} {
 # repair (global_route -start_incremental).
 proc route_changes {snapshot} {
   global fill_cells route_seed
+  join_fences
   detailed_placement
   filler_placement $fill_cells
   global_connect
@@ -378,6 +379,71 @@ proc route_changes {snapshot} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -or_seed $route_seed -verbose 1
   check_antennas
+}
+
+# Cells that a step put down inside a fence join it, and so do clock buffers whose sinks all lie in one
+# fence. A fence takes no other cells, so without this the buffers that repair and the tree builder add
+# beside their loads would be legalized out of it, and their nets would run back in.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region ne "NULL"} {
+      foreach box [$region getBoundaries] {
+        lappend fences $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set joined 0
+  set clock_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach {group fence} $fences {
+      lassign $fence x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        set inside 1
+        break
+      }
+    }
+    set output [$inst getFirstOutput]
+    if {!$inside && $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+    }
+  }
+
+  # Clock buffers join from the leaves up, a level of the tree each round.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach inst $clock_cells {
+      set groups {}
+      foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          lappend groups [[$load getInst] getGroup]
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $inst
+        incr joined
+        set changed 1
+      } else {
+        lappend left $inst
+      }
+    }
+    set clock_cells $left
+  }
+  puts "Cells joined to fences: $joined"
 }
 
 # Names of all instances, to tell later which cells a step added

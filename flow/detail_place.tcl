@@ -27,6 +27,7 @@ foreach port $left {
 
 estimate_parasitics -placement
 repair_design
+join_fences
 detailed_placement
 check_placement -verbose
 

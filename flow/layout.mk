@@ -107,10 +107,11 @@ handoff-vpt_part: build/vpt_part/final.gds build/vpt_part/final.v build/vpt_part
 
 # Global route of a placed level for its overflow, without saving it
 define congestion
-congestion-$(1): build/$(1)/5_dpl.odb flow/congestion.tcl
+congestion-$(1): build/$(1)/5_dpl.odb flow/congestion.tcl flow/row_crossings.tcl
 	$$(call layout_env,$(1)) $$(PLACE_AND_ROUTE) flow/congestion.tcl > build/$(1)/congestion.log 2>&1 \
 	  || (tail -30 build/$(1)/congestion.log; exit 1)
 	grep -A10 'GRT-0096' build/$(1)/congestion.log; grep 'GRT-9011' build/$(1)/congestion.log
+	grep -A12 '^Row crossings' build/$(1)/congestion.log || true
 endef
 
 $(eval $(call congestion,vpt_part))
@@ -130,6 +131,12 @@ runs/vpt_top_routed.png: build/vpt_top/final.def build/vpt_part/vpt_part.lef flo
 	BLOCK_LEFS=build/vpt_part/vpt_part.lef PICTURE_DEF=$< PICTURE_WIRES=1 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > build/vpt_top/picture_routed.log 2>&1 \
 	  || (tail -20 build/vpt_top/picture_routed.log; exit 1)
+
+# Congestion map of the top at its routing stage
+runs/vpt_top_congestion.png: build/vpt_top/7_grt.def build/vpt_part/vpt_part.lef flow/picture.tcl flow/vpt_top.cfg.tcl
+	$(call layout_env,vpt_top) BLOCK_LEFS=build/vpt_part/vpt_part.lef PICTURE_DEF=$< PICTURE_CONGESTION=1 PICTURE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(PNR_THREADS) -exit flow/picture.tcl \
+	  > build/vpt_top/picture_congestion.log 2>&1 || (tail -20 build/vpt_top/picture_congestion.log; exit 1)
 
 pictures: runs/vpt_part_placed.png runs/vpt_top_placed.png runs/vpt_part_routed.png runs/vpt_top_routed.png
 

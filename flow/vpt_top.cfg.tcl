@@ -37,12 +37,17 @@ set partition_links {
 set band_depth 120.0
 set band_margin 40.0
 set front_end_units {u_sample_front.*}
+set corridor_density 25
+set east_end_units {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave.* u_pass_seq.*}
+# The east end's fence stands this far from the rows, so that the nets turning out of the channel's mouth
+# have room to climb past the loop SRAMs' corners.
+set east_end_gap 20.0
 # SRAM rows from the west, facing each other across the spine's centre channel
 set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set loop_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set rings_per_row 3
 set sram_gap 80.0
-set sram_channel 80.0
+set sram_channel 110.0
 set sram_east_clearance 500.0
 
 # Pins
@@ -62,15 +67,18 @@ set east_pins_spine {
 }
 
 # Power grid
+# TopMetal1 is the only layer that crosses an SRAM row upright, and the SRAMs' Metal5 straps take the
+# horizontal tracks over them, so both straps stand twice the partition's pitch apart. The top's static
+# drop reads 0.20% with these (0.23% with straps every 75.6 and 20 um), against its 1.5% share.
 set grid_rail_width 0.44
 set grid_tm1_width 4.0
-set grid_tm1_pitch 75.6
+set grid_tm1_pitch 151.2
 set grid_tm1_offset 20.0
 set grid_tm2_width 10.0
 set grid_tm2_pitch 100.0
 set grid_tm2_offset 30.0
 set grid_sram_m5_width 4.0
-set grid_sram_m5_pitch 20.0
+set grid_sram_m5_pitch 40.0
 
 # Scan
 set scan_enable_port scan_en
@@ -125,8 +133,10 @@ set max_wire_length 800.0
 
 # Global route
 # The top's cells crowd the narrow centre channel, where the partition's wide reserves on Metal2 and Metal3
-# overflowed 8,000 tracks at placement; these leave the channel routable.
-set route_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# overflowed 8,000 tracks at placement; these leave the channel routable. TopMetal1 keeps no reserve: a
+# 7.2 um gcell holds two of its 3.28 um tracks, and a tenth off rounds that down to one, which halved the
+# layer over the SRAM rows. It has no cell pins, so the detailed router needs no room of its own there.
+set route_layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
 # The trunk, H and spine keep to Metal5 and TopMetal1. On any layer, the data wires that cross the loop SRAMs
 # on TopMetal1 pushed the east legs of the H round the SRAMs' east end, 1.2 mm further than the west legs.
 set clock_route_layers Metal5-TopMetal1
