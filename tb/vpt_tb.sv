@@ -39,7 +39,7 @@ module vpt_tb;
   logic core_clk = 0;
   logic sample_clk = 0;
   logic hclk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic sample_rst_n = 0;
   logic hresetn = 0;
 
@@ -161,7 +161,7 @@ module vpt_tb;
   always @(posedge core_clk)
     last_core_rise = $realtime;
 
-  // Interrupt pin history
+  // Interrupt pin history since the bring-up released the core reset
   int irq_epoch_rises = 0;
   int irq_spoof_rises = 0;
   always @(posedge irq_epoch)
@@ -415,9 +415,21 @@ module vpt_tb;
     sample_rst_n = 1;
     wait_ns(29.0);
     core_rst_n = 1;
+    irq_epoch_rises = 0;
+    irq_spoof_rises = 0;
     release_edge = $realtime;
     note_stream_release();
     wait_core_ready_after(release_edge);
+  endtask
+
+  // The core reset starts released and falls once its synchronizer holds 1, so that the synchronized reset
+  // falls in every start state. From a two-state start whose synchronizer output is 0, a reset that is low
+  // from time zero never falls, and flops whose clock gate is off throughout reset keep their start values
+  // in simulation, while the cells clear on the reset level.
+  task automatic power_up();
+    repeat (2) @(posedge core_clk);
+    #1;
+    core_rst_n = 0;
   endtask
 
   // Stream alignment and ring scoreboard
@@ -2241,6 +2253,7 @@ module vpt_tb;
     stream.load_g2_start(table_states);
     model = new();
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    power_up();
     case (test_name)
       "workload": test_workload();
       "registers": test_registers();
