@@ -57,16 +57,16 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=scenarios",
-      "+test=slot_writes",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=scenarios +verilator+rand+reset+1",
+      "+test=slot_writes +verilator+rand+reset+2 +verilator+seed+11",
       "+test=core_reset",
       "+test=sample_reset",
       "+test=host_reset",
       "+test=resets_together",
       "+test=replay_reset",
       "+test=overrun +period_ns=25",
-      "+test=limits"
+      "+test=limits +verilator+rand+reset+2 +verilator+seed+13"
     ],
     "seconds": 40
   },
