@@ -66,7 +66,8 @@
       "+test=resets_together",
       "+test=replay_reset",
       "+test=overrun +period_ns=25",
-      "+test=limits +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=limits +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=flag_race"
     ],
     "seconds": 40
   },

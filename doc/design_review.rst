@@ -153,8 +153,9 @@ counts and the IR split, all at S = 4. Trial synthesis then set S at 2, and the
 specification's sections Sizing and Floorplan give those figures again at S = 2. The
 review left two orders open, on the context SRAM and between set and clear on the
 flag registers, which the interface specification now fixes. ``test=slot_writes``
-drives software writes against the lane and the engine at every phase of a pass. No
-run yet makes a set and a software clear meet on one flag bit in the same cycle.
+drives software writes against the lane and the engine at every phase of a pass.
+``test=flag_race`` aims a software clear of ``IRQ_STATUS`` at the core cycle in which
+``EPOCH_DONE`` is set and checks that the set wins.
 The review's figure for the epoch work assumed a short gap between passes, and the
 specification's section Epoch work recomputes it from the interface.
 ``test=workload`` measures 106,406 core cycles an epoch against the 115,000 limit.

@@ -2239,6 +2239,159 @@ module vpt_tb;
   endtask
 
 
+  // Hardware set against a software clear of one flag bit in the same cycle
+
+  // Interrupt pin changes, sampled on the falling core clock edge after the flops have moved
+  longint core_cycle = 0;
+  longint epoch_rise_cycle = -1;
+  longint epoch_fall_cycle = -1;
+  longint spoof_fall_cycle = -1;
+  real epoch_rise_time = -1.0;
+  real spoof_fall_time = -1.0;
+  logic irq_epoch_before = 0;
+  logic irq_spoof_before = 0;
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (irq_epoch_before === 1'b0 && irq_epoch === 1'b1) begin
+      epoch_rise_cycle = core_cycle;
+      epoch_rise_time = $realtime;
+    end
+    if (irq_epoch_before === 1'b1 && irq_epoch === 1'b0)
+      epoch_fall_cycle = core_cycle;
+    if (irq_spoof_before === 1'b1 && irq_spoof === 1'b0) begin
+      spoof_fall_cycle = core_cycle;
+      spoof_fall_time = $realtime;
+    end
+    irq_epoch_before = irq_epoch;
+    irq_spoof_before = irq_spoof;
+  end
+
+  // Every epoch ends with EPOCH_DONE set, and the test writes ones to both IRQ_STATUS bits so that the
+  // clear lands in the cycle of that set. IRQ_STATUS.SPOOF is set earlier in the same epoch and marks
+  // the cycle of the clear on irq_spoof, while irq_epoch marks the set. The clear is aimed from the
+  // delay measured in the attempts before, until one lands in the set's cycle.
+  task automatic test_flag_race();
+    localparam int ATTEMPTS = 8;
+    bit found;
+    bit [31:0] value;
+    int first;
+    int stream_epoch;
+    int same_cycle;
+    longint clear_cycle;
+    longint set_cycle;
+    longint rise_before;
+    longint spoof_before;
+    real done_delay;
+    real clear_latency;
+    real predicted;
+    real launch;
+    real deadline;
+    bit [31:0] unused;
+    response_t response;
+
+    lane_signal[0][0] = tracking_signal(1, 0.5);
+    bring_up_stream(found);
+    if (!found)
+      return;
+
+    // Signal 0 on lane 0, its secondaries locked from the first epoch and 2 kHz off the primary, so
+    // that each spoof flag rises again in every epoch after it is cleared
+    program_loops(1, 0, 10, 0);
+    plan_group(0, 0, lane_signal[0][0], 0, 0, 10'd0);
+    calibrate_primary(0, 0, 0);
+    for (int k = 1; k < 10; k++) begin
+      record_t r;
+      r = model.read_record(0, k, 0);
+      r.w0[31:0] = r.w0[31:0] + carrier_rate_of(2000.0);
+      model.write_record(0, k, 0, r);
+    end
+    model.slot_enable[0 +: 10] = '1;
+    upload_lane(0);
+    upload_loop_words(0);
+    write_slot_enables();
+
+    // The first epoch gives the delay from an epoch's last sample to its EPOCH_DONE
+    rise_before = epoch_rise_cycle;
+    start_epoch(first);
+    deadline = epoch_complete_time(first) + 1.2 * real'(EPOCH_CYCLE_LIMIT) * core_period;
+    while (epoch_rise_cycle == rise_before && $realtime < deadline)
+      @(posedge core_clk);
+    if (epoch_rise_cycle == rise_before) begin
+      fail("no epoch-done interrupt in time");
+      return;
+    end
+    done_delay = epoch_rise_time - epoch_complete_time(first);
+    clear_latency = 8.0 * core_period;
+    same_cycle = 0;
+
+    for (int attempt = 1; attempt <= ATTEMPTS && same_cycle == 0; attempt++) begin
+      stream_epoch = first + attempt;
+      predicted = epoch_complete_time(stream_epoch) + done_delay;
+
+      // Flags and status cleared while the engine is idle between epochs
+      for (int n = 0; n < ENABLE_WORDS; n++)
+        reg_write(REG_SPOOF_FLAG + 16'(4 * n), 32'hFFFF_FFFF);
+      reg_write(REG_IRQ_STATUS, 32'h3);
+      reg_read(REG_EPOCH_COUNT, value);
+      check_value("EPOCH_COUNT before the attempt", 32'(attempt), value);
+
+      while (irq_spoof !== 1'b1 && $realtime < predicted - 20000.0)
+        @(posedge core_clk);
+      if (irq_spoof !== 1'b1 || irq_epoch !== 1'b0) begin
+        fail($sformatf("attempt %0d: irq_spoof %b and irq_epoch %b before the clear, expected 1 and 0",
+                       attempt, irq_spoof, irq_epoch));
+        return;
+      end
+
+      // Address phase on the hclk edge nearest the aim
+      if (predicted - clear_latency - 0.5 * HCLK_PERIOD > $realtime)
+        wait_ns(predicted - clear_latency - 0.5 * HCLK_PERIOD - $realtime);
+      bus_tick();
+      launch = $realtime;
+      rise_before = epoch_rise_cycle;
+      spoof_before = spoof_fall_cycle;
+      ahb_transfer(1, REG_IRQ_STATUS, 32'h3, unused, response);
+      if (response != RESPONSE_OKAY)
+        fail($sformatf("attempt %0d: clear of IRQ_STATUS answered %s", attempt, response.name()));
+      deadline = predicted + 200.0 * core_period;
+      while ((epoch_rise_cycle == rise_before || spoof_fall_cycle == spoof_before) && $realtime < deadline)
+        @(posedge core_clk);
+      repeat (4) @(posedge core_clk);
+
+      // Outcome: a set in the clear's cycle or later leaves EPOCH_DONE set, an earlier one is cleared
+      reg_read(REG_EPOCH_COUNT, value);
+      check_value("EPOCH_COUNT after the attempt", 32'(attempt + 1), value);
+      if (spoof_fall_cycle == spoof_before) begin
+        fail($sformatf("attempt %0d: the clear never reached IRQ_STATUS.SPOOF", attempt));
+        return;
+      end
+      if (epoch_rise_cycle == rise_before) begin
+        fail($sformatf("attempt %0d: EPOCH_DONE set lost against a clear in the same epoch", attempt));
+        return;
+      end
+      clear_cycle = spoof_fall_cycle;
+      set_cycle = epoch_rise_cycle;
+      reg_read(REG_IRQ_STATUS, value);
+      check_value($sformatf("attempt %0d: IRQ_STATUS.EPOCH_DONE with the clear %0d cycles after the set",
+                            attempt, clear_cycle - set_cycle), clear_cycle <= set_cycle, value[0]);
+      if (clear_cycle > set_cycle)
+        check_value($sformatf("attempt %0d: cycle of the irq_epoch fall", attempt), clear_cycle, epoch_fall_cycle);
+      else
+        check_value($sformatf("attempt %0d: irq_epoch after the clear", attempt), 1, irq_epoch);
+      if (clear_cycle == set_cycle)
+        same_cycle++;
+      $display("attempt %0d: clear %0d core cycles after the set, EPOCH_DONE %0d", attempt,
+               clear_cycle - set_cycle, value[0]);
+
+      // Aim of the next attempt
+      clear_latency = spoof_fall_time - launch;
+      done_delay = epoch_rise_time - epoch_complete_time(stream_epoch);
+    end
+    if (same_cycle == 0)
+      fail($sformatf("no clear met the EPOCH_DONE set in its core cycle in %0d attempts", ATTEMPTS));
+  endtask
+
   initial begin
     bit [9:0] table_states[32];
     longint unsigned stream_seed;
@@ -2266,6 +2419,7 @@ module vpt_tb;
       "resets_together": test_resets_together();
       "overrun": test_overrun();
       "limits": test_limits();
+      "flag_race": test_flag_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -23,9 +23,8 @@ does not. Its open items stand in `signoff/pending` with their figures:
 - the top's DRC deck run had not finished.
 
 Weaknesses found along the way are listed in the run records: three surviving mutants with
-their reasons (r05), the set-against-clear race on one flag bit that no run aims at, the
-ten-second clean run of the review that ran on the model only, and IR drop read with every
-top strap as a feed point.
+their reasons (r05), the ten-second clean run of the review that ran on the model only,
+and IR drop read with every top strap as a feed point.
 
 ## Targets
 
@@ -75,7 +74,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | reference model and self-checking testbench (eleven runs) |
+| `tb/` | reference model and self-checking testbench (twelve runs) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, settings by level, floorplan and placed-layout checks |
 | `checks/`, `sim/` | flat timing, clock table, hold area; scan shift and four-state runs |
