@@ -38,3 +38,7 @@ SIGNOFF_VALIDATE = $(SIGNOFF) validate
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 simulate_list = $(SIMULATE) --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify -f $(1) --top $(2)
+
+# The same from a two-state start of one module's instances, its registers and memory words:
+# LIST TOP START MODULE, where START is 0, 1 or random:SEED
+simulate_from = $(simulate_list) --two-state=$(3) --two-state-module $(4)
