@@ -4,7 +4,8 @@ SCAN_NETLIST_vpt_part ?= build/vpt_part/final.v
 SCAN_NETLIST_vpt_top ?= build/vpt_top/final.v
 SIM_BUILD := build/sim
 
-.PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x sim-checks
+.PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x bench-starts test-bench-starts \
+  sim-checks
 
 # Kit models
 CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -95,4 +96,43 @@ $(SIM_BUILD)/reset_removed/control_x.log: $(TOP_RTL) sim/control_x_tb.sv $(RESET
 
 test-control-x: $(SIM_BUILD)/reset_removed/control_x.log
 
-sim-checks: scan control-x test-scan test-control-x
+# The bench runs of the run list that start from two-state states of the design, with the simulator's own
+# draws: random registers and SRAM words from a seed, or all ones. The seeds are ones that left a lane
+# stuck before the bench gave the core reset a falling edge.
+BENCH_STARTS := registers/random-3 scenarios/1 slot_writes/random-5 limits/random-7
+bench_list = printf '%s\n' $(1)/tb/vpt_model_pkg.sv $(TOP_RTL) $(TOP_MODELS) $(SRAM_CORES) $(CELL_MODELS) \
+  $(1)/tb/vpt_tb.sv > $(2)
+
+$(SIM_BUILD)/bench/bench.f: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
+	mkdir -p $(@D)
+	$(call bench_list,.,$@)
+
+# TEST, START
+define bench_start
+$(SIM_BUILD)/bench/$(1).$(2).log: $(SIM_BUILD)/bench/bench.f
+	$$(call simulate_from,$$<,vpt_tb,$(subst -,:,$(2)),vpt_top) +test=$(1) > $$@.part 2>&1 || true
+	grep -qx 'BENCH PASS' $$@.part && ! grep -q 'BENCH FAIL' $$@.part || (grep -E 'CHECK FAIL|BENCH' $$@.part | head -5; exit 1)
+	mv $$@.part $$@
+endef
+
+$(foreach run,$(BENCH_STARTS),$(eval $(call bench_start,$(word 1,$(subst /, ,$(run))),$(word 2,$(subst /, ,$(run))))))
+
+bench-starts: $(foreach run,$(BENCH_STARTS),$(SIM_BUILD)/bench/$(subst /,.,$(run)).log)
+	grep -H 'BENCH PASS' $^
+
+# The first of those runs on a copy of the bench whose core reset is low from time zero
+RESET_LOW_FROM_START := tests/cases/reset_low_from_start
+$(SIM_BUILD)/reset_low_from_start/bench.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv \
+  $(RESET_LOW_FROM_START)/power_up.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r tb $(@D)/tb
+	patch -p1 -d $(@D) < $(RESET_LOW_FROM_START)/power_up.patch
+	$(call bench_list,$(@D),$(@D)/bench.f)
+	if $(call simulate_from,$(@D)/bench.f,vpt_tb,random:3,vpt_top) +test=registers > $@.part 2>&1 \
+	  && grep -qx 'BENCH PASS' $@.part; then echo "the bench passed with a core reset low from time zero"; exit 1; fi
+	grep -F -f $(RESET_LOW_FROM_START)/expected.txt $@.part
+	mv $@.part $@
+
+test-bench-starts: $(SIM_BUILD)/reset_low_from_start/bench.log
+
+sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-starts
