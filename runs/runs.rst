@@ -16,6 +16,7 @@ r05 RTL      bench         n/a                        n/a                       
 r06 both     flat timing   +0.107 / 0                 +0.007 func, -2.154 shift n/a      n/a              n/a                   crossings bounded in shift
 r07 vpt_part GDS, sign-off +1.381 / 0                 +0.136                    6        0                53.08%                SIGNOFF PASS
 r07 vpt_top  GDS, sign-off +0.100 / 0 (global routes) +0.098                    908      0 (deck not run) 3,589 x 2,393 um      FAIL: gatesim, shift slack, port buffers, LVS macro GDS
+r08 both     netlist sim   n/a                        n/a                       n/a      n/a              n/a                   gatesim 24 of 24 (top), 24 of 24 (partition)
 r09 vpt_part GDS, slack     +1.261 / 0                 +0.090                    3        0                53%                   slack and electrical pass, 146 port buffers
 r09 vpt_top  GDS, slack     +0.391 / 0                 +0.114                    1189     13 among cells   3,589 x 2,393 um      flow within 34 ps of sign-off; slack and electrical pass
 r10 vpt_top  routed        +0.999 / 0 (global routes) +0.150                    0        0 (router)       3,589 x 2,393 um      no overflow; 150 and 193 nets cross the rows

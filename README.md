@@ -12,8 +12,6 @@ flag a spoofer. Software reaches it through a 32-bit AHB-Lite slave.
 The design is **not signed off**. The partition passes the sign-off command; the top
 does not. Its open items stand in `signoff/pending` with their figures:
 
-- gate-level runs of the bench fail from random start states (15 of 22), while the RTL
-  bench passes; the cause is not found yet;
 - shift-mode timing of the resets failed in the release run; the SDC is corrected and flat
   shift timing passes, but the top's sign-off has not been repeated;
 - 55 AHB input ports have no buffer before their logic;
