@@ -5,7 +5,7 @@ SCAN_NETLIST_vpt_top ?= build/vpt_top/final.v
 SIM_BUILD := build/sim
 
 .PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x bench-starts test-bench-starts \
-  sim-checks
+  sim-checks long-clean test-long-clean
 
 # Kit models
 CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -136,3 +136,36 @@ $(SIM_BUILD)/reset_low_from_start/bench.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/v
 test-bench-starts: $(SIM_BUILD)/reset_low_from_start/bench.log
 
 sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-starts
+
+# Long clean run of the bench's workload on the RTL, outside CI
+# LONG_EPOCHS is set for about an hour at four threads. The run is niced, since it shares the machine with
+# layout jobs, and its watchdog allows a millisecond an epoch and five to spare.
+LONG_EPOCHS ?= 1200
+LONG_THREADS ?= 4
+
+# OUT_DIR, epochs, more plusargs; the log gets the wall time of the run
+long_clean = $(call bench_list,.,$(1)/bench.f) && start=$$(date +%s) \
+  && nice -n 10 $(call simulate_list,$(1)/bench.f,vpt_tb) +test=long_clean +epochs=$(2) \
+  +watchdog_ns=$$(( ($(2) + 5) * 1000000 )) $(3) > $(1)/run.log.part 2>&1; \
+  echo "FIGURE clean_run_seconds $$(( $$(date +%s) - start ))" >> $(1)/run.log.part
+
+$(SIM_BUILD)/long_clean/run.log: SIM_THREADS = $(LONG_THREADS)
+$(SIM_BUILD)/long_clean/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
+	mkdir -p $(@D)
+	$(call long_clean,$(@D),$(LONG_EPOCHS),)
+	grep -q '^BENCH PASS' $@.part || (grep -E '^(CHECK FAIL|BENCH)' $@.part | tail -20; exit 1)
+	mv $@.part $@
+
+long-clean: $(SIM_BUILD)/long_clean/run.log
+	grep -E '^(FIGURE|BENCH)' $<
+
+# The same run with a spoofer that a secondary tracks, which must fail on its flag
+$(SIM_BUILD)/long_spoofer/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
+	mkdir -p $(@D)
+	$(call long_clean,$(@D),3,+spoofer)
+	if grep -q '^BENCH PASS' $@.part; then echo "the long clean run passed with a spoofer"; exit 1; fi
+	grep -m1 'spoof flag set in clean operation' $@.part
+	mv $@.part $@
+
+test-long-clean: $(SIM_BUILD)/long_spoofer/run.log
+	grep -E '^(FIGURE clean_spoof_flags|BENCH)' $<

@@ -1023,6 +1023,106 @@ module vpt_tb;
     check_value("irq_spoof after clear", 0, irq_spoof);
   endtask
 
+  // Long clean run: every slot tracking and no spoofer, for +epochs=N epochs back to back. No spoof flag
+  // may rise and every secondary must stay near its programmed offset. +spoofer adds the workload's
+  // spoofer, which the run must then report as a failure.
+
+  task automatic test_long_clean();
+    localparam int SPOOFED = 5 * PASSES + 16;
+    int epochs = 3;
+    vpt_signal spoofer;
+    vpt_signal host;
+    bit found;
+    int first;
+    int cycles_largest;
+    bit [31:0] word;
+    bit [SLOTS-1:0] flags_seen;
+    int error;
+    int error_largest;
+
+    void'($value$plusargs("epochs=%d", epochs));
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < GROUPS; g++)
+        lane_signal[lane][g] = tracking_signal((GROUPS * lane + g) % 32 + 1, 0.5);
+    if ($test$plusargs("spoofer")) begin
+      host = lane_signal[5][1];
+      spoofer = add_signal(host.prn, 0.35, 0.0);
+      spoofer.carrier_rate = host.carrier_rate + carrier_rate_of(1000.0);
+      spoofer.code_rate = host.code_rate;
+      spoofer.code_phase = (host.code_phase + (64'd1 << 22)) % CODE_MODULUS;
+      spoofer.data_mode = 1;
+      spoofer.data_seed = $urandom;
+      $display("spoofer added, tracked by slot %0d", SPOOFED);
+    end
+
+    bring_up_stream(found);
+    if (!found)
+      return;
+    program_loops(1, 400, 10, 40000);
+    plan_all_groups();
+    if (spoofer != null) begin
+      plan_peak_slot(SPOOFED, spoofer, 0);
+      mark_near_peak(5, 1, 256);
+    end
+    model.slot_enable = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      upload_lane(lane);
+      upload_loop_words(lane);
+    end
+    write_slot_enables();
+
+    // RUN stays set, so the sequencer takes every epoch as it completes; it is cleared once the last has started
+    flags_seen = 0;
+    cycles_largest = 0;
+    error_largest = 0;
+    start_epoch(first);
+    for (int n = 0; n < epochs; n++) begin
+      if (n == epochs - 1)
+        hold_after_start(first + n);
+      last_processed = first + n;
+      wait_epoch_done(first + n);
+      model_epoch(first + n);
+      cycles_largest = epoch_cycles > cycles_largest ? epoch_cycles : cycles_largest;
+
+      // Spoof flags as the design and the model see them
+      for (int w = 0; w < ENABLE_WORDS; w++) begin
+        reg_read(REG_SPOOF_FLAG + 16'(4 * w), word);
+        check_value($sformatf("SPOOF_FLAG[%0d] after epoch %0d", w, n + 1), model.spoof_flag[32 * w +: 32], word);
+        flags_seen[32 * w +: 32] |= word;
+      end
+      if (model.spoof_flag != 0 || flags_seen != 0)
+        fail($sformatf("spoof flag set in clean operation after epoch %0d: %0d slots", n + 1, $countones(flags_seen)));
+      if (irq_spoof_rises != 0)
+        fail($sformatf("irq_spoof rose in clean operation by epoch %0d", n + 1));
+
+      // Offset of each secondary from its primary against its programmed offset, in 1/4096 chip. Half a
+      // chip is the bound, since beyond it the programmed position leaves the span from early to late.
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!model.ran_last_epoch[s] || s % 10 == 0)
+          continue;
+        error = (int'(model.last_result[s][8]) - int'(model.last_result[s][9])) >>> 10;
+        error = error < 0 ? -error : error;
+        if (error > 2048)
+          fail($sformatf("secondary %0d is %0.3f chips off its programmed offset after epoch %0d", s,
+                         real'(error) / 4096.0, n + 1));
+        error_largest = error > error_largest ? error : error_largest;
+      end
+      check_offsets();
+      $display("epoch %0d: %0d cycles, %0d spoof flags, largest offset error %0.4f chips", n + 1, epoch_cycles,
+               $countones(flags_seen), real'(error_largest) / 4096.0);
+      if (vpt_checker::failures >= vpt_checker::limit)
+        break;
+    end
+
+    compare_all();
+    expect_register("STATUS", REG_STATUS, 0);
+    $display("FIGURE clean_epochs %0d", model.epoch_count);
+    $display("FIGURE clean_spoof_flags %0d", $countones(flags_seen));
+    $display("FIGURE clean_irq_spoof_rises %0d", irq_spoof_rises);
+    $display("FIGURE clean_epoch_cycles_largest %0d", cycles_largest);
+    $display("FIGURE clean_offset_error_chips %0.4f", real'(error_largest) / 4096.0);
+  endtask
+
   // Registers, windows and responses
 
   task automatic expect_response(string what, bit write, bit [15:0] address, bit [31:0] data,
@@ -2409,6 +2509,7 @@ module vpt_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
+      "long_clean": test_long_clean();
       "registers": test_registers();
       "scenarios": test_scenarios();
       "slot_writes": test_slot_writes();
