@@ -140,8 +140,13 @@ sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-star
 # Long clean run of the bench's workload on the RTL, outside CI
 # LONG_EPOCHS is set for about an hour at four threads. The run is niced, since it shares the machine with
 # layout jobs, and its watchdog allows a millisecond an epoch and five to spare.
+# The workload locks a secondary after one epoch over a prompt magnitude of 400, which lies inside the noise
+# of secondaries without a peak (up to about 475 in an epoch), and a clean run with it raised a false flag
+# after 385 epochs. A threshold of 600 lies between that noise and the workload's spoofer (about 750 to
+# 900), so both runs here lock there.
 LONG_EPOCHS ?= 1200
 LONG_THREADS ?= 4
+LONG_PLUSARGS ?= +lock_threshold=600
 
 # OUT_DIR, epochs, more plusargs; the log gets the wall time of the run
 long_clean = $(call bench_list,.,$(1)/bench.f) && start=$$(date +%s) \
@@ -152,7 +157,7 @@ long_clean = $(call bench_list,.,$(1)/bench.f) && start=$$(date +%s) \
 $(SIM_BUILD)/long_clean/run.log: SIM_THREADS = $(LONG_THREADS)
 $(SIM_BUILD)/long_clean/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
 	mkdir -p $(@D)
-	$(call long_clean,$(@D),$(LONG_EPOCHS),)
+	$(call long_clean,$(@D),$(LONG_EPOCHS),$(LONG_PLUSARGS))
 	grep -q '^BENCH PASS' $@.part || (grep -E '^(CHECK FAIL|BENCH)' $@.part | tail -20; exit 1)
 	mv $@.part $@
 
@@ -162,7 +167,7 @@ long-clean: $(SIM_BUILD)/long_clean/run.log
 # The same run with a spoofer that a secondary tracks, which must fail on its flag
 $(SIM_BUILD)/long_spoofer/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
 	mkdir -p $(@D)
-	$(call long_clean,$(@D),3,+spoofer)
+	$(call long_clean,$(@D),3,$(LONG_PLUSARGS) +spoofer)
 	if grep -q '^BENCH PASS' $@.part; then echo "the long clean run passed with a spoofer"; exit 1; fi
 	grep -m1 'spoof flag set in clean operation' $@.part
 	mv $@.part $@

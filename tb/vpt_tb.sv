@@ -940,12 +940,33 @@ module vpt_tb;
       end
   endfunction
 
+  // Every slot enabled, with its planned records and cleared loop words
+  task automatic upload_all_slots();
+    model.slot_enable = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      upload_lane(lane);
+      upload_loop_words(lane);
+    end
+    write_slot_enables();
+  endtask
+
+  // Spoofer one chip after its host, 6 dB down and 1 kHz off
+  function automatic vpt_signal add_spoofer(vpt_signal host);
+    vpt_signal spoofer;
+    spoofer = add_signal(host.prn, 0.35, 0.0);
+    spoofer.carrier_rate = host.carrier_rate + carrier_rate_of(1000.0);
+    spoofer.code_rate = host.code_rate;
+    spoofer.code_phase = (host.code_phase + (64'd1 << 22)) % CODE_MODULUS;
+    spoofer.data_mode = 1;
+    spoofer.data_seed = $urandom;
+    return spoofer;
+  endfunction
+
   // Sustained workload: every slot, one spoofer, two epochs
 
   task automatic test_workload();
     localparam int SPOOFED = 5 * PASSES + 16;
     vpt_signal spoofer;
-    vpt_signal host;
     bit found;
     int first;
     int second;
@@ -954,14 +975,7 @@ module vpt_tb;
       for (int g = 0; g < GROUPS; g++)
         lane_signal[lane][g] = tracking_signal((GROUPS * lane + g) % 32 + 1, lane == 5 && g == 1 ? 0.7 : 0.5);
 
-    // Spoofer one chip after its host, 6 dB down and 1 kHz off
-    host = lane_signal[5][1];
-    spoofer = add_signal(host.prn, 0.35, 0.0);
-    spoofer.carrier_rate = host.carrier_rate + carrier_rate_of(1000.0);
-    spoofer.code_rate = host.code_rate;
-    spoofer.code_phase = (host.code_phase + (64'd1 << 22)) % CODE_MODULUS;
-    spoofer.data_mode = 1;
-    spoofer.data_seed = $urandom;
+    spoofer = add_spoofer(lane_signal[5][1]);
 
     bring_up_stream(found);
     if (!found)
@@ -971,12 +985,7 @@ module vpt_tb;
     plan_peak_slot(SPOOFED, spoofer, 0);
     mark_near_peak(5, 1, 256);
     slot_spoofer[SPOOFED] = 1;
-    model.slot_enable = '1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      upload_lane(lane);
-      upload_loop_words(lane);
-    end
-    write_slot_enables();
+    upload_all_slots();
     check_ring_words(0, 4);
 
     // Two epochs back to back; RUN is cleared once the second is under way
@@ -1024,76 +1033,107 @@ module vpt_tb;
   endtask
 
   // Long clean run: every slot tracking and no spoofer, for +epochs=N epochs back to back. No spoof flag
-  // may rise and every secondary must stay near its programmed offset. +spoofer adds the workload's
+  // may rise and every secondary must stay near its programmed offset. The lock settings default to the
+  // workload's and can be set with +lock_epochs=M and +lock_threshold=T. +spoofer adds the workload's
   // spoofer, which the run must then report as a failure.
 
   task automatic test_long_clean();
     localparam int SPOOFED = 5 * PASSES + 16;
     int epochs = 3;
+    int lock_epochs = 1;
+    int lock_threshold = 400;
     vpt_signal spoofer;
-    vpt_signal host;
     bit found;
     int first;
+    int last;
     int cycles_largest;
     bit [31:0] word;
     bit [SLOTS-1:0] flags_seen;
+    bit [SLOTS-1:0] flags_before;
     int error;
     int error_largest;
+    int locked;
+    int locked_total;
+    int prompt_largest;
+    int prompt_slot;
+    int rate_difference;
 
     void'($value$plusargs("epochs=%d", epochs));
+    void'($value$plusargs("lock_epochs=%d", lock_epochs));
+    void'($value$plusargs("lock_threshold=%d", lock_threshold));
     for (int lane = 0; lane < LANES; lane++)
       for (int g = 0; g < GROUPS; g++)
         lane_signal[lane][g] = tracking_signal((GROUPS * lane + g) % 32 + 1, 0.5);
     if ($test$plusargs("spoofer")) begin
-      host = lane_signal[5][1];
-      spoofer = add_signal(host.prn, 0.35, 0.0);
-      spoofer.carrier_rate = host.carrier_rate + carrier_rate_of(1000.0);
-      spoofer.code_rate = host.code_rate;
-      spoofer.code_phase = (host.code_phase + (64'd1 << 22)) % CODE_MODULUS;
-      spoofer.data_mode = 1;
-      spoofer.data_seed = $urandom;
+      spoofer = add_spoofer(lane_signal[5][1]);
       $display("spoofer added, tracked by slot %0d", SPOOFED);
     end
 
     bring_up_stream(found);
     if (!found)
       return;
-    program_loops(1, 400, 10, 40000);
+    program_loops(lock_epochs, lock_threshold, 10, 40000);
+    $display("lock after %0d epochs over prompt magnitude %0d, spoof threshold %0d", lock_epochs, lock_threshold,
+             model.spoof_threshold);
     plan_all_groups();
     if (spoofer != null) begin
       plan_peak_slot(SPOOFED, spoofer, 0);
       mark_near_peak(5, 1, 256);
     end
-    model.slot_enable = '1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      upload_lane(lane);
-      upload_loop_words(lane);
-    end
-    write_slot_enables();
+    upload_all_slots();
 
-    // RUN stays set, so the sequencer takes every epoch as it completes; it is cleared once the last has started
+    // RUN stays set, so the sequencer takes every epoch as it completes. It is cleared once the last has
+    // started; after too many failures that is the next one, so that the model and the design end together.
     flags_seen = 0;
     cycles_largest = 0;
     error_largest = 0;
+    locked_total = 0;
+    prompt_largest = 0;
+    prompt_slot = 0;
+    last = epochs - 1;
     start_epoch(first);
-    for (int n = 0; n < epochs; n++) begin
-      if (n == epochs - 1)
+    for (int n = 0; n <= last; n++) begin
+      if (n == last)
         hold_after_start(first + n);
       last_processed = first + n;
       wait_epoch_done(first + n);
       model_epoch(first + n);
       cycles_largest = epoch_cycles > cycles_largest ? epoch_cycles : cycles_largest;
 
-      // Spoof flags as the design and the model see them
+      // Spoof flags as the design and the model see them, with what the model held for each new one
+      flags_before = flags_seen;
       for (int w = 0; w < ENABLE_WORDS; w++) begin
         reg_read(REG_SPOOF_FLAG + 16'(4 * w), word);
         check_value($sformatf("SPOOF_FLAG[%0d] after epoch %0d", w, n + 1), model.spoof_flag[32 * w +: 32], word);
         flags_seen[32 * w +: 32] |= word;
       end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!flags_seen[s] || flags_before[s])
+          continue;
+        rate_difference = int'($signed(model.loop_word[s][55:32])) - int'($signed(model.loop_word[s - s % 10][55:32]));
+        $display("slot %0d flagged after epoch %0d: prompt magnitude %0d, lock count %0d, rate difference %0d", s,
+                 n + 1, prompt_magnitude(s), int'(model.loop_word[s][63:56]), rate_difference);
+      end
       if (model.spoof_flag != 0 || flags_seen != 0)
         fail($sformatf("spoof flag set in clean operation after epoch %0d: %0d slots", n + 1, $countones(flags_seen)));
       if (irq_spoof_rises != 0)
         fail($sformatf("irq_spoof rose in clean operation by epoch %0d", n + 1));
+
+      // Locked secondaries and the largest secondary prompt, which set how near the lock threshold the noise comes
+      locked = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!model.ran_last_epoch[s] || s % 10 == 0)
+          continue;
+        if (model.locked_last_epoch[s]) begin
+          locked++;
+          $display("slot %0d locked after epoch %0d: prompt magnitude %0d", s, n + 1, prompt_magnitude(s));
+        end
+        if (prompt_magnitude(s) > prompt_largest) begin
+          prompt_largest = prompt_magnitude(s);
+          prompt_slot = s;
+        end
+      end
+      locked_total += locked;
 
       // Offset of each secondary from its primary against its programmed offset, in 1/4096 chip. Half a
       // chip is the bound, since beyond it the programmed position leaves the span from early to late.
@@ -1108,10 +1148,10 @@ module vpt_tb;
         error_largest = error > error_largest ? error : error_largest;
       end
       check_offsets();
-      $display("epoch %0d: %0d cycles, %0d spoof flags, largest offset error %0.4f chips", n + 1, epoch_cycles,
-               $countones(flags_seen), real'(error_largest) / 4096.0);
-      if (vpt_checker::failures >= vpt_checker::limit)
-        break;
+      $display("epoch %0d: %0d cycles, %0d spoof flags, %0d secondaries locked, largest offset error %0.4f chips",
+               n + 1, epoch_cycles, $countones(flags_seen), locked, real'(error_largest) / 4096.0);
+      if (vpt_checker::failures >= vpt_checker::limit && last > n + 1)
+        last = n + 1;
     end
 
     compare_all();
@@ -1119,6 +1159,9 @@ module vpt_tb;
     $display("FIGURE clean_epochs %0d", model.epoch_count);
     $display("FIGURE clean_spoof_flags %0d", $countones(flags_seen));
     $display("FIGURE clean_irq_spoof_rises %0d", irq_spoof_rises);
+    $display("FIGURE clean_locked_secondary_epochs %0d", locked_total);
+    $display("FIGURE clean_secondary_prompt_largest %0d", prompt_largest);
+    $display("FIGURE clean_secondary_prompt_largest_slot %0d", prompt_slot);
     $display("FIGURE clean_epoch_cycles_largest %0d", cycles_largest);
     $display("FIGURE clean_offset_error_chips %0.4f", real'(error_largest) / 4096.0);
   endtask
