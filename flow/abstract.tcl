@@ -1,4 +1,4 @@
-# Abstract and timing view of the routed partition at one corner, for the level above
+# Abstract and timing view of a routed level at one corner, for the level above
 # Each corner needs a session of its own, or the fast view takes the slow corner's clock-to-output times.
 
 # The port drivers stay out of the view, or every arc would carry the driver's delay into the top.
@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage final
 set_propagated_clock [all_clocks]
-# The view of a corner takes that corner's wire capacitance, as sign-off times the partition.
+# The view of a corner takes that corner's wire capacitance, as sign-off times the level.
 read_corner_parasitics final [list $corner]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef

@@ -8,7 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: layout-vpt_part layout-vpt_top abstract-vpt_part pictures congestion-vpt_part congestion-vpt_top \
   check-floorplan check-floorplan-vpt_part check-floorplan-vpt_top test-check-floorplan route-vpt_part \
-  route-vpt_top handoff-vpt_part
+  route-vpt_top abstract-vpt_top
 
 # Settings that every stage of a level reads
 layout_env = DESIGN_NAME=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build \
@@ -57,6 +57,10 @@ endef
 
 $(eval $(call gds_merge,vpt_part,$(CELL_LEFS) $(call sram_lef,$(CONTEXT_SRAM)),$(CELL_GDS) $(call sram_gds,$(CONTEXT_SRAM))))
 
+# LEF views of the hardened blocks at each level, for sessions that read a level's DEF or netlist
+BLOCK_LEFS_vpt_part :=
+BLOCK_LEFS_vpt_top := build/vpt_part/vpt_part.lef
+
 # Abstract and timing views of the routed partition, for the top, one session a corner
 # The top's clock tree balances to the partition's own tree, so a placed view without one would not serve.
 build/vpt_part/vpt_part.lef: build/vpt_part/vpt_part_slow.lib
@@ -84,6 +88,13 @@ $(eval $(call gds_merge,vpt_top,$(CELL_LEFS) $(call sram_lef,$(RING_SRAM) $(LOOP
   $(CELL_GDS) $(call sram_gds,$(RING_SRAM) $(LOOP_SRAM)) $(CURDIR)/build/vpt_part/final.gds))
 build/vpt_top/final.gds: build/vpt_part/final.gds
 
+# Abstract and slow and fast timing views of the routed top, for the chip, one session a corner
+build/vpt_top/vpt_top.lef: build/vpt_top/vpt_top_slow.lib
+
+build/vpt_top/vpt_top_%.lib: build/vpt_top/final.odb build/vpt_part/vpt_part_%.lib flow/abstract.tcl
+	$(call layout_env,vpt_top) CORNER=$* $(PLACE_AND_ROUTE) flow/abstract.tcl > build/vpt_top/abstract_$*.log 2>&1 \
+	  || (tail -30 build/vpt_top/abstract_$*.log; exit 1)
+
 # Figures of the top's routing stages, from their logs
 route-vpt_top: build/vpt_top/final.gds runs/vpt_top_routed.png
 	grep -hE '^(Port buffers|Core clock|Antenna diodes|Scan enable|Slack at|Clock arrival|Hold cells|ECO|Design area)' \
@@ -94,16 +105,13 @@ route-vpt_top: build/vpt_top/final.gds runs/vpt_top_routed.png
 build/%.def build/%.v: build/%.odb
 	@test -f $@
 
-build/%/final.spef: build/%/final.odb
+build/%/final.spef build/%/final_slow.spef build/%/final_typ.spef build/%/final_fast.spef: build/%/final.odb
 	@test -f $@
 
 layout-vpt_part: build/vpt_part/5_dpl.odb
 layout-vpt_top: build/vpt_top/5_dpl.odb
 abstract-vpt_part: build/vpt_part/vpt_part.lef $(foreach corner,slow typ fast,build/vpt_part/vpt_part_$(corner).lib)
-
-# Hand-off of the routed partition; its views are made in a second pass, once the routed layout exists.
-handoff-vpt_part: build/vpt_part/final.gds build/vpt_part/final.v build/vpt_part/final.spef
-	$(MAKE) abstract-vpt_part
+abstract-vpt_top: build/vpt_top/vpt_top.lef $(foreach corner,slow fast,build/vpt_top/vpt_top_$(corner).lib)
 
 # Global route of a placed level for its overflow, without saving it
 define congestion

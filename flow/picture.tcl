@@ -1,15 +1,7 @@
 # Picture of a level, drawn from its DEF, with cells and macros, no supply wires, signal wires only where
 # PICTURE_WIRES is 1, and a congestion map where PICTURE_CONGESTION is 1
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*P_*_c2_bm_bist.lef] {
-  read_lef $lef
-}
-foreach lef $::env(BLOCK_LEFS) {
-  read_lef $lef
-}
+source [file join [file dirname [info script]] open_lefs.tcl]
 read_def $::env(PICTURE_DEF)
 
 # Congestion map
