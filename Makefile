@@ -41,6 +41,7 @@ PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 all: synth
 
 include flow/layout.mk
+include flow/handoff.mk
 include sim/sim.mk
 include checks/checks.mk
 

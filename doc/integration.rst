@@ -119,9 +119,9 @@ mirrored (MX) in the south row. Its abstract has three parts:
 - A LEF view with the 2:1 outline of 1,489.32 x 744.66 um (run r02) and every one
   of its 149 pins on the south edge. It has routing obstructions on Metal1 to Metal5
   and its supply pins on TopMetal1.
-- A Liberty view for each of the slow and fast corners. Each is written in a session
-  of its own with only that corner loaded, from constraints that set no driving cell
-  on the clock port. With both corners loaded the fast view takes the slow
+- A Liberty view for each of the slow, typical and fast corners. Each is written in a
+  session of its own with only that corner loaded, from constraints that set no
+  driving cell on any port. With both corners loaded the fast view takes the slow
   clock-to-output, and a driving cell on the clock port is counted into every arc.
   Either would hide hold misses at the top.
 - The port budgets, in the partition's constraints, grouped by interface (samples,
@@ -150,6 +150,53 @@ and its flop. The budgets count from the mean clock arrival at the partition's
 registers, and hold on every link into the partition is closed inside it, so the
 one model holds in all four placements. ``clk``, ``rst_n``, ``scan_en`` and
 ``test_mode`` go from their ports to their loads through buffers only.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into build/handoff from the routed databases
+of both levels. It routes a level only where no routed database exists yet, so views
+can be written again from an existing layout. The slow corner is 1.08 V and 125 C
+with wire capacitance 12% above nominal, the fast corner 1.32 V and -40 C with it 12%
+below, and the typical corner 1.20 V and 25 C at nominal. The parasitics are
+extracted once from each level's DEF with the kit's rules and written for each
+corner.
+
+======================================== ========== ========================== ==================================================
+File                                     Level      Corner or mode             Use
+======================================== ========== ========================== ==================================================
+``vpt_top.gds``                          vpt_top                               layout of the block, with its four partitions and
+                                                                               16 SRAMs merged in
+``vpt_part.gds``                         vpt_part                              the partition's own layout, as the top holds it
+``vpt_top.lef``                          vpt_top                               abstract for placing and routing the block, with
+                                                                               its pins, obstructions and TopMetal2 supply pins
+``vpt_part.lef``                         vpt_part                              abstract of the partition, with TopMetal1 supply
+                                                                               pins
+``vpt_top_slow.lib``, ``_fast.lib``      vpt_top    slow, fast                 timing view of the block for chip-level timing
+``vpt_part_slow.lib``, ``_typ.lib``,     vpt_part   slow, typical, fast        timing view of the partition, as the top reads it
+``_fast.lib``
+``vpt_top.v``, ``vpt_part.v``            each                                  final netlist, for chip LVS, gate-level simulation
+                                                                               and flat timing
+``vpt_top_slow.spef``, ``_fast.spef``    vpt_top    slow, fast                 parasitics of the top's own nets
+``vpt_part_slow.spef``, ``_fast.spef``   vpt_part   slow, fast                 parasitics of one partition, read once for each
+                                                                               copy (``read_spef -path u_part0`` and so on)
+``vpt_top_func_slow.sdc`` and the other  vpt_top    func and shift, each at    constraints of the block, standalone
+three                                               slow and fast
+``vpt_part_func_slow.sdc`` and the other vpt_part   func and shift, each at    constraints of the partition, standalone
+three                                               slow and fast
+======================================== ========== ========================== ==================================================
+
+The project's constraints count every port budget from the clock arrival at a
+reference register near the mean of the level's registers, which a helper finds on
+the layout. The hand-off constraints carry that arrival as a number inside each port
+delay, so they read in any timer. For example, the partition's link budget of
+4.2 ns on an input becomes an input delay of 4.2 ns plus the late arrival at the
+reference register, counted from the clock edge at the source. The header of each
+file names the register and gives its early and late arrival and the mean over the
+level's registers. Because the arrival differs between corners, each mode has a file
+for each corner. ``make check-handoff-sdc`` reads every file on the final netlist
+with the parasitics of its corner and requires that nothing is left unmatched and
+that every port has the slack that the project's constraints give it.
 
 Power
 -----
