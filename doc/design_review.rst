@@ -38,7 +38,8 @@ build).
      - A lock detector is added. Unlocked secondaries are slaved to their primary,
        and only locked ones are compared.
      - ``test=scenarios`` (lock and slaving), ``test=workload`` (a spoofer among
-       160 slots)
+       160 slots), ``test=long_clean`` (fails at the workload's lock of 400 with a
+       false flag after epoch 385, an open weakness, run r12)
    * - R3
      - A code loop correction added to the stored code phase moved the chip index
        without stepping G1 and G2, and wrapped at 1,024 chips instead of 1,023.

@@ -140,13 +140,15 @@ sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-star
 # Long clean run of the bench's workload on the RTL, outside CI
 # LONG_EPOCHS is set for about an hour at four threads. The run is niced, since it shares the machine with
 # layout jobs, and its watchdog allows a millisecond an epoch and five to spare.
-# The workload locks a secondary after one epoch over a prompt magnitude of 400, which lies inside the noise
-# of secondaries without a peak (up to about 475 in an epoch), and a clean run with it raised a false flag
-# after 385 epochs. A threshold of 600 lies between that noise and the workload's spoofer (about 750 to
-# 900), so both runs here lock there.
+# The run keeps the workload's lock settings (one epoch over a prompt magnitude of 400), and at those it
+# fails: slot 15 is flagged after epoch 385 (run r12). LOCK_THRESHOLD=600 repeats the exploratory run of
+# that record in a folder of its own. 600 was chosen after the failure was seen and is no fix.
 LONG_EPOCHS ?= 1200
 LONG_THREADS ?= 4
-LONG_PLUSARGS ?= +lock_threshold=600
+LOCK_THRESHOLD ?=
+LONG_PLUSARGS := $(if $(LOCK_THRESHOLD),+lock_threshold=$(LOCK_THRESHOLD))
+LONG_CLEAN := $(SIM_BUILD)/long_clean$(if $(LOCK_THRESHOLD),_lock$(LOCK_THRESHOLD))
+LONG_SPOOFER := $(SIM_BUILD)/long_spoofer$(if $(LOCK_THRESHOLD),_lock$(LOCK_THRESHOLD))
 
 # OUT_DIR, epochs, more plusargs; the log gets the wall time of the run
 long_clean = $(call bench_list,.,$(1)/bench.f) && start=$$(date +%s) \
@@ -154,23 +156,23 @@ long_clean = $(call bench_list,.,$(1)/bench.f) && start=$$(date +%s) \
   +watchdog_ns=$$(( ($(2) + 5) * 1000000 )) $(3) > $(1)/run.log.part 2>&1; \
   echo "FIGURE clean_run_seconds $$(( $$(date +%s) - start ))" >> $(1)/run.log.part
 
-$(SIM_BUILD)/long_clean/run.log: SIM_THREADS = $(LONG_THREADS)
-$(SIM_BUILD)/long_clean/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
+$(LONG_CLEAN)/run.log: SIM_THREADS = $(LONG_THREADS)
+$(LONG_CLEAN)/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
 	mkdir -p $(@D)
 	$(call long_clean,$(@D),$(LONG_EPOCHS),$(LONG_PLUSARGS))
 	grep -q '^BENCH PASS' $@.part || (grep -E '^(CHECK FAIL|BENCH)' $@.part | tail -20; exit 1)
 	mv $@.part $@
 
-long-clean: $(SIM_BUILD)/long_clean/run.log
+long-clean: $(LONG_CLEAN)/run.log
 	grep -E '^(FIGURE|BENCH)' $<
 
 # The same run with a spoofer that a secondary tracks, which must fail on its flag
-$(SIM_BUILD)/long_spoofer/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
+$(LONG_SPOOFER)/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
 	mkdir -p $(@D)
 	$(call long_clean,$(@D),3,$(LONG_PLUSARGS) +spoofer)
 	if grep -q '^BENCH PASS' $@.part; then echo "the long clean run passed with a spoofer"; exit 1; fi
 	grep -m1 'spoof flag set in clean operation' $@.part
 	mv $@.part $@
 
-test-long-clean: $(SIM_BUILD)/long_spoofer/run.log
+test-long-clean: $(LONG_SPOOFER)/run.log
 	grep -E '^(FIGURE clean_spoof_flags|BENCH)' $<
