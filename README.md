@@ -18,11 +18,16 @@ does not. Its open items stand in `signoff/pending` with their figures:
 - LVS finds the merged GDS's copies of the 512x64 SRAM and of the partition differing from
   their own GDS; the fault lies in how the GDS merge rejoins inner cells that the partition
   brings a second time;
-- the top's DRC deck run had not finished.
+- the top's DRC deck run had not finished;
+- the long clean run of the workload on the RTL fails at the workload's own lock threshold
+  of 400 with a false spoof flag after 385 epochs (`runs/r12_long_clean_run.rst`), an open
+  design weakness: the primary's residual after subtraction locks secondaries half a chip to
+  one chip after it.
 
 Weaknesses found along the way are listed in the run records: three surviving mutants with
-their reasons (r05), the ten-second clean run of the review that ran on the model only,
-and IR drop read with every top strap as a feed point.
+their reasons (r05), the ten-second clean run of the review that ran on the model only
+(the RTL's hour run, r12, failed as above), and IR drop read with every top strap as a feed
+point.
 
 ## Targets
 
@@ -63,6 +68,11 @@ the placed partition with its RTL, and the early constraint checks of both level
 15 minutes. `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off
 command on each and then the project's own checks of what it does not measure (flat timing,
 the clock table, hold-cell area, scan shift, the four-state reset run, the floorplan targets).
+`make handoff` writes the hand-off views of both routed levels into `build/handoff` (GDS, LEF,
+Liberty, netlists, SPEF and standalone SDC, listed in the integration notes, section Hand-off
+views). `make long-clean` runs the bench's clean workload on the RTL for about an hour at the
+workload's lock settings, and fails on its false spoof flag (run r12); `LOCK_THRESHOLD=600`
+repeats the exploratory run of that record, a value chosen after the failure and no fix.
 
 The machine needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform files in
 `$FLOW_HOME`, the synthesis, place-and-route, simulation and equivalence tools listed with
@@ -72,7 +82,7 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | reference model and self-checking testbench (twelve runs) |
+| `tb/` | reference model and self-checking testbench (twelve runs, and the long clean run) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, settings by level, floorplan and placed-layout checks |
 | `checks/`, `sim/` | flat timing, clock table, hold area; scan shift and four-state runs |
