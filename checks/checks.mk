@@ -45,7 +45,7 @@ flat_timing = $(flat_env) MODE=$(1) SDC_FILE=$(2) REPORT=$(3).rpt $(PLACE_AND_RO
 flat-timing: $(FLAT_INPUTS) checks/flat_timing.tcl
 	status=0; for mode in $(FLAT_MODES); do \
 	  $(call flat_timing,$$mode,constraints/vpt_top_$$mode.sdc,$(CHECKS_BUILD)/flat_timing_$$mode) || status=1; \
-	  grep -hE '^(Parasitics|Slack at|Boundary|PASS|FAIL)|Error' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
+	  grep -hE '^(Parasitics|Slack at|Worst|Boundary|PASS|FAIL)|Error' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
 	done; exit $$status
 
 SHORT_PERIOD := tests/cases/flat_timing_short_period
