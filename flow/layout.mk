@@ -8,7 +8,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: layout-vpt_part layout-vpt_top abstract-vpt_part pictures congestion-vpt_part congestion-vpt_top \
   check-floorplan check-floorplan-vpt_part check-floorplan-vpt_top test-check-floorplan route-vpt_part \
-  route-vpt_top abstract-vpt_top
+  route-vpt_top abstract-vpt_top pin-tables
 
 # Settings that every stage of a level reads
 layout_env = DESIGN_NAME=$(1) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/build \
@@ -180,3 +180,9 @@ endef
 
 $(eval $(call failing_check,vpt_part,pin_north,$(PIN_NORTH)/move_pin.tcl,build/vpt_part/pin_north_check.log))
 $(eval $(call failing_check,vpt_top,close_strap,$(CLOSE_STRAP)/add_strap.tcl,build/vpt_top/close_strap_check.log))
+
+# Outline, keep-out, pins and supply straps of each routed level, for the integration notes
+# PIN_TABLE_BUILD may name the build folder of another checkout whose run the notes quote.
+PIN_TABLE_BUILD ?= build
+pin-tables: $(foreach level,$(LEVELS),$(PIN_TABLE_BUILD)/$(level)/final.def) flow/pin_table.tcl
+	$(foreach level,$(LEVELS),tclsh flow/pin_table.tcl $(PIN_TABLE_BUILD)/$(level)/final.def doc/$(level)_pins.rst &&) true
