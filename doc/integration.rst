@@ -6,41 +6,108 @@ built in IHP SG13G2. It takes 2-bit complex baseband from the front end, tracks 
 slots once per 1 ms epoch, and flags a secondary peak whose Doppler rate leaves that
 of its primary. Software reaches it through a 32-bit AHB-Lite slave. The block is a
 hardened top, ``vpt_top``, with four copies of one hardened partition, ``vpt_part``,
-and 16 SRAMs. Its outline is a 3:2 rectangle of 3,521.07 x 2,347.38 um, with a
-square keep-out of 469.5 um at the south-west corner for the front end's
-synthesizer. These figures come from the first placement (run r02) and may still
-change until the outline is frozen with the RTL (Valerian-VPT specification,
-section Floorplan).
+and 16 SRAMs. The outlines were frozen with the RTL (Valerian-VPT specification,
+section RTL freeze): the top is 3,589.11 x 2,392.74 um and the partition 1,519.56 x
+759.78 um.
 
-Ports
------
+Every figure below names the layout and the run it comes from. "Layout e4955cc" is
+the layout that ``make signoff`` builds from commit e4955cc, the release candidate.
+The sign-off run of that commit was still going when these figures were taken, so the
+layout figures, the clock table and the flat timing come from a second build of the
+same commit, ``make handoff`` followed by ``make clock-table flat-timing``. The two
+builds gave the same final DEF of both levels, byte for byte. The partition's IR drop
+and power come from that sign-off run itself. These figures will be refreshed from the
+sign-off run once it has finished.
+
+Outline and keep-out
+--------------------
+
+The top is a 3:2 rectangle with its origin at the south-west corner. The front end's
+synthesizer sits in a square keep-out at that corner, 478.55 um on a side, which is a
+fifth of the height. The block places no cells there and routes nothing across it on
+Metal1 to TopMetal1. Only its TopMetal2 supply straps pass over it.
+
+The four partitions stand in two rows with the spine between them. The north copies
+(``u_part0`` and ``u_part1``) face south in R0 and the south copies (``u_part2`` and
+``u_part3``) are mirrored (MX) to face north, so every partition's pins face the
+spine. The columns start 20 um east of the keep-out, at 498.72 um, and stand 29.88 um
+apart. The two SRAM rows lie in the spine. The pin table in the next section gives the
+placement of every partition and SRAM as the DEF writes it (N for R0, FS for MX).
+
+Ports and pins
+--------------
 
 Each port's clock and function are given in the Valerian-VPT interface
-specification, section Top-level ports. The groups sit on the edges below, with the
-widths of that section. None of them depends on the sizing parameter.
+specification, section Top-level ports. None of them depends on the sizing parameter.
 
-================== ============================================================ ============== ==============================
-Group              Ports                                                        Clock          Edge
-================== ============================================================ ============== ==============================
-core clock, reset  ``core_clk``, ``core_rst_n``                                                west, just north of the
-                                                                                               keep-out
-samples            ``sample_clk``, ``sample_rst_n``, ``sample_i[1:0]``,         ``sample_clk`` west, just north of the
-                   ``sample_q[1:0]``                                                           keep-out
-test               ``scan_en``, ``test_mode``, ``scan_in[19:0]``,               each chain's   west, level with the spine
-                   ``scan_out[19:0]``
-AHB-Lite           ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``,            ``hclk``       east
+================== ============================================================ ============== =====================================
+Group              Ports                                                        Clock          Edge, from the south-west corner
+================== ============================================================ ============== =====================================
+core clock, reset  ``core_clk``, ``core_rst_n``                                                west, 498.54 to 501.06 um, just
+                                                                                               north of the keep-out
+samples            ``sample_clk``, ``sample_rst_n``, ``sample_i[1:0]``,         ``sample_clk`` west, 503.58 to 516.18 um
+                   ``sample_q[1:0]``
+test               ``scan_en``, ``test_mode``, ``scan_in[19:0]``,               each chain's   west, 1,144.50 to 1,247.82 um,
+                   ``scan_out[19:0]``                                                          level with the spine
+AHB-Lite           ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``,            ``hclk``       east, 1,078.98 to 1,308.30 um
                    ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
                    ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``,
                    ``hreadyout``, ``hresp``
-interrupts         ``irq_epoch``, ``irq_spoof``                                 ``core_clk``   east
-================== ============================================================ ============== ==============================
+interrupts         ``irq_epoch``, ``irq_spoof``                                 ``core_clk``   east, 1,310.82 and 1,313.34 um
+================== ============================================================ ============== =====================================
+
+Every signal pin is a Metal5 shape of 0.72 x 0.20 um on the die edge, and the pins of
+a group stand 2.52 um apart. The table below gives each port's place. It is written
+by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here from layout
+e4955cc), together with the keep-out, the macro and partition placements and the
+supply straps. Positions run along the edge from the south-west corner, so they are
+y on the west and east edges.
+
+.. include:: vpt_top_pins.rst
 
 The sample inputs have an input delay of 44 ns on ``sample_clk``. The AHB-Lite
 inputs and outputs have 8.0 ns on ``hclk``, and the interrupts, which come straight
-from flops, have an output delay of 4.3 ns on ``core_clk``. Each of these is counted
-from the mean clock arrival at the block's registers, not from the clock port. The
-driver and load that the block is timed with on every port are those of its sign-off
-limits.
+from flops, have an output delay of 4.3 ns on ``core_clk``. Each of these counts from
+the mean clock arrival at the block's registers, not from the clock port (see
+Clocks). The driver and load that the block is timed with on every port are those of
+its sign-off limits.
+
+Power
+-----
+
+The block's supply pins are its TopMetal2 straps. They run east to west across the
+whole outline, the keep-out included, and reach both the west and the east edge, where
+the chip's grid must join them at this pitch:
+
+====== ========== ====== ========== ========================= ==============================
+Net    Layer      Straps Width (um) Pitch (um)                Centres (um from the south edge)
+====== ========== ====== ========== ========================= ==============================
+VDD    TopMetal2  24     10.00      100.00                    83.78 to 2,383.78
+VSS    TopMetal2  24     10.00      100.00                    33.78 to 2,333.78
+====== ========== ====== ========== ========================= ==============================
+
+A VDD and a VSS strap are 50 um apart from centre to centre, which leaves 40 um of
+space between them. TopMetal2 shapes that the chip places beside the block's must keep
+5 um from them wherever one of them is wider than 5 um and they run side by side for
+more than 50 um (the kit's TM2.bR rule).
+
+The static drop inside the block is limited to 3% per rail, and is shared out as 1.5%
+for the top and 1.5% for the partitions, because the drops of the two levels add.
+Sign-off reads each level's drop with every one of its top straps as an ideal supply
+along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
+24 TopMetal2 straps of each net. On those terms the partition drops 0.03% on VDD
+(0.39 mV) and 0.03% on VSS (0.32 mV) in the sign-off run of e4955cc, and the top 0.20%
+on VDD (2.35 mV) and 0.14% on VSS (1.67 mV) in run r10.
+
+A chip that joins the straps only at the block's east and west edges adds the drop
+along each TopMetal2 strap, which sign-off does not see. We estimate it from the
+measured power: 14.3 mW a partition (sign-off run of e4955cc) and 18.9 mW for the top
+(run r10) make 76 mW, or 63 mA over 8.59 mm\ :sup:`2` (7.4 nA/um\ :sup:`2`). A strap of
+width w = 10 um and 0.0145 ohm a square that serves a band p = 100 um wide and is fed
+at both ends of its length W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.7 mV
+(0.14%) at the middle, so the top's VDD would read about 0.34%, still within its
+1.5% share. This is an estimate and was not measured. The chip's own drop up to the
+block's edge comes on top.
 
 Clocks
 ------
@@ -49,57 +116,95 @@ Clocks
 The three are asynchronous to each other, and the block makes no divided or
 generated clock. In scan shift every clock runs at 20 MHz from its own port.
 
-Because the port budgets count from the mean clock arrival at the block's
-registers, chip integration balances its own flops that face the block to the
-block's mean latency of that clock. For ``core_clk`` these are the flops that
-capture ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch
-flops, and for ``hclk`` the AHB-Lite master's. The mean latencies at both corners
-come from the flat clock measurement of run r07 on the extracted layout of both
-levels (``make clock-table``, build/checks/clock_table.rst).
+The port budgets of each level count from the mean clock arrival at that level's
+registers. The chip must therefore balance its own flops that face the block to the
+block's mean latency of that clock: for ``core_clk`` the flops that capture
+``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch flops, and
+for ``hclk`` the AHB-Lite master's. The partition's budgets count from the mean over
+its own registers, from its ``clk`` pin. The means below come from the final stage of
+layout e4955cc, extracted with the kit's rules as sign-off extracts them, and are the
+same figures that the headers of the hand-off constraints give.
 
-============== ====== ============================================
-Clock          Corner Mean latency at the block's registers (ns)
-============== ====== ============================================
-``core_clk``   slow   2.907
-``core_clk``   fast   1.277
-``sample_clk`` slow   0.789
-``sample_clk`` fast   0.355
-``hclk``       slow   0.597
-``hclk``       fast   0.243
-============== ====== ============================================
+================================ ============== ======================= ========================
+Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)
+================================ ============== ======================= ========================
+``vpt_top``, 2,885 own flops     ``core_clk``   3.029                   1.321
+``vpt_top``, 179 flops           ``sample_clk`` 0.686                   0.292
+``vpt_top``, 106 flops           ``hclk``       0.635                   0.242
+``vpt_part``, 2,595 flops        ``clk``        1.378                   0.579
+================================ ============== ======================= ========================
 
-The ``core_clk`` figure is the mean over the 13,265 flops of both levels (2.995 ns at
-the top's own flops and 2.883 ns in the partitions, at slow). The same run gives the insertion delay at each partition clock port and each SRAM
-clock pin, at both corners. Each ring SRAM has two clock pins, so the 16 SRAMs have
-22, and with the four partition clock ports the run reports 26 pins a corner.
+Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.21 ns
+earlier than the top's own at slow (mean 2.818 against 3.028 ns) and 0.09 ns earlier at
+fast (1.233 against 1.321 ns), although the top's tree was built to the latency that
+the partition's timing view gives (3.00 to 3.03 ns at slow). The core skew over the
+flops of both levels is 0.402 ns at slow and 0.165 ns at fast, within the 0.6 ns limit
+but just over the plan's 0.4 ns. The top's port budgets count from the top's own
+mean, so that is the figure the chip balances to.
 
-=========================================================== ===== ====================== ======================
-Pins                                                        Count Insertion at slow (ns) Insertion at fast (ns)
-=========================================================== ===== ====================== ======================
-``clk`` of ``u_part0`` to ``u_part3``                       4     1.621 to 1.634         0.723 to 0.727
-``A_CLK`` of the context SRAMs, two in each partition       8     2.033 to 2.047         0.921 to 0.926
-``A_CLK`` and ``B_CLK`` of the six ring SRAMs               12    2.211 to 2.280         0.959 to 1.003
-``A_CLK`` of the two loop SRAMs                             2     2.128                  0.920
-=========================================================== ===== ====================== ======================
+The table below gives the flat-extracted insertion delay at every partition clock port
+and every SRAM clock pin, at both corners, with the mean latency of each clock's
+registers at each level and the core skew over both levels. It is written by
+``checks/clock_table.tcl`` (``make clock-table``) from sign-off's extraction of both
+levels of layout e4955cc, timed as one design. Each ring SRAM has two clock pins, so
+the 16 SRAMs have 22. A partition's clock pin is a hierarchical pin, so it is read at
+the first cell input behind it.
 
-Resets
-------
+.. include:: clock_table.rst
 
-``core_rst_n``, ``sample_rst_n`` and ``hresetn`` are active low, and each can be
-applied alone. What each one clears is given in the Valerian-VPT interface
-specification, section Clocks and resets. Every reset must be held low for at
-least 400 ns with all three clocks running, which covers four ``sample_clk``
-periods (4 x 97.75 = 391 ns). ``core_rst_n`` and ``sample_rst_n`` may assert and
-release at any time, because the block synchronizes their release. ``hresetn`` must
-be released synchronously to ``hclk``, as AHB requires, because it resets the slave
-directly and is timed by recovery and removal at the port.
+Flat timing
+-----------
 
-After ``core_rst_n`` rises, AHB-Lite transfers end with ERROR until the core-ready
-flag has reached ``hclk``, a few cycles later (Valerian-VPT interface specification,
-section Clocks and resets). A core reset clears every core register, so software
-programs the slot enables, gains and thresholds again. SRAM contents are kept. With
-``test_mode`` at 1 the synchronizers are bypassed and each reset acts straight from
-its port.
+``make flat-timing`` times both levels as one design on sign-off's extraction, with
+the partitions' own netlists and parasitics, at the slow and fast corners, with 260 ps
+of setup and 50 ps of hold uncertainty and 5% derating. On layout e4955cc it gives:
+
+====== ====== ================= ================ ========
+Mode   Corner Worst setup (ns)  Worst hold (ns)  Verdict
+====== ====== ================= ================ ========
+func   slow   +0.246            +0.294           pass
+func   fast   +2.774            +0.092           pass
+shift  slow   -0.947            +0.294           fail
+shift  fast   +4.968            +0.092           pass
+====== ====== ================= ================ ========
+
+Functional timing passes at both corners. Its worst setup path is the replay stream
+from the ring reader to the launch register of ``u_part1`` (+0.246 ns), and its worst
+hold paths start at scan inputs or end at SRAM data pins (+0.092 ns at fast).
+
+Scan shift fails at slow on the resets. With ``test_mode`` at 1 the synchronizers are
+bypassed, so ``core_rst_n`` runs straight
+through the top's reset buffers and each partition's reset tree, and it reaches the
+SRAM wrapper flops of ``u_part2`` 0.947 ns after the 8.70 ns that the shift
+constraints allow it (total -6.900 ns, into ``u_part0`` -0.204 ns, the other two
+copies pass). The shift constraints bound the resets like asynchronous inputs,
+because the tester holds them still while it shifts. The check fails, and the miss is
+listed as open.
+
+The five worst paths of each mode, check and corner, and the failing shift path in
+full, are quoted in the run record Flat timing of layout e4955cc. ``make flat-timing``
+writes the whole reports to build/checks/flat_timing_func.rpt and
+flat_timing_shift.rpt.
+
+What the chip must do
+---------------------
+
+- Balance its flops that face the block to the block's mean latency of their clock
+  (see Clocks), and give each port the budget that the hand-off constraints give it.
+- Hold ``scan_en`` and ``test_mode`` at 0 in functional operation. ``scan_en`` also
+  holds every clock gate open, and ``test_mode`` bypasses the reset synchronizers.
+- Apply the resets as the Valerian-VPT interface specification, section Clocks and
+  resets, describes. That section sets no order among the three: each may be applied
+  alone or together with the others, and each must be held low for at least 400 ns
+  with all three clocks running. ``core_rst_n`` and ``sample_rst_n`` may assert and
+  release at any time, because the block synchronizes their release. ``hresetn`` must
+  be released synchronously to ``hclk``, as AHB requires. After ``core_rst_n`` rises, AHB-Lite transfers end with ERROR until the
+  core-ready flag has reached ``hclk``, at most two ``core_clk`` and three ``hclk``
+  cycles later, so software waits for that before programming the block. A core reset
+  clears every core register, so software programs the slot enables, gains and
+  thresholds again. SRAM contents are kept.
+- Keep its own routing out of the keep-out, and its TopMetal2 5 um from the block's
+  straps as the Power section gives.
 
 Scan
 ----
@@ -116,39 +221,47 @@ Partition abstract
 ``vpt_part`` is hardened once and placed four times, as R0 in the north row and
 mirrored (MX) in the south row. Its abstract has three parts:
 
-- A LEF view with the 2:1 outline of 1,489.32 x 744.66 um (run r02) and every one
-  of its 149 pins on the south edge. It has routing obstructions on Metal1 to Metal5
-  and its supply pins on TopMetal1.
+- A LEF view with the 2:1 outline of 1,519.56 x 759.78 um and every one of its 149
+  pins on the south edge, on Metal4 at a pitch of 2.88 um, from 566.88 to 993.12 um
+  east of its origin. It has routing obstructions on Metal1 to TopMetal1, and its supply
+  pins are 20 TopMetal1 straps of each net, 4 um wide, running north to south at a
+  pitch of 75.6 um, which the top's TopMetal2 straps cross and join.
 - A Liberty view for each of the slow, typical and fast corners. Each is written in a
-  session of its own with only that corner loaded, from constraints that set no
-  driving cell on any port. With both corners loaded the fast view takes the slow
-  clock-to-output, and a driving cell on the clock port is counted into every arc.
-  Either would hide hold misses at the top.
-- The port budgets, in the partition's constraints, grouped by interface (samples,
-  pass control, context operations and results, correlations).
+  session of its own with only that corner loaded, on that corner's extracted
+  parasitics, from constraints that set no driving cell on any port. With both
+  corners loaded the fast view takes the slow clock-to-output, and a driving cell on
+  the clock port is counted into every arc. Either would hide hold misses at the top.
+- The port budgets, in the partition's constraints, grouped by interface. Every data
+  port gets 4.2 ns (24.8 ns in scan shift), half of the period after setup
+  uncertainty, counted from the mean clock arrival at the partition's registers
+  (1.378 ns at slow and 0.579 ns at fast, see Clocks). For hold, an input may change
+  0.1 ns before that mean and an output must hold until 0.2 ns after it.
 
-The pins fall into the groups below. Each port's width is given in the
-Valerian-VPT interface specification, section Partition ports. Only the samples
-group depends on the sizing parameter, with 5 S pins, and the counts are at S = 2.
+The pins fall into the groups below, and the pin table after it gives each port's
+place (``flow/pin_table.tcl`` from the partition's final DEF of layout e4955cc). Each
+port's width is given in the Valerian-VPT interface specification, section Partition
+ports. Only the samples group depends on the sizing parameter, with 5 S pins, and the
+counts are at S = 2.
 
-==================== ========= ======================================================= ====
-Group                Direction Ports                                                   Pins
-==================== ========= ======================================================= ====
-clock and reset      in        ``clk``, ``rst_n``                                      2
-samples              in        ``smp_valid``, ``smp_i``, ``smp_q``                     10
-pass control         in        ``pass_start``, ``pass_slot``, ``pass_enable``          10
-context operations   in        ``ctx_valid``, ``ctx_lane``, ``ctx_op``, ``ctx_addr``,  46
+==================== ========= ======================================================= ==== ================
+Group                Direction Ports                                                   Pins Budget (ns)
+==================== ========= ======================================================= ==== ================
+clock and reset      in        ``clk``, ``rst_n``                                      2    ``rst_n`` 4.2
+samples              in        ``smp_valid``, ``smp_i``, ``smp_q``                     10   4.2
+pass control         in        ``pass_start``, ``pass_slot``, ``pass_enable``          10   4.2
+context operations   in        ``ctx_valid``, ``ctx_lane``, ``ctx_op``, ``ctx_addr``,  46   4.2
                                ``ctx_wdata``
-context results      out       ``ctx_ack``, ``ctx_rdata``                              33
-correlations         out       ``corr_valid``, ``corr_lane``, ``corr_index``,          38
+context results      out       ``ctx_ack``, ``ctx_rdata``                              33   4.2
+correlations         out       ``corr_valid``, ``corr_lane``, ``corr_index``,          38   4.2
                                ``corr_data``
-test                 in, out   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   10
-==================== ========= ======================================================= ====
+test                 in, out   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   10   4.2 (scan data)
+==================== ========= ======================================================= ==== ================
+
+.. include:: vpt_part_pins.rst
 
 Every data port of the partition is registered, with only wire between the port
-and its flop. The budgets count from the mean clock arrival at the partition's
-registers, and hold on every link into the partition is closed inside it, so the
-one model holds in all four placements. ``clk``, ``rst_n``, ``scan_en`` and
+and its flop. Hold on every link into the partition is closed inside it, so the one
+model holds in all four placements. ``clk``, ``rst_n``, ``scan_en`` and
 ``test_mode`` go from their ports to their loads through buffers only.
 
 Hand-off views
@@ -158,8 +271,8 @@ Hand-off views
 of both levels. It routes a level only where no routed database exists yet, so views
 can be written again from an existing layout. The slow corner is 1.08 V and 125 C
 with wire capacitance 12% above nominal, the fast corner 1.32 V and -40 C with it 12%
-below, and the typical corner 1.20 V and 25 C at nominal. The parasitics are
-extracted once from each level's DEF with the kit's rules and written for each
+below, and the typical corner 1.20 V and 25 C at nominal. The parasitics are the final
+stage's own extraction of each level's DEF with the kit's rules, written for each
 corner.
 
 ======================================== ========== ========================== ==================================================
@@ -189,31 +302,14 @@ three                                               slow and fast
 The project's constraints count every port budget from the clock arrival at a
 reference register near the mean of the level's registers, which a helper finds on
 the layout. The hand-off constraints carry that arrival as a number inside each port
-delay, so they read in any timer. For example, the partition's link budget of
-4.2 ns on an input becomes an input delay of 4.2 ns plus the late arrival at the
-reference register, counted from the clock edge at the source. The header of each
-file names the register and gives its early and late arrival and the mean over the
-level's registers. Because the arrival differs between corners, each mode has a file
-for each corner. ``make check-handoff-sdc`` reads every file on the final netlist
-with the parasitics of its corner and requires that nothing is left unmatched and
-that every port has the slack that the project's constraints give it.
-
-Power
------
-
-The block takes its supply on TopMetal2 stripes, which run across its whole
-outline and carry power only. The static drop is limited to 3% per
-rail inside the block, counted from those stripes, and is shared out as 1.5% for
-the top and 1.5% for the partitions, because the drops of the two levels add. The
-chip's own drop up to the stripes comes on top. TopMetal2 shapes that the chip
-places beside the block's must keep 5 um from them wherever one is wider than 5 um
-and they run side by side for more than 50 um (the kit's TM2.bR rule).
-
-Keep-out for the synthesizer
-----------------------------
-
-The front end's synthesizer sits in a square keep-out at the block's south-west
-corner, with a side of a fifth of the outline's height (469.5 um with the outline
-of run r02). The block places no cells or macros there and routes no signal
-across it; only its TopMetal2 supply straps pass over it. The core clock and sample pins sit on the
-west edge just north of it. The final size follows the outline frozen with the RTL.
+delay, so they read in any timer. For example, the partition's link budget of 4.2 ns
+on an input becomes an input delay of 4.2 ns plus the late arrival at the reference
+register, counted from the clock edge at the source (5.647 ns at slow on layout
+e4955cc, with the reference register at 1.447 ns late). The first line of each file
+says that it is generated and by what, and its header names the reference register
+of each clock, with its early and late arrival and the mean over the level's
+registers. Because the arrival differs between corners, each mode has a file for each
+corner. ``make check-handoff-sdc`` reads every file on the final netlist with the
+parasitics of its corner and requires that nothing is left unmatched and that every
+port has the slack that the project's constraints give it. On layout e4955cc all eight
+files agree with the project's constraints within 0.00001 ns.

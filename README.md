@@ -12,8 +12,10 @@ flag a spoofer. Software reaches it through a 32-bit AHB-Lite slave.
 The design is **not signed off**. The partition passes the sign-off command; the top
 does not. Its open items stand in `signoff/pending` with their figures:
 
-- shift-mode timing of the resets failed in the release run; the SDC is corrected and flat
-  shift timing passes, but the top's sign-off has not been repeated;
+- shift-mode timing of the resets failed in the release run; the SDC is corrected, but the
+  top's sign-off has not been repeated, and flat shift timing of layout e4955cc fails again
+  at slow by 0.947 ns, where `core_rst_n` runs through the `test_mode` bypass into the
+  partitions' reset trees (`runs/flat_timing_e4955cc.rst`);
 - 55 AHB input ports have no buffer before their logic;
 - LVS finds the merged GDS's copies of the 512x64 SRAM and of the partition differing from
   their own GDS; the fault lies in how the GDS merge rejoins inner cells that the partition
