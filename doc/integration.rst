@@ -178,8 +178,10 @@ through the top's reset buffers and each partition's reset tree, and it reaches 
 SRAM wrapper flops of ``u_part2`` 0.947 ns after the 8.70 ns that the shift
 constraints allow it (total -6.900 ns, into ``u_part0`` -0.204 ns, the other two
 copies pass). The shift constraints bound the resets like asynchronous inputs,
-because the tester holds them still while it shifts. The check fails, and the miss is
-listed as open.
+because the tester holds them still while it shifts. The top's sign-off slack check
+passed both modes in the sign-off run of e4955cc, because it times the partitions by
+their Liberty views and so leaves out paths inside them. The flat check fails, and the
+miss is listed as open.
 
 The five worst paths of each mode, check and corner, and the failing shift path in
 full, are quoted in the run record Flat timing of layout e4955cc. ``make flat-timing``

@@ -100,5 +100,7 @@ adds a delay cell behind its ``rst_n`` pin. Run r07 had the flat shift setup at
 +1.214 ns on its layouts, so the top's later layout work has lengthened this net. It
 has no fix yet and stands in the pending list as ``flat_timing``.
 
-Not checked here: the sign-off run of e4955cc had not reached the top's slack check
-when these figures were taken, so they are not yet compared with sign-off's.
+The top's own sign-off slack check passed both modes at every corner in the sign-off
+run of e4955cc (48 of 48 items). It times each partition by its Liberty view, so its
+slack leaves out paths inside the partitions, and this path ends deep in one. Only the
+flat run sees it.
