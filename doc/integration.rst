@@ -15,8 +15,8 @@ the layout that ``make signoff`` builds from commit e4955cc, the release candida
 The sign-off run of that commit was still going when these figures were taken, so the
 layout figures, the clock table and the flat timing come from a second build of the
 same commit, ``make handoff`` followed by ``make clock-table flat-timing``. The two
-builds gave the same final DEF of both levels, byte for byte. The partition's IR drop
-and power come from that sign-off run itself. These figures will be refreshed from the
+builds gave the same final DEF of both levels, byte for byte. The IR drop of both
+levels and the partition's power come from that sign-off run itself. These figures will be refreshed from the
 sign-off run once it has finished.
 
 Outline and keep-out
@@ -95,9 +95,9 @@ The static drop inside the block is limited to 3% per rail, and is shared out as
 for the top and 1.5% for the partitions, because the drops of the two levels add.
 Sign-off reads each level's drop with every one of its top straps as an ideal supply
 along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
-24 TopMetal2 straps of each net. On those terms the partition drops 0.03% on VDD
-(0.39 mV) and 0.03% on VSS (0.32 mV) in the sign-off run of e4955cc, and the top 0.20%
-on VDD (2.35 mV) and 0.14% on VSS (1.67 mV) in run r10.
+24 TopMetal2 straps of each net. On those terms, in the sign-off run of e4955cc, the
+partition drops 0.03% on VDD (0.39 mV) and 0.03% on VSS (0.32 mV), and the top 0.12%
+on VDD (1.41 mV) and 0.13% on VSS (1.62 mV).
 
 A chip that joins the straps only at the block's east and west edges adds the drop
 along each TopMetal2 strap, which sign-off does not see. We estimate it from the
@@ -105,8 +105,8 @@ measured power: 14.3 mW a partition (sign-off run of e4955cc) and 18.9 mW for th
 (run r10) make 76 mW, or 63 mA over 8.59 mm\ :sup:`2` (7.4 nA/um\ :sup:`2`). A strap of
 width w = 10 um and 0.0145 ohm a square that serves a band p = 100 um wide and is fed
 at both ends of its length W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.7 mV
-(0.14%) at the middle, so the top's VDD would read about 0.34%, still within its
-1.5% share. This is an estimate and was not measured. The chip's own drop up to the
+(0.14%) at the middle, so the top would read about 0.27% on its worse rail, still
+within its 1.5% share. This is an estimate and was not measured. The chip's own drop up to the
 block's edge comes on top.
 
 Clocks
