@@ -15,8 +15,8 @@ the layout that ``make signoff`` builds from commit e4955cc, the release candida
 The sign-off run of that commit was still going when these figures were taken, so the
 layout figures, the clock table and the flat timing come from a second build of the
 same commit, ``make handoff`` followed by ``make clock-table flat-timing``. The two
-builds gave the same final DEF of both levels, byte for byte. The IR drop of both
-levels and the partition's power come from that sign-off run itself. These figures will be refreshed from the
+builds gave the same final DEF of both levels, byte for byte. The IR drop and power
+of both levels come from that sign-off run itself. These figures will be refreshed from the
 sign-off run once it has finished.
 
 Outline and keep-out
@@ -101,8 +101,8 @@ on VDD (1.41 mV) and 0.13% on VSS (1.62 mV).
 
 A chip that joins the straps only at the block's east and west edges adds the drop
 along each TopMetal2 strap, which sign-off does not see. We estimate it from the
-measured power: 14.3 mW a partition (sign-off run of e4955cc) and 18.9 mW for the top
-(run r10) make 76 mW, or 63 mA over 8.59 mm\ :sup:`2` (7.4 nA/um\ :sup:`2`). A strap of
+block's power in the sign-off run of e4955cc, 75.1 mW with its four partitions, or
+63 mA over 8.59 mm\ :sup:`2` (7.3 nA/um\ :sup:`2`). A strap of
 width w = 10 um and 0.0145 ohm a square that serves a band p = 100 um wide and is fed
 at both ends of its length W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.7 mV
 (0.14%) at the middle, so the top would read about 0.27% on its worse rail, still
