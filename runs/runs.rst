@@ -20,5 +20,7 @@ r08 both     netlist sim   n/a                        n/a                       
 r09 vpt_part GDS, slack     +1.261 / 0                 +0.090                    3        0                53%                   slack and electrical pass, 146 port buffers
 r09 vpt_top  GDS, slack     +0.391 / 0                 +0.114                    1189     13 among cells   3,589 x 2,393 um      flow within 34 ps of sign-off; slack and electrical pass
 r10 vpt_top  routed        +0.999 / 0 (global routes) +0.150                    0        0 (router)       3,589 x 2,393 um      no overflow; 150 and 193 nets cross the rows
+r11 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    3        0                53.05%                SIGNOFF PASS
+r11 vpt_top  GDS, sign-off +0.249 / 0                 +0.131                    2        0                3,589 x 2,393 um      FAIL: obsolete pending rows (drc, lvs, record); flat shift -0.947
 r12 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   FAIL: false spoof flag at lock 400 after epoch 385
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
