@@ -421,20 +421,35 @@ proc join_fences {} {
   }
 
   # Clock buffers join from the leaves up, a level of the tree each round.
+  # The tree builder cannot put a buffer inside a fence that the buffer does not yet belong to, so it
+  # leaves one that drives the east end's flops at the nearest free row, in the gap between the SRAM
+  # rows and the fence. A buffer that joins therefore moves to the middle of its loads, or its net would
+  # run from the channel's mouth across the east end.
+  set moved 0
   set changed 1
   while {$changed} {
     set changed 0
     set left {}
     foreach inst $clock_cells {
       set groups {}
+      set sum_x 0
+      set sum_y 0
+      set loads 0
       foreach load [[[$inst getFirstOutput] getNet] getITerms] {
         if {[$load getInst] ne $inst} {
           lappend groups [[$load getInst] getGroup]
+          set box [[$load getInst] getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr loads
         }
       }
       set groups [lsort -unique $groups]
       if {[llength $groups] == 1 && $groups ne "NULL"} {
         $groups addInst $inst
+        set box [$inst getBBox]
+        $inst setLocation [expr {$sum_x / $loads - [$box getDX] / 2}] [expr {$sum_y / $loads - [$box getDY] / 2}]
+        incr moved
         incr joined
         set changed 1
       } else {
@@ -443,7 +458,7 @@ proc join_fences {} {
     }
     set clock_cells $left
   }
-  puts "Cells joined to fences: $joined"
+  puts "Cells joined to fences: $joined, clock cells moved to their loads: $moved"
 }
 
 # Names of all instances, to tell later which cells a step added
