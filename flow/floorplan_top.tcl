@@ -206,6 +206,13 @@ foreach cell [concat [get_fanin -to $data_pins -only_cells -flat] \
 fence east_end [list [expr {$rows_east + $east_end_gap}] [expr {$spine_bottom + $macro_halo}] \
   [expr {$margin_x + $sites * $site_width}] [expr {$spine_top - $macro_halo}]] $east_end_units [dict values $cone]
 
+# Mouth of the channel
+# The nets between the channel and the east end enter the fence beside the SRAM rows, past the via
+# stacks of the TopMetal1 straps. Timing-driven placement packed the fence's west edge there well above
+# the fence's mean, so that strip takes cells more thinly.
+create_blockage -region [list [expr {$rows_east + $east_end_gap}] $rows_bottom \
+  [expr {$rows_east + $east_end_gap + $mouth_depth}] $rows_top] -max_density $mouth_density
+
 # Sample front end in the corner above the keep-out, next to its pins
 fence front_corner [list $margin_x [expr {$keepout + $keepout_gap}] \
   [expr {$west_x - $macro_halo}] [expr {$spine_bottom - $macro_halo}]] $front_end_units

@@ -42,6 +42,8 @@ set east_end_units {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave.* u_pas
 # The east end's fence stands this far from the rows, so that the nets turning out of the channel's mouth
 # have room to climb past the loop SRAMs' corners.
 set east_end_gap 20.0
+set mouth_depth 100.0
+set mouth_density 45
 # SRAM rows from the west, facing each other across the spine's centre channel
 set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set loop_master RM_IHPSG13_1P_512x64_c2_bm_bist
