@@ -18,11 +18,10 @@ source [file join [file dirname [info script]] vpt_top_ports.sdc]
 
 # Resets from the tester
 # test_mode bypasses the reset synchronizers, so core_rst_n and sample_rst_n reach registers of every clock
-# domain straight from their ports, through the whole reset tree of both levels. The tester changes them
-# only between shift bursts and holds them still while it shifts, so we bound them like asynchronous inputs
-# with the scan port budget of this mode, and drop their removal check. The functional core period would be
-# the wrong bound here, since no core_clk edge at 115 MHz follows a reset change in this mode.
-set_max_delay $scan_budget -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}]
+# domain straight from their ports, through the whole reset tree of both levels. The tester holds them
+# still while it shifts, so we bound them like asynchronous inputs, as in functional mode, and drop their
+# removal check.
+set_max_delay 8.70 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]
 
 source [file join [file dirname [info script]] vpt_top_crossings.sdc]

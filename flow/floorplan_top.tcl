@@ -213,9 +213,21 @@ fence east_end [list [expr {$rows_east + $east_end_gap}] [expr {$spine_bottom + 
 create_blockage -region [list [expr {$rows_east + $east_end_gap}] $rows_bottom \
   [expr {$rows_east + $east_end_gap + $mouth_depth}] $rows_top] -max_density $mouth_density
 
-# Sample front end in the corner above the keep-out, next to its pins
+# Sample front end and core reset in the corner above the keep-out, next to their pins
+# In scan the test-mode mux passes core_rst_n straight to every register of both levels. Left to the
+# placer, the synchronizer and that mux went to the east end with most of their loads, so the reset ran
+# across the die and back to the western partitions. The mux is unnamed, so it is found on the
+# synchronizer's output net.
+set reset_bypass {}
+foreach iterm [[$block findNet $reset_release_net] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match $reset_bypass_master [[$inst getMaster] getName]]} {
+    lappend reset_bypass $inst
+  }
+}
+puts "Reset bypass muxes: [lmap inst $reset_bypass {$inst getName}]"
 fence front_corner [list $margin_x [expr {$keepout + $keepout_gap}] \
-  [expr {$west_x - $macro_halo}] [expr {$spine_bottom - $macro_halo}]] $front_end_units
+  [expr {$west_x - $macro_halo}] [expr {$spine_bottom - $macro_halo}]] $front_end_units $reset_bypass
 
 # The kit's cells tie their own wells, so the rows take no tap or end cap cells.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -36,7 +36,9 @@ set partition_links {
 }
 set band_depth 120.0
 set band_margin 40.0
-set front_end_units {u_sample_front.*}
+set front_end_units {u_sample_front.* u_core_reset.*}
+set reset_release_net u_core_reset.u_release.q
+set reset_bypass_master sg13g2_mux2_*
 set corridor_density 25
 set east_end_units {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave.* u_pass_seq.*}
 # The east end's fence stands this far from the rows, so that the nets turning out of the channel's mouth
