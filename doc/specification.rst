@@ -385,7 +385,12 @@ SRAM row, besides the samples from the front end to the FIFO, which cross the lo
 row at its west end. At S = 2 the replay stream is 20 bits a partition (10 bits of
 samples and valid bits, 10 bits of pass control). Metal5 runs east to west, so these
 crossings use TopMetal1 or the gaps between SRAMs. The sample front end sits in the
-corner above the keep-out, next to its pins.
+corner above the keep-out, next to its pins, and so do the core reset synchronizer and
+its test-mode mux. In scan shift that mux passes ``core_rst_n`` to every register of
+both levels, so it must stand by the reset pin: left to the placer it went to the east
+end, and the reset crossed the die and came back to the western partitions (run r14).
+The mouth of the channel, where the east end's nets enter its fence, takes cells at 45%
+density over its first 100 um (run r13).
 
 Every wire between the channel and the east end passes the channel's mouth, so the
 channel is 110 um wide, and the east end's cells keep 20 um from the rows' east end.
