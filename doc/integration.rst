@@ -10,14 +10,9 @@ and 16 SRAMs. The outlines were frozen with the RTL (Valerian-VPT specification,
 section RTL freeze): the top is 3,589.11 x 2,392.74 um and the partition 1,519.56 x
 759.78 um.
 
-Every figure below names the layout and the run it comes from. "Layout e4955cc" is
-the layout that ``make signoff`` builds from commit e4955cc, the release candidate.
-The sign-off run of that commit was still going when these figures were taken, so the
-layout figures, the clock table and the flat timing come from a second build of the
-same commit, ``make handoff`` followed by ``make clock-table flat-timing``. The two
-builds gave the same final DEF of both levels, byte for byte. The IR drop and power
-of both levels come from that sign-off run itself. These figures will be refreshed from the
-sign-off run once it has finished.
+Every figure below comes from the release build of 1.0: run r14, a clean ``make
+signoff`` of commit 831b39e that gave SIGNOFF PASS at both levels, followed by ``make
+handoff`` on the same build.
 
 Outline and keep-out
 --------------------
@@ -58,8 +53,8 @@ interrupts         ``irq_epoch``, ``irq_spoof``                                 
 
 Every signal pin is a Metal5 shape of 0.72 x 0.20 um on the die edge, and the pins of
 a group stand 2.52 um apart. The table below gives each port's place. It is written
-by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here from layout
-e4955cc), together with the keep-out, the macro and partition placements and the
+by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here from the
+release build), together with the keep-out, the macro and partition placements and the
 supply straps. Positions run along the edge from the south-west corner, so they are
 y on the west and east edges.
 
@@ -95,13 +90,13 @@ The static drop inside the block is limited to 3% per rail, and is shared out as
 for the top and 1.5% for the partitions, because the drops of the two levels add.
 Sign-off reads each level's drop with every one of its top straps as an ideal supply
 along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
-24 TopMetal2 straps of each net. On those terms, in the sign-off run of e4955cc, the
-partition drops 0.03% on VDD (0.39 mV) and 0.03% on VSS (0.32 mV), and the top 0.12%
-on VDD (1.41 mV) and 0.13% on VSS (1.62 mV).
+24 TopMetal2 straps of each net. On those terms, in run r14, the partition drops
+0.03% on VDD (0.39 mV) and 0.03% on VSS (0.32 mV), and the top 0.13% on VDD (1.55 mV)
+and 0.10% on VSS (1.20 mV).
 
 A chip that joins the straps only at the block's east and west edges adds the drop
 along each TopMetal2 strap, which sign-off does not see. We estimate it from the
-block's power in the sign-off run of e4955cc, 75.1 mW with its four partitions, or
+block's power in run r14, 75.0 mW with its four partitions, or
 63 mA over 8.59 mm\ :sup:`2` (7.3 nA/um\ :sup:`2`). A strap of
 width w = 10 um and 0.0145 ohm a square that serves a band p = 100 um wide and is fed
 at both ends of its length W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.7 mV
@@ -121,32 +116,31 @@ registers. The chip must therefore balance its own flops that face the block to 
 block's mean latency of that clock: for ``core_clk`` the flops that capture
 ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch flops, and
 for ``hclk`` the AHB-Lite master's. The partition's budgets count from the mean over
-its own registers, from its ``clk`` pin. The means below come from the final stage of
-layout e4955cc, extracted with the kit's rules as sign-off extracts them, and are the
-same figures that the headers of the hand-off constraints give.
+its own registers, from its ``clk`` pin. The means below come from the flat clock
+table of run r14 on sign-off's extraction, and are the figures that the headers of the
+hand-off constraints give.
 
 ================================ ============== ======================= ========================
 Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)
 ================================ ============== ======================= ========================
-``vpt_top``, 2,885 own flops     ``core_clk``   3.029                   1.321
-``vpt_top``, 179 flops           ``sample_clk`` 0.686                   0.292
-``vpt_top``, 106 flops           ``hclk``       0.635                   0.242
+``vpt_top``, 2,885 own flops     ``core_clk``   3.064                   1.332
+``vpt_top``, 179 flops           ``sample_clk`` 0.870                   0.359
+``vpt_top``, 106 flops           ``hclk``       0.372                   0.157
 ``vpt_part``, 2,595 flops        ``clk``        1.378                   0.579
 ================================ ============== ======================= ========================
 
-Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.21 ns
-earlier than the top's own at slow (mean 2.818 against 3.028 ns) and 0.09 ns earlier at
-fast (1.233 against 1.321 ns), although the top's tree was built to the latency that
-the partition's timing view gives (3.00 to 3.03 ns at slow). The core skew over the
-flops of both levels is 0.402 ns at slow and 0.165 ns at fast, within the 0.6 ns limit
-but just over the plan's 0.4 ns. The top's port budgets count from the top's own
+Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.23 ns
+earlier than the top's own at slow (mean 2.835 against 3.064 ns) and 0.09 ns earlier at
+fast (1.239 against 1.332 ns), although the top's tree was built to the latency that
+the partition's timing view gives. The core skew over the flops of both levels is 0.391
+ns at slow and 0.152 ns at fast, within the 0.6 ns limit and the plan's 0.4 ns. The top's port budgets count from the top's own
 mean, so that is the figure the chip balances to.
 
 The table below gives the flat-extracted insertion delay at every partition clock port
 and every SRAM clock pin, at both corners, with the mean latency of each clock's
 registers at each level and the core skew over both levels. It is written by
 ``checks/clock_table.tcl`` (``make clock-table``) from sign-off's extraction of both
-levels of layout e4955cc, timed as one design. Each ring SRAM has two clock pins, so
+levels of run r14, timed as one design. Each ring SRAM has two clock pins, so
 the 16 SRAMs have 22. A partition's clock pin is a hierarchical pin, so it is read at
 the first cell input behind it.
 
@@ -157,36 +151,30 @@ Flat timing
 
 ``make flat-timing`` times both levels as one design on sign-off's extraction, with
 the partitions' own netlists and parasitics, at the slow and fast corners, with 260 ps
-of setup and 50 ps of hold uncertainty and 5% derating. On layout e4955cc it gives:
+of setup and 50 ps of hold uncertainty and 5% derating. In run r14 it gives:
 
 ====== ====== ================= ================ ========
 Mode   Corner Worst setup (ns)  Worst hold (ns)  Verdict
 ====== ====== ================= ================ ========
-func   slow   +0.246            +0.294           pass
-func   fast   +2.774            +0.092           pass
-shift  slow   -0.947            +0.294           fail
-shift  fast   +4.968            +0.092           pass
+func   slow   +0.258            +0.303           pass
+func   fast   +2.841            +0.097           pass
+shift  slow   +0.243            +0.303           pass
+shift  fast   +5.257            +0.097           pass
 ====== ====== ================= ================ ========
 
-Functional timing passes at both corners. Its worst setup path is the replay stream
-from the ring reader to the launch register of ``u_part1`` (+0.246 ns), and its worst
-hold paths start at scan inputs or end at SRAM data pins (+0.092 ns at fast).
+In functional mode the worst setup paths are the recovery of the sample FIFO's reset
+synchronizer from the core reset synchronizer (+0.258 ns), and the worst hold paths end
+at SRAM data pins (+0.097 ns at fast). In scan shift ``test_mode`` bypasses the
+synchronizers, so ``core_rst_n`` runs straight through the top's reset buffers and
+each partition's reset tree. The shift constraints bound the resets like asynchronous
+inputs at 8.70 ns, because the tester holds them still while it shifts, and they meet
+it with +0.243 ns at the sample FIFO and +1.071 ns or more into every partition. The
+top's sign-off times the partitions by their Liberty views and so leaves out the paths
+inside them, which only this flat check sees.
 
-Scan shift fails at slow on the resets. With ``test_mode`` at 1 the synchronizers are
-bypassed, so ``core_rst_n`` runs straight
-through the top's reset buffers and each partition's reset tree, and it reaches the
-SRAM wrapper flops of ``u_part2`` 0.947 ns after the 8.70 ns that the shift
-constraints allow it (total -6.900 ns, into ``u_part0`` -0.204 ns, the other two
-copies pass). The shift constraints bound the resets like asynchronous inputs,
-because the tester holds them still while it shifts. The top's sign-off slack check
-passed both modes in the sign-off run of e4955cc, because it times the partitions by
-their Liberty views and so leaves out paths inside them. The flat check fails, and the
-miss is listed as open.
-
-The five worst paths of each mode, check and corner, and the failing shift path in
-full, are quoted in the run record Flat timing of layout e4955cc. ``make flat-timing``
-writes the whole reports to build/checks/flat_timing_func.rpt and
-flat_timing_shift.rpt.
+The five worst paths of each mode, check and corner are quoted in the run record Flat
+timing of the release run r14. ``make flat-timing`` writes the whole reports to
+build/checks/flat_timing_func.rpt and flat_timing_shift.rpt.
 
 What the chip must do
 ---------------------
@@ -240,7 +228,7 @@ mirrored (MX) in the south row. Its abstract has three parts:
   0.1 ns before that mean and an output must hold until 0.2 ns after it.
 
 The pins fall into the groups below, and the pin table after it gives each port's
-place (``flow/pin_table.tcl`` from the partition's final DEF of layout e4955cc). Each
+place (``flow/pin_table.tcl`` from the partition's final DEF of run r14). Each
 port's width is given in the Valerian-VPT interface specification, section Partition
 ports. Only the samples group depends on the sizing parameter, with 5 S pins, and the
 counts are at S = 2.
@@ -306,12 +294,13 @@ reference register near the mean of the level's registers, which a helper finds 
 the layout. The hand-off constraints carry that arrival as a number inside each port
 delay, so they read in any timer. For example, the partition's link budget of 4.2 ns
 on an input becomes an input delay of 4.2 ns plus the late arrival at the reference
-register, counted from the clock edge at the source (5.647 ns at slow on layout
-e4955cc, with the reference register at 1.447 ns late). The first line of each file
+register, counted from the clock edge at the source (5.647 ns at slow in run
+r14, with the reference register at 1.447 ns late). The first line of each file
 says that it is generated and by what, and its header names the reference register
 of each clock, with its early and late arrival and the mean over the level's
 registers. Because the arrival differs between corners, each mode has a file for each
 corner. ``make check-handoff-sdc`` reads every file on the final netlist with the
 parasitics of its corner and requires that nothing is left unmatched and that every
-port has the slack that the project's constraints give it. On layout e4955cc all eight
-files agree with the project's constraints within 0.00001 ns.
+port has the slack that the project's constraints give it. On the release build all
+eight files agree with the project's constraints within 0.000004 ns, and a copy with a
+moved budget and an unknown port fails the check.

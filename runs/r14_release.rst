@@ -73,7 +73,10 @@ four-state reset run             0 unknown control outputs over        none
                                  218,334 core_clk edges
 ================================ ===================================== ==============
 
-Each bad-input test of these checks failed as it should in the same run. The release
+Each bad-input test of these checks failed as it should in the same run. ``make
+handoff`` then wrote the 22 hand-off files of both levels from this build (268 MB), and
+``make check-handoff-sdc`` found all eight standalone constraint files equal to the
+project's within 0.000004 ns of slack on every port; its bad-input copy failed. The release
 bars (``signoff run --release``) passed at the partition, 30 checks, once this run had
 recorded its figures.
 
