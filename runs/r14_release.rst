@@ -77,8 +77,9 @@ Each bad-input test of these checks failed as it should in the same run. ``make
 handoff`` then wrote the 22 hand-off files of both levels from this build (268 MB), and
 ``make check-handoff-sdc`` found all eight standalone constraint files equal to the
 project's within 0.000004 ns of slack on every port; its bad-input copy failed. The release
-bars (``signoff run --release``) passed at the partition, 30 checks, once this run had
-recorded its figures.
+bars (``signoff run --release``, on the same build once this run had recorded its
+figures) passed at both levels: SIGNOFF PASS with 30 checks at the partition and 31 at
+the top.
 
 Not checked here: the DRC deck's extra rules and density rules (the configuration
 leaves the extra rules out of the top's whole run), and chip-level IR drop with real

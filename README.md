@@ -15,8 +15,8 @@ The design is **signed off**. One clean `make signoff` of commit 831b39e (run r1
 SIGNOFF PASS for `vpt_part` and for `vpt_top`, and every project check passed: flat
 timing of both levels in both modes at both corners, the clock table, hold-cell area,
 the floorplan and scan targets, scan shift through all 20 chains, and the four-state
-reset run. The partition also passed the sign-off command's release bars (`signoff run
---release`). Release 1.0 is that build: the RTL of both levels, the testbench and
+reset run. Both levels also passed the sign-off command's release bars (`signoff run --release`) on
+the same build. Release 1.0 is that build: the RTL of both levels, the testbench and
 reference model, the constraints by mode, the layout flow from synthesis to GDS with its
 routed repair and ECO stages, the hand-off views that `make handoff` writes from the
 routed layouts (integration notes, section Hand-off views), and the run records in
