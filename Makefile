@@ -44,6 +44,7 @@ include flow/layout.mk
 include flow/handoff.mk
 include sim/sim.mk
 include checks/checks.mk
+include flow/eco.mk
 
 # Synthesis
 synth: synth-part synth-top
@@ -123,9 +124,11 @@ signoff-early: $(PLACED_PART).def $(NETLIST_vpt_top)
 validate:
 	$(SIGNOFF_VALIDATE) signoff/vpt_part.toml
 	$(SIGNOFF_VALIDATE) signoff/vpt_top.toml
+	$(SIGNOFF_VALIDATE) signoff/vpt_part_eco.toml
+	$(SIGNOFF_VALIDATE) signoff/vpt_top_eco.toml
 
 # Continuous integration
-ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
+ci: validate bench eco-bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
   check-floorplan test-check-floorplan
 
 # Sign-off of both levels from a clean build, the partition first

@@ -10,7 +10,7 @@ arithmetic that the reference model repeats bit for bit.
 
 The sizing parameter ``SAMPLES_PER_CYCLE`` (S) sets the samples a lane takes per
 core cycle. Trial synthesis fixed it at 2 (see the specification, section Sizing),
-and the figures below are given for any S from 2 to 5 with the values at S = 2 in
+and the figures below are given for any S from 2 to 3 with the values at S = 2 in
 parentheses.
 
 =================================== ============================= ==========
@@ -41,7 +41,8 @@ Reset             Effect when asserted alone
 ``core_rst_n``    Asynchronous assertion, release through a two-flop synchronizer on ``core_clk``.
                   Every core-domain register of the top and of the partitions (``rst_n``) returns
                   to its reset value, so slot enables, gains, flags and counters are cleared and
-                  software must program them again. SRAM contents are kept. The sample FIFO is
+                  software must program them again. SRAM contents are kept, the code loop
+                  integrals too (section Memory windows). The sample FIFO is
                   reset as one unit, the ring write address returns to 0 and the sample stream
                   restarts. The core-ready flag falls, so the AHB slave answers ERROR.
 ``sample_rst_n``  Asynchronous assertion, release through a two-flop synchronizer on
@@ -168,7 +169,7 @@ Offset          Name                          Access Fields
 0x0018          ``STREAM_BASE``               RO     [11:0] ring address of stream word 0
 0x001C          ``STREAM_WORDS``              RO     stream words written since the stream started
 0x0020          ``LOOP_GAINS``                RW     [4:0] KP, [12:8] KF, [20:16] KC, [28:24] KO
-0x0024          ``AMP_SHIFT``                 RW     [3:0] amplitude smoothing shift
+0x0024          ``AMP_SHIFT``                 RW     [3:0] amplitude smoothing shift, 0 to 9 in use
 0x0028          ``LOCK_THRESHOLD``            RW     [16:0] prompt magnitude threshold
 0x002C          ``LOCK_EPOCHS``               RW     [7:0] epochs above threshold for lock
 0x0030          ``SPOOF_THRESHOLD``           RW     [23:0] carrier rate difference threshold
@@ -202,7 +203,10 @@ sample became stream sample 0.
 Software rewrites a slot's context or loop words only while the slot is disabled,
 after the ``EPOCH_DONE`` event that follows the disable. A primary's record has two
 copies and software must write both before it enables the primary, because the
-next epoch may load either. A write to an enabled slot is performed when it
+next epoch may load either. Before it enables a slot ``s``, software also writes 0 to
+loop bank word ``8N + s``, the slot's code loop integral, since the engine reads it
+from the first epoch on and an SRAM holds any value after power-up and keeps it
+through a reset. A write to an enabled slot is performed when it
 arrives, and the slot's write-back or update may then overwrite any of the fields
 it wrote; the slot may run one pass with a mix of old and new fields. No other
 slot is affected.
@@ -235,7 +239,10 @@ Resource                         Requests                                Outcome
 Context SRAM of a lane           lane load and write-back; engine ops;   lane first, then engine, then software.
                                  software window ops                     A read-modify-write op is not split.
 Loop SRAM banks                  engine collection and processing;       engine first. A software access waits,
-                                 software window                         then sees the value at its turn.
+                                 software window                         then sees the value at its turn. The
+                                                                         engine reads a slot's integral word ahead
+                                                                         of its divisions and writes it back after
+                                                                         them, so a write between is lost.
 Ring SRAM                        writer on port A, reader on port B      never the same row in one cycle, because
                                                                          only complete epochs are replayed.
 Ring SRAM port B                 replay reader, software ring window     reader first; a window read waits for a
@@ -446,6 +453,8 @@ correlation ``s``           ``{PQ16, PI16, EQ16, EI16}``, each ``sat16(word >>> 
 loop ``s`` [31:0]           ``{LQ16, LI16}``
 loop ``s`` [55:32]          carrier rate copy (written by processing)
 loop ``s`` [63:56]          lock count (written by processing)
+loop ``8N + s`` [31:0]      code loop integral ``I`` of slot ``s`` (written by processing): bits
+                            29:0 signed; bits 31:30 are written with its sign and not read
 correlation ``8N + 2L``     ``{code rate, carrier rate}`` of lane ``L``'s last pass
 correlation ``8N + 2L + 1`` ``{programmed offset, measured offset}`` of lane ``L``'s last pass
 =========================== ==========================================================
@@ -461,18 +470,31 @@ primary slot ``sp = NL + 10g``), with all arithmetic signed:
   ``Lm = |LI16| + |LQ16|``, and 0 when ``Em + Lm = 0``. ``trunc`` rounds toward zero.
 - ``aid(r) = (r * 85) >>> 27``, the code Doppler of a carrier rate ``r``.
 - a primary, or a locked secondary: ``phase_add = (ec << 18) >>> KP``,
-  ``rate_new = sat24(rate + ((ec << 12) >>> KF))`` and
-  ``code_new = 419430 + aid(rate_new) + ((ek << 8) >>> KC)``;
+  ``rate_new = sat24(rate + ((ec << 12) >>> KF))``,
+  ``I_new = clamp(I + 4 ek, -2^E, 2^E - 1)`` with ``E = min(KC + 2, 29)``, and
+  ``code_new = 419430 + aid(rate_new) + ((ek << 8) >>> KC) + (I_new >>> KC)``;
 - an unlocked secondary: ``phase_add = 0``, ``rate_new`` is the primary's carrier rate
-  copy from loop word ``sp``, and
+  copy from loop word ``sp``, ``I_new = 0``, and
   ``code_new = 419430 + aid(rate_new) + ((programmed - measured) >>> KO)``;
 - ``code_new`` is clamped to ``[0, 2^20 - 1]``; ``sat24`` clamps to ``[-2^23, 2^23 - 1]``.
-- loop word ``s`` bits 63:32 take ``{count, rate_new[23:0]}``.
+- loop word ``s`` bits 63:32 take ``{count, rate_new[23:0]}``, and loop word ``8N + s``
+  bits 31:0 take ``I_new``.
 - a locked secondary whose ``|rate_new - rate copy of sp| > SPOOF_THRESHOLD`` sets
   ``SPOOF_FLAG`` of slot ``s``.
 - updates to lane ``L``, on the record that the slot's next pass loads (for a primary,
   copy ``1 - p``): ``PHASE_ADD`` of ``phase_add`` on W0, ``WRITE`` of ``rate_new``
   (sign-extended) into W0[31:0], ``WRITE`` of ``code_new`` into W1[31:0], and for a
-  primary ``AMP_SMOOTH`` with ``x = clamp((PI16 * 13) >>> 9, 0, 1023)`` and ``k = AMP_SHIFT``.
+  primary ``AMP_SMOOTH`` with ``x = min(clamp((PI16 * 13 + 256) >>> 9, 0, 1023) + h, 1023)``
+  and ``k = AMP_SHIFT``, where ``h = 2^(k - 1)`` for ``k`` of 1 and more and 0 for ``k = 0``.
 
 Shifts by ``KP``, ``KF``, ``KC`` and ``KO`` take 32-bit operands.
+
+The integral term lets the code loop hold a code rate that falls between the NCO's
+steps of 2^-22 chip per sample by alternating the two nearest steps, so that the
+prompt stays on the signal. The clamp keeps it within four steps (2^(KC + 2)), so
+``I_new >>> KC`` lies from -4 to 3; that covers the base error of the loop's constant
+part (under two steps over ±3 kHz) and limits the pull of a stale integral word. With the integral gain fixed at 1/64
+of the proportional gain, the loop's damping is about 0.8 at KC = 17 and falls to
+0.56 at 18 and 0.39 at 19, so KC should lie from 14 to 18. The half step ``h`` makes
+the partition's ``>>> k`` round to nearest. Above ``k = 9``, ``h`` alone reaches the
+clamp and the amplitude no longer follows its estimate.

@@ -147,8 +147,9 @@ at ``4j``, of which it uses three, and each primary's second copy takes four mor
 4 x 10 S + 4 S = 44 S words of 256, which is 88 at S = 2 (66 of them hold data) and
 allows S up to 5 (220 words). Each loop bank keeps one word per slot, 80 S words of
 512, and the correlation bank also keeps two scratch words per lane at ``8N + 2L``,
-16 in all. The correlation bank therefore holds 80 S + 16 words, 176 at S = 2, which
-would allow S up to 6, so the context SRAM sets the bound at 5.
+16 in all. The correlation bank therefore holds 80 S + 16 words, 176 at S = 2. Since
+release 1.1 the loop bank also keeps each slot's code loop integral after the loop
+words, 160 S words in all, 320 at S = 2, which bounds S at 3.
 
 Epoch work
 ~~~~~~~~~~
@@ -201,7 +202,9 @@ S      Epoch work       Margin of 115,000
 5      111,872          3,128 (2.7%)
 ====== ================ ==================
 
-Every S in the range fits the epoch, so the cell count alone decided the choice.
+Every S in the range fits the epoch, so the cell count alone decided the choice. The
+table is from release 1.0; release 1.1 keeps the work at S = 2 unchanged (106,406
+cycles in sign-off's bench), and its loop bank holds S up to 3.
 
 An epoch spans 1,280 ring words at most (10,236 / 8 rounded up, starting at sample
 6 of a word). The writer comes back to its first word 3,072 words after it, so a
@@ -226,7 +229,7 @@ Memory       Macro                             Count Level        Size (um)     
 ============ ================================= ===== ============ ================ ============== ===============================
 sample ring  RM_IHPSG13_2P_512x32_c2_bm_bist   6     ``vpt_top``  685.49 x 219.77  3,072 of 3,072 A writes, B reads, both on
                                                                                                   ``core_clk``
-loop store   RM_IHPSG13_1P_512x64_c2_bm_bist   2     ``vpt_top``  784.48 x 191.34  176 and 160    loop engine, then software
+loop store   RM_IHPSG13_1P_512x64_c2_bm_bist   2     ``vpt_top``  784.48 x 191.34  176 and 320    loop engine, then software
                                                                                    of 512
 lane context RM_IHPSG13_1P_256x64_c2_bm_bist   8     ``vpt_part`` 784.48 x 118.78  88 of 256      lane, then loop updates, then
                                                      (2 each)                                     software
