@@ -6,6 +6,11 @@ alone by working concrete cases through it. Rows R1 to R12 come from that review
 rows S1 to S4 from a second reading of the corrected architecture. Every fix stands
 in the Valerian-VPT specification or the Valerian-VPT interface specification.
 
+Rows E1 to E7 come from the same kind of review of release 1.1's change to the loop
+engine (an integral term in the code loop and a rounded amplitude), held on the
+proposed change before it was written, against the requirements and the two
+specifications.
+
 The last column names the runs that cover each case. A run named ``test=...`` is a
 run of the self-checking testbench on the RTL at S = 2, and every one named here
 passes.
@@ -147,6 +152,57 @@ build).
      - medium
      - Software writes both copies of a primary's record before enabling it.
      - ``test=scenarios``
+   * - E1
+     - An integral word that software never cleared (random after power-up, kept
+       through a reset) of 2^28 adds 2,048 code rate steps: the primary drifts
+       5 chips an epoch and never returns, since ``ek`` averages 0 off the peak.
+     - high
+     - The integral is held within 2^(KC + 2), four steps; software writes 0 to
+       the word before it enables a slot.
+     - every bench run clears and compares the integral words; the model repeats
+       the clamp bit for bit
+   * - E2
+     - At S = 4 the integrals at word 256 + s would overwrite the loop words of
+       slots 256 and up.
+     - medium
+     - The integrals follow the loop words, at ``8N + s``, which bounds S at 3;
+       the RTL stops at elaboration for a larger S.
+     - interface specification, section Loop engine; specification, section
+       Sizing
+   * - E3
+     - With the integral gain fixed at 1/64 of the proportional gain, the damping
+       falls to 0.39 at KC = 19 and 0.28 at 20, with 26% and 40% overshoot.
+     - medium
+     - KC should lie from 14 to 18 (damping 0.8 at 17); the specification gives
+       the workload's gains.
+     - r16 (model runs at KC 17); the table is the review's discrete-time
+       analysis, not a run
+   * - E4
+     - A software write to the integral word of an enabled slot between the
+       engine's read and write-back is lost.
+     - low
+     - The word is one of the slot's loop words, which software rewrites only
+       while the slot is disabled; the ordering table says so.
+     - ``test=slot_writes`` (integral words read back against the model after
+       writes that break the rule)
+   * - E5
+     - Bits 31:30 of the integral word had no stated meaning.
+     - low
+     - The engine reads bits 29:0 and writes 31:30 with the sign.
+     - bench comparison of every integral word
+   * - E6
+     - Above AMP_SHIFT = 9 the half step alone reaches the clamp and the amplitude
+       no longer moves.
+     - low
+     - The registers table gives 0 to 9 as the range in use.
+     - none beyond the specification
+   * - E7
+     - Could the change blind the detector? The primary now sits nearer a spoofer
+       close to it, which lowers the spoofer's prompt on the nearest secondary.
+     - none
+     - Not a fault: the spoofer stays above the lock threshold at ±0.5 and ±1
+       chip, and the lock rule and carrier loop are unchanged.
+     - ``make eco-spoofer-offsets`` (r16: flagged in 5 to 15 epochs at 150 Hz)
 
 The review also recomputed and confirmed the pass length, the slot count, the ring's
 capacity, both outlines, the SRAM read paths, the four-cycle replay path, the pin

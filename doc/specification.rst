@@ -97,6 +97,53 @@ the cycle of an SRAM read holds nothing but the read and the capture flops. The
 margins in section Budgets are counted before the capture flop's setup and the 5%
 derate.
 
+Loop settings
+-------------
+
+Software sets the loop gains and the lock rule in registers (Valerian-VPT interface
+specification, section Registers). For signals of the workload's kind, 16 signals of
+amplitude 0.5 to 0.7 in noise of sigma 2.0 ahead of the 2-bit quantizer, it should use:
+
+================== ======= ==================================================
+Register           Value   Reason
+================== ======= ==================================================
+``LOOP_GAINS``     KP 2,   carrier loop settles in a few epochs; code loop
+                   KF 10,  gain 0.04 per epoch with the integral's damping
+                   KC 17,  of 0.8; unlocked secondaries follow their
+                   KO 14   programmed offsets within 0.05 chip
+``AMP_SHIFT``      2       amplitude averaged over about four epochs
+``LOCK_THRESHOLD`` 400     see below
+``LOCK_EPOCHS``    3       see below
+``SPOOF_THRESHOLD`` 40,000 95 Hz of carrier Doppler
+================== ======= ==================================================
+
+The lock rule has to separate two levels of a secondary's prompt magnitude
+``|PI16| + |PQ16|``. In clean operation it is noise, the cross-correlation of the other
+signals and what the subtraction leaves of the primary. Over 10,000 epochs of the
+reference model on each of three signal sets (run r16) it averaged about 150, passed
+400 in 0.4% to 0.9% of all secondary-epochs and reached 739 at most. A spoofer 3 dB
+below its host, half a chip or one chip from it and within the carrier loop's pull-in
+of its Doppler (150 Hz), shows 450 to 1,100 on the secondary nearest it.
+
+The threshold of 400 lies at about 2.7 times the clean mean and below the spoofer's
+least level by 1 dB or more, so it cannot alone keep clean secondaries unlocked:
+one secondary or another passes it in about every second epoch. The
+rule therefore asks for three epochs in a row. Clean runs of three or more epochs over
+400 were rare in the model runs (r16), and a secondary that did lock on noise stayed
+locked for one or two epochs, in one case six. A locked secondary's carrier rate moves
+by 16,384 an epoch at most at KF 10, and over those runs it departed from its primary's
+by 22,088 at most, so the spoof threshold of 40,000 keeps a margin of 1.8 above the
+clean excursions. At one epoch over 400 (the setting of release 1.0's workload) clean
+secondaries lock often enough to pass 40,000 within a few hundred epochs, and the
+model flags a clean slot after epoch 105.
+
+A spoofer is flagged once its secondary has locked, three epochs, and its carrier loop
+has pulled the rate more than 40,000 from the primary's, at least three more. The
+spoofer runs of r16 took 5 to 15 epochs at 150 Hz from the host. The carrier loop has no
+frequency discriminator, so a spoofer 300 Hz or more from its host is pulled in slowly
+(16 to 29 epochs in those runs), and one more than about 500 Hz away is not seen by a
+secondary that follows its primary's carrier.
+
 Sizing
 ------
 

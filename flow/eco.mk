@@ -24,7 +24,7 @@ ECO_RELEASED := $(foreach file,final.odb final.def final.v final.gds final_slow.
   final_typ.spef final.spef vpt_top.lef vpt_top_slow.lib vpt_top_fast.lib 9_repair.odb,build/vpt_top/$(file))
 eco_make = $(MAKE) -C $(ECO_SRC) $(addprefix -o ,$(ECO_RELEASED)) PYTHON=$(PYTHON)
 
-.PHONY: eco eco-signoff eco-checks eco-picture eco-bench eco-long-clean eco-test-long-clean eco-model-clean \
+.PHONY: eco eco-signoff eco-checks eco-floorplan eco-picture eco-bench eco-long-clean eco-test-long-clean eco-model-clean \
   eco-test-model-clean eco-spoofer-offsets
 
 # Patched copy of the sources, with the released partition's build folder linked in
@@ -103,17 +103,24 @@ eco-picture: $(ECO_TOP)/final.def build/vpt_part/vpt_part.lef flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(ECO)/picture.log 2>&1 \
 	  || (tail -20 $(ECO)/picture.log; exit 1)
 
-# The project's own checks of 1.1, in the copy, on its build folder
-ECO_CHECKS := own-checks sim-checks
+# The project's own checks of 1.1: the floorplan and scan targets on the ECO's routed top, then in the copy
+# on its build folder the checks of make own-checks that read routed levels, and the simulations. The
+# floorplan checks' own tests stay with the released build, whose placed layouts the ECO does not have.
+ECO_CHECKS := sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area
+eco-floorplan: $(ECO_TOP)/final.def flow/check_floorplan.tcl
+	$(eco_layout_env) CHECK_DEF=$< $(PLACE_AND_ROUTE) flow/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 \
+	  || (grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log; exit 1)
+	grep -E '^(PASS|FAIL)' $(ECO)/check_floorplan.log
+
 eco-checks: eco
-	$(eco_make) -k $(ECO_CHECKS)
+	status=0; $(MAKE) eco-floorplan || status=1; $(eco_make) -k $(ECO_CHECKS) || status=1; exit $$status
 
 # Sign-off of 1.1 at both levels, then the project's own checks
 eco-signoff: eco
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vpt_part_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) signoff/vpt_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(eco_make) -k $(ECO_CHECKS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Runs of 1.1's bench and model in the copy, outside CI: the long clean run on the RTL, the model's clean
