@@ -12,7 +12,8 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO_SRC)/build/vpt_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := rtl tb sim tests constraints tools flow checks signoff designs doc design.json Makefile
+ECO_SOURCES := rtl tb sim tests design.json designs
+ECO_SCRIPTS := constraints tools flow checks signoff doc Makefile
 ECO_NETLIST := $(ECO)/synth/vpt_top.v
 ECO_SYNTH_SDC := constraints/vpt_top_eco_synth.sdc
 ECO_STAGE_OUT := $(ECO_TOP)/9_repair.odb $(ECO_TOP)/9_repair.def $(ECO_TOP)/9_repair.v
@@ -27,13 +28,20 @@ eco_make = $(MAKE) -C $(ECO_SRC) $(addprefix -o ,$(ECO_RELEASED)) PYTHON=$(PYTHO
 .PHONY: eco eco-signoff eco-checks eco-floorplan eco-picture eco-bench eco-long-clean eco-test-long-clean eco-model-clean \
   eco-test-model-clean eco-spoofer-offsets
 
-# Patched copy of the sources, with the released partition's build folder linked in
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/* sim/* constraints/* flow/* checks/* signoff/*) \
-  design.json designs/vpt_part.json
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/build
-	cp -r $(ECO_COPY) $(ECO_SRC)/
+# Patched copy of the sources, with the released partition's build folder linked in. The scripts, which the
+# patches do not touch, are copied in a step of their own, so that a change to them leaves the ECO's
+# synthesis and layout standing.
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/* sim/* tests/cases/*) design.json designs/vpt_part.json
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim $(ECO_SRC)/tests $(ECO_SRC)/designs
+	mkdir -p $(ECO_SRC)/build
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	ln -s $(CURDIR)/build/vpt_part $(ECO_SRC)/build/vpt_part
+	test -e $(ECO_SRC)/build/vpt_part || ln -s $(CURDIR)/build/vpt_part $(ECO_SRC)/build/vpt_part
+	touch $@
+
+$(ECO_SRC)/.scripts: $(ECO_SRC)/.patched $(wildcard constraints/* tools/* flow/* checks/* checks/*/* signoff/* doc/*) Makefile
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_SCRIPTS))
+	cp -r $(ECO_SCRIPTS) $(ECO_SRC)/
 	touch $@
 
 # Design descriptions of 1.1 for sign-off, which reads paths from the project's root
@@ -112,7 +120,7 @@ eco-floorplan: $(ECO_TOP)/final.def flow/check_floorplan.tcl
 	  || (grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log; exit 1)
 	grep -E '^(PASS|FAIL)' $(ECO)/check_floorplan.log
 
-eco-checks: eco
+eco-checks: eco $(ECO_SRC)/.scripts
 	status=0; $(MAKE) eco-floorplan || status=1; $(eco_make) -k $(ECO_CHECKS) || status=1; exit $$status
 
 # Sign-off of 1.1 at both levels, then the project's own checks
@@ -125,7 +133,7 @@ eco-signoff: eco
 
 # Runs of 1.1's bench and model in the copy, outside CI: the long clean run on the RTL, the model's clean
 # runs on three signal sets with the check that release 1.0's model fails them, and the spoofer runs
-eco-long-clean eco-test-long-clean eco-model-clean eco-test-model-clean eco-spoofer-offsets: $(ECO_SRC)/.patched
+eco-long-clean eco-test-long-clean eco-model-clean eco-test-model-clean eco-spoofer-offsets: $(ECO_SRC)/.scripts
 	$(eco_make) $(patsubst eco-%,%,$@) RELEASE_MODEL=$(CURDIR)/tb/vpt_model_pkg.sv
 
 # The bench of 1.1 as sign-off runs it, for CI
