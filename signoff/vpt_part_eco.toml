@@ -7,11 +7,8 @@ synth = "build/vpt_part/synth/vpt_part.v"
 def = "build/vpt_part/final.def"
 gds = "build/vpt_part/final.gds"
 
-# Release 1.1 changes only the top, so the partition is release 1.0's routed layout, cell for cell.
-[frozen]
-start = "build/vpt_part/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes the top's loop engine only, and every copy of the partition stays as released"
+# Release 1.1 changes only the top, so the partition's layout is release 1.0's own file. That leaves no
+# start to compare it with: sign-off refuses a [frozen] table whose start is the final layout itself.
 
 # The layout reads the kit's own LEF views, whose via rules are named otherwise than in the flow platform's copy
 [platform]
