@@ -41,10 +41,10 @@ PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 all: synth
 
 include flow/layout.mk
+include flow/eco.mk
 include flow/handoff.mk
 include sim/sim.mk
 include checks/checks.mk
-include flow/eco.mk
 
 # Synthesis
 synth: synth-part synth-top

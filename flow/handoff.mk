@@ -1,8 +1,11 @@
-# Hand-off views of both routed levels, gathered in build/handoff
+# Hand-off views of both routed levels of the current release, gathered in build/handoff
 
+# Release 1.1 is release 1.0's partition under the ECO's top.
+RELEASE_vpt_part := build/vpt_part
+RELEASE_vpt_top := $(ECO_TOP)
 HANDOFF := build/handoff
 HANDOFF_CHECKS := $(HANDOFF)/checks
-ROUTED := build/vpt_part/final.odb build/vpt_top/final.odb
+ROUTED := $(foreach level,$(LEVELS),$(RELEASE_$(level))/final.odb)
 
 .PHONY: handoff handoff-files check-handoff-sdc test-check-handoff-sdc
 
@@ -17,8 +20,8 @@ SRAM_CORNER_fast := fast_1p32V_m55C
 timing_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
   $(foreach sram,$(SRAMS_$(1)),$(KIT)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(2)).lib) \
   $(if $(filter vpt_top,$(1)),build/vpt_part/vpt_part_$(2).lib)
-timing_inputs = build/$(1)/final.v build/$(1)/final_$(2).spef $(BLOCK_LEFS_$(1)) $(call timing_libs,$(1),$(2))
-timing_env = DESIGN_NAME=$(1) NETLIST=build/$(1)/final.v SPEF=build/$(1)/final_$(2).spef \
+timing_inputs = $(RELEASE_$(1))/final.v $(RELEASE_$(1))/final_$(2).spef $(BLOCK_LEFS_$(1)) $(call timing_libs,$(1),$(2))
+timing_env = DESIGN_NAME=$(1) NETLIST=$(RELEASE_$(1))/final.v SPEF=$(RELEASE_$(1))/final_$(2).spef \
   BLOCK_LEFS="$(BLOCK_LEFS_$(1))" LIBERTY="$(call timing_libs,$(1),$(2))"
 
 # Each file of the hand-off and where it comes from
@@ -28,13 +31,13 @@ $(HANDOFF)/$(1): $(2)
 	cp $$< $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(level).gds,build/$(level)/final.gds)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(level).lef,build/$(level)/$(level).lef)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(level).v,build/$(level)/final.v)))
-$(foreach corner,slow typ fast,$(eval $(call handoff_copy,vpt_part_$(corner).lib,build/vpt_part/vpt_part_$(corner).lib)))
-$(foreach corner,slow fast,$(eval $(call handoff_copy,vpt_top_$(corner).lib,build/vpt_top/vpt_top_$(corner).lib)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(level).gds,$(RELEASE_$(level))/final.gds)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(level).lef,$(RELEASE_$(level))/$(level).lef)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(level).v,$(RELEASE_$(level))/final.v)))
+$(foreach corner,slow typ fast,$(eval $(call handoff_copy,vpt_part_$(corner).lib,$(RELEASE_vpt_part)/vpt_part_$(corner).lib)))
+$(foreach corner,slow fast,$(eval $(call handoff_copy,vpt_top_$(corner).lib,$(RELEASE_vpt_top)/vpt_top_$(corner).lib)))
 $(foreach level,$(LEVELS),$(foreach corner,slow fast,\
-  $(eval $(call handoff_copy,$(level)_$(corner).spef,build/$(level)/final_$(corner).spef))))
+  $(eval $(call handoff_copy,$(level)_$(corner).spef,$(RELEASE_$(level))/final_$(corner).spef))))
 
 # Standalone constraints: LEVEL, MODE, CORNER
 define handoff_sdc
@@ -68,7 +71,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/,\
   $(foreach corner,slow typ fast,vpt_part_$(corner).lib) $(foreach corner,slow fast,vpt_top_$(corner).lib) \
   $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(level)_$(corner).spef)) \
   $(addsuffix .sdc,$(HANDOFF_SDC_SETS)))
-.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,build/$(level)/final_$(corner).spef))
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(RELEASE_$(level))/final_$(corner).spef))
 
 # Levels without a routed database are built first. The views then come from the databases as they are,
 # so that sources newer than an existing layout do not route it again.
