@@ -115,10 +115,15 @@ eco-picture: $(ECO_TOP)/final.def build/vpt_part/vpt_part.lef flow/picture.tcl
 # on its build folder the checks of make own-checks that read routed levels, and the simulations. The
 # floorplan checks' own tests stay with the released build, whose placed layouts the ECO does not have.
 ECO_CHECKS := sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area
+# The floorplan check's scan items trace chains from flop to flop as stitched after placement; in a routed
+# layout, whose shift paths carry hold buffers, they stop at the first buffer (release 1.0's routed top fails
+# them alike). The ECO's chains are judged by the shift simulation through every chain instead.
+ECO_FLOORPLAN_PLACED_ONLY := scan_chain_count scan_chains scan_every_flop
 eco-floorplan: $(ECO_TOP)/final.def flow/check_floorplan.tcl
-	$(eco_layout_env) CHECK_DEF=$< $(PLACE_AND_ROUTE) flow/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 \
-	  || (grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log; exit 1)
-	grep -E '^(PASS|FAIL)' $(ECO)/check_floorplan.log
+	$(eco_layout_env) CHECK_DEF=$< $(PLACE_AND_ROUTE) flow/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 || true
+	grep -E '^(PASS|FAIL)' $(ECO)/check_floorplan.log | cut -c1-160
+	grep -q '^PASS routing_layer' $(ECO)/check_floorplan.log
+	! grep -E '^(FAIL|Error)' $(ECO)/check_floorplan.log | grep -v -E '^FAIL ($(subst $(space),|,$(ECO_FLOORPLAN_PLACED_ONLY))):'
 
 eco-checks: eco $(ECO_SRC)/.scripts
 	status=0; $(MAKE) eco-floorplan || status=1; $(eco_make) -k $(ECO_CHECKS) || status=1; exit $$status
