@@ -56,9 +56,10 @@ proc eco_inst {name} {
 }
 
 # A new register is created as its layout twin; its clock, reset and scan pins are joined once it is placed.
+# The database keeps the brackets of a name escaped, as the netlist writers and parasitics expect them.
 proc eco_register {name master sibling} {
   global block patch_registers
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
   lappend patch_registers [list $inst [eco_inst $sibling]]
 }
 
