@@ -57,10 +57,10 @@ proc eco_inst {name} {
 
 # A new register is created as its layout twin; its clock, reset and scan pins are joined once it is placed.
 # The database keeps the brackets of a name escaped, as the netlist writers and parasitics expect them.
-proc eco_register {name master sibling} {
+proc eco_register {name master peers} {
   global block patch_registers
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
-  lappend patch_registers [list $inst [eco_inst $sibling]]
+  lappend patch_registers [list $inst [lmap peer $peers {eco_inst $peer}]]
 }
 
 proc eco_connect {inst pin net} {
@@ -333,8 +333,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Clock, reset and scan enable of a new register: the nearest net that drives that pin of its sibling's
-# unit and has room under the fanout limit of the cells
+# Clock, reset and scan enable of a new register: the nearest net that drives that pin of one of its peers
+# (registers of the same clock and reset) and has room under the fanout limit of the cells
 proc unit_nets {prefix pin} {
   global block scan_twins
   set nets {}
@@ -406,10 +406,14 @@ proc nearest_register {prefix inst skip} {
 # shifts from the new one.
 set new_registers [lmap pair $patch_registers {lindex $pair 0}]
 foreach pair $patch_registers {
-  lassign $pair inst sibling
-  set prefix [lindex [split [$sibling getName] .] 0].*
+  lassign $pair inst peers
+  set prefix [lindex [split [[lindex $peers 0] getName] .] 0].*
   foreach pin {CLK RESET_B SCE} {
-    set net [nearest_with_room [unit_nets $prefix $pin] $inst $fanout_limit]
+    set nets {}
+    foreach peer $peers {
+      dict set nets [[$peer findITerm $pin] getNet] 1
+    }
+    set net [nearest_with_room [dict keys $nets] $inst $fanout_limit]
     [$inst findITerm $pin] connect $net
   }
   set next [nearest_register $prefix $inst $new_registers]

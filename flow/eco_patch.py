@@ -321,6 +321,7 @@ def main():
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--twins', default='', help='pairs of masters: synthesis flop, layout flop')
     parser.add_argument('--vectors', type=int, default=16384)
+    parser.add_argument('--confirm-vectors', type=int, default=131072)
     parser.add_argument('--inserted', default='', help='output ports that the layout drives, as patterns')
     parser.add_argument('--seed', type=int, default=1)
     arguments = parser.parse_args()
@@ -332,39 +333,49 @@ def main():
 
     # Values of the cut points. The bits of a register bus are drawn as words, half of them small in
     # magnitude, so that sums, compares and clamps meet their edges often enough to be told apart.
-    generator = random.Random(arguments.seed)
-    drawn = {}
-    words = {}
+    def draw(seed, vectors):
+        generator = random.Random(seed)
+        drawn = {}
+        words = {}
 
-    def bus_words(bus):
-        if bus not in words:
-            values = []
-            for _ in range(arguments.vectors):
-                kind = generator.randrange(4)
-                if kind < 2:
-                    values.append(generator.getrandbits(64))
+        def bus_words(bus):
+            if bus not in words:
+                values = []
+                for _ in range(vectors):
+                    kind = generator.randrange(4)
+                    if kind < 2:
+                        values.append(generator.getrandbits(64))
+                    else:
+                        span = 1 << (10 if kind == 2 else 20)
+                        values.append(generator.randrange(-span, span) & ((1 << 64) - 1))
+                words[bus] = values
+            return words[bus]
+
+        def values_of_cut(key):
+            if key not in drawn:
+                match = re.match(r'(.+)\[(\d+)\](\$\w+)?/(\w+)$', key)
+                if match and int(match.group(2)) < 64:
+                    bit = int(match.group(2))
+                    vector = 0
+                    for index, word in enumerate(bus_words(match.group(1) + '/' + match.group(4))):
+                        vector |= ((word >> bit) & 1) << index
+                    drawn[key] = vector
                 else:
-                    span = 1 << (10 if kind == 2 else 20)
-                    values.append(generator.randrange(-span, span) & ((1 << 64) - 1))
-            words[bus] = values
-        return words[bus]
+                    drawn[key] = generator.getrandbits(vectors)
+            return drawn[key]
 
-    def values_of_cut(key):
-        if key not in drawn:
-            match = re.match(r'(.+)\[(\d+)\](\$\w+)?/(\w+)$', key)
-            if match and int(match.group(2)) < 64:
-                bit = int(match.group(2))
-                vector = 0
-                for index, word in enumerate(bus_words(match.group(1) + '/' + match.group(4))):
-                    vector |= ((word >> bit) & 1) << index
-                drawn[key] = vector
-            else:
-                drawn[key] = generator.getrandbits(arguments.vectors)
-        return drawn[key]
+        return values_of_cut
 
     old_instances = {s.split('/')[0] for s in old.sinks} | {c.split('/')[0] for c in old.cut.values()}
+    values_of_cut = draw(arguments.seed, arguments.vectors)
     old_values, old_nets = simulate(old, arguments.vectors, values_of_cut)
     new_values, new_nets = simulate(new, arguments.vectors, values_of_cut)
+
+    # A second, larger draw confirms every sink found equal and every net to be reused: a difference of
+    # 1 in 10,000 draws slipped through the first draw alone and showed in the proof of the patched layout.
+    confirm_cut = draw(arguments.seed + 1, arguments.confirm_vectors)
+    old_confirm, old_confirm_nets = simulate(old, arguments.confirm_vectors, confirm_cut)
+    new_confirm, new_confirm_nets = simulate(new, arguments.confirm_vectors, confirm_cut)
 
     # Nets of the layout by their values. A net that is nearly constant over the draw could stand for
     # a rare function that it is not, so it is never reused; of several nets with the same values the
@@ -382,18 +393,21 @@ def main():
     for net, value in old_nets.items():
         if net in ('0', '1') or not (least <= bin(value).count('1') <= arguments.vectors - least):
             continue
-        if value not in by_value or (plain_driver(net) and not plain_driver(by_value[value])):
-            by_value[value] = net
+        key = (value, old_confirm_nets[net])
+        if key not in by_value or (plain_driver(net) and not plain_driver(by_value[key])):
+            by_value[key] = net
     reused = {}
     for net, value in new_nets.items():
         if net in new.cut or net in ('0', '1'):
             continue
-        if value in by_value:
-            reused[net] = by_value[value]
+        key = (value, new_confirm_nets[net])
+        if key in by_value:
+            reused[net] = by_value[key]
 
     # A rare difference that the draw misses would pass here, and is left to the equivalence proof of
     # the patched layout against the changed RTL.
-    changed = {s for s in new.sinks if s in old.sinks and old_values[s] != new_values[s]}
+    changed = {s for s in new.sinks if s in old.sinks
+               and (old_values[s] != new_values[s] or old_confirm[s] != new_confirm[s])}
 
     # A sink that reads a register only the new netlist has is changed, whatever the draw shows.
     new_outputs = {net for net, source in new.cut.items() if source.split('/')[0] not in old_instances}
@@ -431,20 +445,30 @@ def main():
     patch = sorted(cone(new, cone_nets, reused))
     print(f'patch: {len(patch)} cells')
 
-    # Siblings: an existing register that has the same clock and reset nets in the new netlist
+    # Peers: the existing registers that have the same clock and reset as a new one in the new netlist, a
+    # reset tied off counting as one. The layout joins a new register to the nets of its nearest peers.
+    def control_key(pins):
+        reset = pins.get('RESET_B')
+        driver = new.driver.get(reset)
+        if driver and driver[0] != 'assign':
+            master = new.netlist.instances[driver[0]][0]
+            if cells[master]['functions'].get(driver[1]) == '1':
+                reset = 'tied high'
+        return (pins.get('CLK'), reset)
+
     by_control = defaultdict(list)
     for name, (master, pins) in new.netlist.instances.items():
         if name in old_instances and cells[master]['sequential'] and 'CLK' in pins:
-            by_control[(pins.get('CLK'), pins.get('RESET_B'))].append(name)
-    siblings = {}
+            by_control[control_key(pins)].append(name)
+    peers = {}
     for name in new_instances:
         master, pins = new.netlist.instances[name]
-        candidates = by_control.get((pins.get('CLK'), pins.get('RESET_B')))
+        candidates = by_control.get(control_key(pins))
         if not candidates:
             sys.exit(f'no existing register shares the clock and reset of {name}')
         prefix = name.rsplit('.', 1)[0]
         same_module = [c for c in candidates if c.startswith(prefix)]
-        siblings[name] = sorted(same_module or candidates)[0]
+        peers[name] = sorted(same_module or candidates)
 
     twins = dict(zip(arguments.twins.split()[0::2], arguments.twins.split()[1::2]))
 
@@ -485,7 +509,8 @@ def main():
     # Instances, then their connections
     for name in new_instances:
         master = new.netlist.instances[name][0]
-        lines.append(f'eco_register {tcl_string(name)} {twins.get(master, master)} {tcl_string(siblings[name])}')
+        peer_list = ' '.join(tcl_string(peer) for peer in peers[name])
+        lines.append(f'eco_register {tcl_string(name)} {twins.get(master, master)} [list {peer_list}]')
     for index, name in enumerate(patch):
         master = new.netlist.instances[name][0]
         lines.append(f'set eco_cell({index}) [eco_new_cell {master}]')
