@@ -396,9 +396,33 @@ def main():
         key = (value, old_confirm_nets[net])
         if key not in by_value or (plain_driver(net) and not plain_driver(by_value[key])):
             by_value[key] = net
+    # A net that reads a new register cannot equal a net of the released layout, whatever the draws show:
+    # the two agree only where the new register's part does not reach, which the proof of the layout found
+    # at the clamp of the code rate.
+    readers = defaultdict(list)
+    for name, (master, pins) in new.netlist.instances.items():
+        if cells[master]['sequential'] or not cells[master]['functions']:
+            continue
+        for pin, net in pins.items():
+            if pin_direction(cells, master, pin) == 'input':
+                readers[net].append(name)
+    tainted = {net for net, source in new.cut.items() if source.split('/')[0] not in old_instances}
+    stack = list(tainted)
+    while stack:
+        net = stack.pop()
+        for name in readers.get(net, []):
+            master, pins = new.netlist.instances[name]
+            for pin, out in pins.items():
+                if pin_direction(cells, master, pin) == 'output' and out not in tainted:
+                    tainted.add(out)
+                    stack.append(out)
+    for target, source in new.netlist.assigns.items():
+        if source in tainted:
+            tainted.add(target)
+
     reused = {}
     for net, value in new_nets.items():
-        if net in new.cut or net in ('0', '1'):
+        if net in new.cut or net in ('0', '1') or net in tainted:
             continue
         key = (value, new_confirm_nets[net])
         if key in by_value:

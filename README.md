@@ -7,68 +7,48 @@ SG13G2 at 115 MHz. It records 2-bit complex baseband into a ring of six SRAMs, r
 with nine secondaries within ±2 chips, whose Doppler rate is compared with their primary's to
 flag a spoofer. Software reaches it through a 32-bit AHB-Lite slave.
 
-<img src="runs/r14_vpt_top_routed.png" width="480" alt="vpt_top routed: four partitions around the spine of SRAM rows, the east end on the right">
+<img src="runs/r17_vpt_top_routed.png" width="480" alt="vpt_top of release 1.1 routed: four partitions around the spine of SRAM rows, the east end on the right">
+
+## Release 1.1
+
+Release 1.1 mends a false spoof flag in clean operation, found by the hour-long clean run
+of release 1.0 (run r12). Its cause (run r15) was in the loop engine: the code loop acted
+on the code rate alone, so each primary's replica settled 0.09 to 0.19 chip behind its
+signal, and the replica's amplitude stood at 0.80 of the signal's because of that lag and of
+rounding down. The subtraction then left a residual half a chip to one chip after the
+primary, where secondaries locked and drifted. Release 1.1 gives the code loop an integral
+term, kept per slot in the loop bank, and rounds the amplitude estimate and its smoothing;
+the specification now also gives the lock settings that software should use (400, three
+epochs, 40,000), derived from the clean level and the spoofer's level. The change was
+reviewed against the requirements before it was written (design review rows E1 to E7).
+
+The change is a functional ECO of the top on release 1.0's routed layout. Release 1.0's
+RTL and scripts stand unchanged, so `make signoff` still rebuilds 1.0; the RTL and test
+changes of 1.1 are the patch `eco/1.1.patch`, which `make eco` applies to a copy of the
+sources, synthesizes, turns into a cell-level patch of the released top
+(`flow/eco_patch.py`) and puts into the routed top (`flow/eco_functional.tcl`, then the
+released ECO rounds). The partition, its abstract and the top's outline and pins do not
+change. `make eco-signoff` signs 1.1 off at both levels under its own configurations
+(`signoff/vpt_part_eco.toml`, `signoff/vpt_top_eco.toml`, with a `[frozen]` table for the
+top) and runs the project's own checks on the ECO build.
+
+ECO_STATUS_PARAGRAPH
+
+## Targets of release 1.1
+
+ECO_TARGETS_TABLE
 
 ## Release 1.0
 
-The design is **signed off**. One clean `make signoff` of commit 831b39e (run r14) gave
-SIGNOFF PASS for `vpt_part` and for `vpt_top`, and every project check passed: flat
-timing of both levels in both modes at both corners, the clock table, hold-cell area,
-the floorplan and scan targets, scan shift through all 20 chains, and the four-state
-reset run. Both levels also passed the sign-off command's release bars (`signoff run --release`) on
-the same build. Release 1.0 is that build: the RTL of both levels, the testbench and
-reference model, the constraints by mode, the layout flow from synthesis to GDS with its
-routed repair and ECO stages, the hand-off views that `make handoff` writes from the
-routed layouts (integration notes, section Hand-off views), and the run records in
-`runs/`.
-
-One project check outside `make signoff` fails and stays listed in `signoff/pending`:
-the hour-long clean run of the workload on the RTL raises a false spoof flag (below).
-
-## Targets
-
-Measured in the release run r14, a clean `make signoff` of commit 831b39e, whose record
-stands with the others in `runs/`.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock setup at slow (1.08 V, 125 C), sign-off | WNS ≥ 0 at 8.70 ns | +1.261 ns partition, +0.258 ns top (func); +0.243 ns top (shift) | r14 |
-| Hold at the fast corner, sign-off | ≥ 0 | +0.090 ns partition, +0.116 ns top | r14 |
-| Setup and hold, flat over both levels | ≥ 0 in both modes, slow and fast | func setup +0.258 ns, hold +0.097 ns; shift setup +0.243 ns, hold +0.097 ns | r14 |
-| Core skew over all flops of both levels, flat | ≤ 0.6 ns | 0.391 ns slow, 0.152 ns fast (13,265 registers) | r14 |
-| Insertion delay to any flop or SRAM clock pin | ≤ 5.1 ns | 3.158 ns slow, 1.364 ns fast | r14 |
-| Hold buffers | < 10% of standard-cell area | 0.93% partition, 2.03% top | r14 |
-| Partition utilization | 53% | 53.05% (sign-off), die 1,519.56 x 759.78 um | r14 |
-| Plain channels between partitions | ≤ 30 um | 29.88 um | r14 |
-| Keep-out, a fifth of the height at the south-west corner | no cells, macros or signal routes | 478.55 um square, empty, blocked on every signal layer | r14 |
-| Static IR drop per rail (1.5% top + 1.5% partition) | ≤ 3% | 0.129% top + 0.032% partition, each fed over all its top straps | r14 |
-| TopMetal2 spacing (TM2.bR) | 5 um | no pair closer over 48 lines | r14 |
-| Epoch work | ≤ 115,000 core cycles | 106,406 | r14, bench workload |
-| DRC and LVS | clean | 0 markers (main rules), LVS pass, both levels | r14 |
-| Sign-off command | SIGNOFF PASS at both levels | PASS, PASS | r14 |
+One clean `make signoff` of commit 831b39e (run r14) gave SIGNOFF PASS for `vpt_part` and
+`vpt_top`, and every project check passed; both levels also passed the sign-off command's
+release bars. Its figures stand in `runs/r14_release.rst` and in the run table. Its
+`make long-clean` fails on the false spoof flag of r12 and still does, since 1.0's RTL is
+kept as released; release 1.1's clean run is `make eco-long-clean`.
 
 ## Open items and weaknesses
 
-- The hour-long clean run of the workload on the RTL (`make long-clean`, run r12) raises a
-  false spoof flag on slot 15 after 385 epochs at the workload's lock threshold of 400. The
-  residual of a primary after subtraction reaches a prompt magnitude of about 920 on
-  secondaries half a chip to a chip after it, against about 150 elsewhere, so such a
-  secondary can lock on it and drift from its primary's rate. RTL and model agree, so this
-  is the specified algorithm; the specification gives no lock threshold for software yet.
-  An exploratory run at 600, a value chosen after the failure, raised no flag in 1,200
-  epochs, but the residual still crossed 600 436 times, so it is no fix.
-- The top's DRC in the whole run leaves out the deck's extra rules, as a release does at
-  this size; they passed on an earlier build of the top, not on this one. Density rules
-  were not run.
-- Static IR drop is read with every top strap as an ideal feed point. Fed only at the
-  block's east and west edges, the top would read about 0.27% (an estimate in the
-  integration notes, not measured).
-- The partition's global route ends with 3 tracks over capacity on 2 edges; its detailed
-  route is clean.
-- The reset nets were buffered by repair, not built as trees, and carry chains of small
-  buffers; the worst reset path in scan shift has +1.07 ns against its 8.70 ns bound.
-- Top setup margin is +0.24 ns at slow; flat core skew is 0.39 ns against a limit of 0.6.
-- Three surviving mutants, each explained (run r05).
+ECO_OPEN_ITEMS
 
 ## Using the repository
 
@@ -76,19 +56,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the bench, coverage and mutants through the sign-off command, synthesis, the partition's
-layout through detailed placement with its placed-layout and floorplan checks, equivalence of
-the placed partition with its RTL, and the early constraint checks of both levels, in about
-18 minutes. `make signoff` rebuilds both levels from a clean checkout to GDS (about 6
-minutes of layout), runs the sign-off command on each and then the project's own checks of
-what it does not measure (flat timing in both modes, the clock table, hold-cell area, scan
-shift through every chain, the four-state reset run, the floorplan targets), about 75 minutes
-in all. `make handoff` writes the hand-off views of both routed levels into `build/handoff`
-(GDS, LEF, Liberty, netlists, SPEF and standalone SDC, listed in the integration notes,
-section Hand-off views). `make long-clean` runs the bench's clean workload on the RTL for
-about an hour at the workload's lock settings, and fails on its false spoof flag (run r12);
-`LOCK_THRESHOLD=600` repeats the exploratory run of that record, a value chosen after the
-failure and no fix.
+It runs the bench, coverage and mutants through the sign-off command, the bench of release
+1.1 on its patched sources, synthesis, the partition's layout through detailed placement with
+its placed-layout and floorplan checks, equivalence of the placed partition with its RTL, and
+the early constraint checks of both levels, in about 20 minutes.
+
+| Target | What it does | Time on a 15-core machine |
+|---|---|---|
+| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, signs off both levels and runs the project's own checks | 77 to 122 minutes (r14; a repeat on main) |
+| `make eco` | builds release 1.1 through the ECO, on release 1.0's build (which it builds first if missing) | about 12 minutes after 1.0's layout |
+| `make eco-signoff` | signs off 1.1 at both levels, then its own checks (flat timing both modes, clock table, hold area, floorplan, scan shift, four-state reset, netlist runs from random starts) | ECO_SIGNOFF_TIME |
+| `make handoff` | writes release 1.1's hand-off views into `build/handoff` | a few minutes after the ECO |
+| `make eco-long-clean` | 1,200 epochs of the clean workload on 1.1's RTL | 42 minutes (r16) |
+| `make eco-model-clean` | 10,000 epochs of the clean workload on the model, three signal sets | 7.5 minutes (r16) |
+| `make eco-spoofer-offsets` | spoofers at ±0.5 and ±1 chip, each to be flagged within 20 epochs | 2 minutes (r16) |
+| `make eco-test-model-clean`, `make eco-test-long-clean` | the clean runs on inputs they must fail on | 1 to 2 minutes |
+| `make long-clean` | release 1.0's clean run, which fails (r12) | about an hour |
 
 The machine needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform files in
 `$FLOW_HOME`, OpenROAD and KLayout, the synthesis, place-and-route, simulation and
@@ -99,9 +82,10 @@ off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | reference model and self-checking testbench (twelve runs, and the long clean run) |
+| `tb/` | reference model and self-checking testbench of release 1.0 (twelve runs, and the long clean run) |
+| `eco/` | release 1.1's changes to the RTL, the testbench and the model, as a patch |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout stages, settings by level, floorplan and placed-layout checks, hand-off views |
+| `flow/` | layout stages, settings by level, floorplan and placed-layout checks, the ECO flow, hand-off views |
 | `checks/`, `sim/` | flat timing, clock table, hold area, hand-off SDC; scan shift and four-state runs |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, integration notes, design review |
