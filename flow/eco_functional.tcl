@@ -306,17 +306,60 @@ proc place_new_cells {insts} {
 set new_insts [concat $patch_cells [lmap pair $patch_registers {lindex $pair 0}]]
 place_new_cells $new_insts
 join_fences
-set locked {}
+# The released logic that drives the partitions' link registers stays where it is too: its wires cross the
+# die to the far partitions, were sized and buffered for that in release 1.0, and once placed again missed
+# setup into the far link by 14 ps.
 set new_set {}
 foreach inst $new_insts {
   dict set new_set $inst 1
 }
+proc link_driver_cone {new_set} {
+  global block
+  set held {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match {g_partition*u_ctx_link.*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+      lappend nets [[$inst findITerm D] getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set view [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+      if {[dict exists $new_set $driver] || $view eq "" || [get_property $view is_sequential]} {
+        continue
+      }
+      dict set held $driver 1
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $held
+}
+set link_held [link_driver_cone $new_set]
+puts "ECO cells held on the partition links: [dict size $link_held]"
+
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $new_set $inst]} {
     continue
   }
   set group [$inst getGroup]
-  if {$group ne "NULL" && [$group getName] eq $eco_fence && ![string match clk* [$inst getName]]} {
+  if {$group ne "NULL" && [$group getName] eq $eco_fence && ![string match clk* [$inst getName]]
+      && ![dict exists $link_held $inst]} {
     continue
   }
   $inst setPlacementStatus LOCKED

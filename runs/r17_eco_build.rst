@@ -56,8 +56,11 @@ after a few sizings while 1.6 ns short, because it weighed area over the whole d
 now weighs a tenth of the period at 60% of the area. New registers created with plain
 bracket names did not match the parasitics files, which left 185 nets unannotated; they
 now take the database's escaped names. Finally the released layout's equivalence proof
-found three registers whose new logic reused a net that agreed with the new one in
-16,384 draws but not always; a second draw of 131,072 now confirms every reuse.
+found registers whose new logic reused a net that agreed with the new one in 16,384
+draws but not always: a bank address bit, where a second draw of 131,072 now confirms
+every reuse, and the 20 bits of the code rate, whose clamp agreed with the released one
+except where the integral's step crosses its bounds. No net that reads a new register is
+taken from the released layout any more, since it cannot truly equal one of its nets.
 
 Sign-off
 --------
