@@ -10,9 +10,14 @@ and 16 SRAMs. The outlines were frozen with the RTL (Valerian-VPT specification,
 section RTL freeze): the top is 3,589.11 x 2,392.74 um and the partition 1,519.56 x
 759.78 um.
 
-Every figure below comes from the release build of 1.0: run r14, a clean ``make
-signoff`` of commit 831b39e that gave SIGNOFF PASS at both levels, followed by ``make
-handoff`` on the same build.
+This is release 1.1, a functional ECO of the top that changes only the loop engine.
+The partition, the outline and the pins are those of release 1.0, so their figures
+come from the release build of 1.0. That is run r14, a clean ``make signoff`` of commit
+831b39e that gave SIGNOFF PASS at both levels, followed by ``make handoff`` on the same
+build. The top's clock figures and the flat timing and clock tree of both levels
+together come from the ECO build of 1.1, run r17 (commit 471ad3b), whose routed top is
+in build/eco/src/build/vpt_top. The top's power and static drop are still those of r14
+(see Power). Each section names the run that its figures come from.
 
 Outline and keep-out
 --------------------
@@ -54,9 +59,10 @@ interrupts         ``irq_epoch``, ``irq_spoof``                                 
 Every signal pin is a Metal5 shape of 0.72 x 0.20 um on the die edge, and the pins of
 a group stand 2.52 um apart. The table below gives each port's place. It is written
 by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here from the
-release build), together with the keep-out, the macro and partition placements and the
-supply straps. Positions run along the edge from the south-west corner, so they are
-y on the west and east edges.
+release build of 1.0, run r14), together with the keep-out, the macro and partition
+placements and the supply straps. The ECO of 1.1 keeps all of these where they are.
+Positions run along the edge from the south-west corner, so they are y on the west and
+east edges.
 
 .. include:: vpt_top_pins.rst
 
@@ -92,7 +98,9 @@ Sign-off reads each level's drop with every one of its top straps as an ideal su
 along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
 24 TopMetal2 straps of each net. On those terms, in run r14, the partition drops
 0.03% on VDD (0.39 mV) and 0.03% on VSS (0.32 mV), and the top 0.13% on VDD (1.55 mV)
-and 0.10% on VSS (1.20 mV).
+and 0.10% on VSS (1.20 mV). The top's drop and the block's power in this section are
+still those of release 1.0, because the sign-off run of 1.1's top had not finished
+when these notes were brought to 1.1.
 
 A chip that joins the straps only at the block's east and west edges adds the drop
 along each TopMetal2 strap, which sign-off does not see. We estimate it from the
@@ -116,33 +124,39 @@ registers. The chip must therefore balance its own flops that face the block to 
 block's mean latency of that clock: for ``core_clk`` the flops that capture
 ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch flops, and
 for ``hclk`` the AHB-Lite master's. The partition's budgets count from the mean over
-its own registers, from its ``clk`` pin. The means below come from the flat clock
-table of run r14 on sign-off's extraction, and are the figures that the headers of the
-hand-off constraints give.
+its own registers, from its ``clk`` pin. The top's means below come from the flat
+clock table of run r17 on sign-off's extraction, and the layout flow's own arrival
+report on the ECO's final layout gives the same figures. The partition's mean is
+unchanged from run r14, where it is also the figure that the headers of the hand-off
+constraints give.
 
-================================ ============== ======================= ========================
-Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)
-================================ ============== ======================= ========================
-``vpt_top``, 2,885 own flops     ``core_clk``   3.064                   1.332
-``vpt_top``, 179 flops           ``sample_clk`` 0.870                   0.359
-``vpt_top``, 106 flops           ``hclk``       0.372                   0.157
-``vpt_part``, 2,595 flops        ``clk``        1.378                   0.579
-================================ ============== ======================= ========================
+================================ ============== ======================= ======================== =====
+Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)  Run
+================================ ============== ======================= ======================== =====
+``vpt_top``, 2,930 own flops     ``core_clk``   3.079                   1.336                    r17
+``vpt_top``, 179 flops           ``sample_clk`` 0.869                   0.359                    r17
+``vpt_top``, 106 flops           ``hclk``       0.367                   0.155                    r17
+``vpt_part``, 2,595 flops        ``clk``        1.378                   0.579                    r14
+================================ ============== ======================= ======================== =====
 
-Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.23 ns
-earlier than the top's own at slow (mean 2.835 against 3.064 ns) and 0.09 ns earlier at
-fast (1.239 against 1.332 ns), although the top's tree was built to the latency that
-the partition's timing view gives. The core skew over the flops of both levels is 0.391
-ns at slow and 0.152 ns at fast, within the 0.6 ns limit and the plan's 0.4 ns. The top's port budgets count from the top's own
-mean, so that is the figure the chip balances to.
+Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.245 ns
+earlier than the top's own at slow (mean 2.834 against 3.079 ns) and 0.097 ns earlier
+at fast (1.239 against 1.336 ns), although the top's tree was built to the latency that
+the partition's timing view gives. The core skew over the flops of both levels is 0.521
+ns at slow and 0.162 ns at fast. That is within the 0.6 ns limit but above the plan's
+0.4 ns. It was 0.391 ns in r14, and it grew because the latest register is now a bit of
+the loop engine's new code integral (``u_loop_engine.code_integral[22]``), whose clock
+arrives at 3.286 ns at slow against the latest 3.158 ns of r14. The top's port budgets
+count from the top's own mean, so that is the figure the chip balances to.
 
 The table below gives the flat-extracted insertion delay at every partition clock port
 and every SRAM clock pin, at both corners, with the mean latency of each clock's
 registers at each level and the core skew over both levels. It is written by
-``checks/clock_table.tcl`` (``make clock-table``) from sign-off's extraction of both
-levels of run r14, timed as one design. Each ring SRAM has two clock pins, so
-the 16 SRAMs have 22. A partition's clock pin is a hierarchical pin, so it is read at
-the first cell input behind it.
+``checks/clock_table.tcl`` (``make clock-table``, which ``make eco-checks`` runs in
+the ECO's patched copy) from sign-off's extraction of both levels of run r17, the ECO's
+top with release 1.0's partition, timed as one design. Each ring SRAM has two clock
+pins, so the 16 SRAMs have 22. A partition's clock pin is a hierarchical pin, so it is
+read at the first cell input behind it.
 
 .. include:: clock_table.rst
 
@@ -151,30 +165,35 @@ Flat timing
 
 ``make flat-timing`` times both levels as one design on sign-off's extraction, with
 the partitions' own netlists and parasitics, at the slow and fast corners, with 260 ps
-of setup and 50 ps of hold uncertainty and 5% derating. In run r14 it gives:
+of setup and 50 ps of hold uncertainty and 5% derating. In run r17, on the ECO's top
+with release 1.0's partition, it gives:
 
 ====== ====== ================= ================ ========
 Mode   Corner Worst setup (ns)  Worst hold (ns)  Verdict
 ====== ====== ================= ================ ========
-func   slow   +0.258            +0.303           pass
-func   fast   +2.841            +0.097           pass
-shift  slow   +0.243            +0.303           pass
-shift  fast   +5.257            +0.097           pass
+func   slow   +0.090            +0.297           pass
+func   fast   +2.757            +0.097           pass
+shift  slow   +0.883            +0.297           pass
+shift  fast   +5.318            +0.097           pass
 ====== ====== ================= ================ ========
 
-In functional mode the worst setup paths are the recovery of the sample FIFO's reset
-synchronizer from the core reset synchronizer (+0.258 ns), and the worst hold paths end
-at SRAM data pins (+0.097 ns at fast). In scan shift ``test_mode`` bypasses the
-synchronizers, so ``core_rst_n`` runs straight through the top's reset buffers and
-each partition's reset tree. The shift constraints bound the resets like asynchronous
-inputs at 8.70 ns, because the tester holds them still while it shifts, and they meet
-it with +0.243 ns at the sample FIFO and +1.071 ns or more into every partition. The
-top's sign-off times the partitions by their Liberty views and so leaves out the paths
-inside them, which only this flat check sees.
+In functional mode the worst setup path runs from the loop engine's state register to
+the context write data of the link beside ``u_part2`` (+0.090 ns), and the core reset's
+release into the SRAM wrapper of ``u_part3`` follows (+0.152 ns). The worst hold paths
+are scan data paths into the loop engine at slow (+0.297 ns) and end at SRAM data pins
+at fast (+0.097 ns). In scan shift ``test_mode`` bypasses the synchronizers, so
+``core_rst_n`` runs straight through the top's reset buffers and each partition's reset
+tree. The shift constraints bound the resets like asynchronous inputs at 8.70 ns,
+because the tester holds them still while it shifts, and they meet it with +0.883 ns at
+the sample front end and +1.469 ns or more into every partition. The top's sign-off
+times the partitions by their Liberty views and so leaves out the paths inside them,
+which only this flat check sees.
 
 The five worst paths of each mode, check and corner are quoted in the run record Flat
-timing of the release run r14. ``make flat-timing`` writes the whole reports to
-build/checks/flat_timing_func.rpt and flat_timing_shift.rpt.
+timing of release 1.1, run r17, in both modes, beside release 1.0's figures of r14.
+``make eco-checks`` runs ``make flat-timing`` in the ECO's patched copy, which writes
+the whole reports to build/eco/src/build/checks/flat_timing_func.rpt and
+flat_timing_shift.rpt.
 
 What the chip must do
 ---------------------
@@ -258,36 +277,39 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff from the routed databases
-of both levels. It routes a level only where no routed database exists yet, so views
-can be written again from an existing layout. The slow corner is 1.08 V and 125 C
-with wire capacitance 12% above nominal, the fast corner 1.32 V and -40 C with it 12%
-below, and the typical corner 1.20 V and 25 C at nominal. The parasitics are the final
-stage's own extraction of each level's DEF with the kit's rules, written for each
-corner.
+of release 1.1. The top's views come from the ECO's routed top in
+build/eco/src/build/vpt_top, and the partition's from release 1.0's partition in
+build/vpt_part, which 1.1 takes unchanged. It builds a level only where no routed
+database exists yet, so views can be written again from an existing layout. The slow
+corner is 1.08 V and 125 C with wire capacitance 12% above nominal, the fast corner
+1.32 V and -40 C with it 12% below, and the typical corner 1.20 V and 25 C at nominal.
+The parasitics are the final stage's own extraction of each level's DEF with the kit's
+rules, written for each corner.
 
-======================================== ========== ========================== ==================================================
-File                                     Level      Corner or mode             Use
-======================================== ========== ========================== ==================================================
-``vpt_top.gds``                          vpt_top                               layout of the block, with its four partitions and
-                                                                               16 SRAMs merged in
-``vpt_part.gds``                         vpt_part                              the partition's own layout, as the top holds it
-``vpt_top.lef``                          vpt_top                               abstract for placing and routing the block, with
-                                                                               its pins, obstructions and TopMetal2 supply pins
-``vpt_part.lef``                         vpt_part                              abstract of the partition, with TopMetal1 supply
-                                                                               pins
-``vpt_top_slow.lib``, ``_fast.lib``      vpt_top    slow, fast                 timing view of the block for chip-level timing
-``vpt_part_slow.lib``, ``_typ.lib``,     vpt_part   slow, typical, fast        timing view of the partition, as the top reads it
+======================================== ========== ======= ========================== ==================================================
+File                                     Level      Release Corner or mode             Use
+======================================== ========== ======= ========================== ==================================================
+``vpt_top.gds``                          vpt_top    1.1                                layout of the block, with its four partitions and
+                                                                                       16 SRAMs merged in
+``vpt_part.gds``                         vpt_part   1.0                                the partition's own layout, as the top holds it
+``vpt_top.lef``                          vpt_top    1.1                                abstract for placing and routing the block, with
+                                                                                       its pins, obstructions and TopMetal2 supply pins
+``vpt_part.lef``                         vpt_part   1.0                                abstract of the partition, with TopMetal1 supply
+                                                                                       pins
+``vpt_top_slow.lib``, ``_fast.lib``      vpt_top    1.1     slow, fast                 timing view of the block for chip-level timing
+``vpt_part_slow.lib``, ``_typ.lib``,     vpt_part   1.0     slow, typical, fast        timing view of the partition, as the top reads it
 ``_fast.lib``
-``vpt_top.v``, ``vpt_part.v``            each                                  final netlist, for chip LVS, gate-level simulation
-                                                                               and flat timing
-``vpt_top_slow.spef``, ``_fast.spef``    vpt_top    slow, fast                 parasitics of the top's own nets
-``vpt_part_slow.spef``, ``_fast.spef``   vpt_part   slow, fast                 parasitics of one partition, read once for each
-                                                                               copy (``read_spef -path u_part0`` and so on)
-``vpt_top_func_slow.sdc`` and the other  vpt_top    func and shift, each at    constraints of the block, standalone
-three                                               slow and fast
-``vpt_part_func_slow.sdc`` and the other vpt_part   func and shift, each at    constraints of the partition, standalone
-three                                               slow and fast
-======================================== ========== ========================== ==================================================
+``vpt_top.v``                            vpt_top    1.1                                final netlist, for chip LVS, gate-level simulation
+                                                                                       and flat timing
+``vpt_part.v``                           vpt_part   1.0                                final netlist of the partition, for the same uses
+``vpt_top_slow.spef``, ``_fast.spef``    vpt_top    1.1     slow, fast                 parasitics of the top's own nets
+``vpt_part_slow.spef``, ``_fast.spef``   vpt_part   1.0     slow, fast                 parasitics of one partition, read once for each
+                                                                                       copy (``read_spef -path u_part0`` and so on)
+``vpt_top_func_slow.sdc`` and the other  vpt_top    1.1     func and shift, each at    constraints of the block, standalone
+three                                                       slow and fast
+``vpt_part_func_slow.sdc`` and the other vpt_part   1.0     func and shift, each at    constraints of the partition, standalone
+three                                                       slow and fast
+======================================== ========== ======= ========================== ==================================================
 
 The project's constraints count every port budget from the clock arrival at a
 reference register near the mean of the level's registers, which a helper finds on
@@ -301,6 +323,7 @@ of each clock, with its early and late arrival and the mean over the level's
 registers. Because the arrival differs between corners, each mode has a file for each
 corner. ``make check-handoff-sdc`` reads every file on the final netlist with the
 parasitics of its corner and requires that nothing is left unmatched and that every
-port has the slack that the project's constraints give it. On the release build all
-eight files agree with the project's constraints within 0.000004 ns, and a copy with a
-moved budget and an unknown port fails the check.
+port has the slack that the project's constraints give it. On the release build of
+1.0 (run r14) all eight files agreed with the project's constraints within 0.000004
+ns, and a copy with a moved budget and an unknown port failed the check. The check has
+not yet been run on the views of 1.1.
