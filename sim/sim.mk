@@ -5,7 +5,7 @@ SCAN_NETLIST_vpt_top ?= build/vpt_top/final.v
 SIM_BUILD := build/sim
 
 .PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x bench-starts test-bench-starts \
-  sim-checks long-clean test-long-clean
+  test-context-lock sim-checks long-clean test-long-clean
 
 # Kit models
 CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -135,7 +135,23 @@ $(SIM_BUILD)/reset_low_from_start/bench.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/v
 
 test-bench-starts: $(SIM_BUILD)/reset_low_from_start/bench.log
 
-sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-starts
+# The limits run on a copy of the RTL whose context unit keeps a lane's memory locked after an update
+LOCK_AFTER_UPDATE := tests/cases/lock_after_update
+$(SIM_BUILD)/lock_after_update/bench.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv \
+  $(LOCK_AFTER_UPDATE)/context_lock.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -p1 -d $(@D) < $(LOCK_AFTER_UPDATE)/context_lock.patch
+	printf '%s\n' tb/vpt_model_pkg.sv $(addprefix $(@D)/,$(TOP_RTL)) $(TOP_MODELS) $(SRAM_CORES) $(CELL_MODELS) \
+	  tb/vpt_tb.sv > $(@D)/bench.f
+	if $(call simulate_list,$(@D)/bench.f,vpt_tb) +test=limits > $@.part 2>&1 \
+	  && grep -qx 'BENCH PASS' $@.part; then echo "the limits run passed a context unit that stays locked"; exit 1; fi
+	grep -F -f $(LOCK_AFTER_UPDATE)/expected.txt $@.part
+	mv $@.part $@
+
+test-context-lock: $(SIM_BUILD)/lock_after_update/bench.log
+
+sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-starts test-context-lock
 
 # Long clean run of the bench's workload on the RTL, outside CI
 # LONG_EPOCHS is set for about an hour at four threads. The run is niced, since it shares the machine with

@@ -2280,7 +2280,8 @@ module vpt_tb;
     compare_flags();
   endtask
 
-  // Limits: one primary off per lane, rates past sat24, large discriminator operands, flags beside other writes
+  // Limits: one primary off per lane, then primaries alone, rates past sat24, large discriminator operands,
+  // flags beside other writes
 
   // Carrier rate of every record of a signal group, both primary copies included
   function automatic void set_group_rate(int lane, int g, bit [31:0] rate);
@@ -2353,6 +2354,20 @@ module vpt_tb;
       compare_all();
     end
 
+    // Primaries alone. A primary's updates end with AMP_SMOOTH, and the passes of its disabled
+    // secondaries send no context operation, so the next primary's load is the next thing that
+    // reaches the partition.
+    model.slot_enable = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < GROUPS; g++)
+        model.slot_enable[PASSES * lane + 10 * g] = 1;
+    write_slot_enables();
+    start_epoch(epoch);
+    hold_after_start(epoch);
+    wait_epoch_done(epoch);
+    model_epoch(epoch);
+    compare_all();
+
     // The flags under test are set in every word
     for (int n = 0; n < ENABLE_WORDS; n++)
       if (model.spoof_flag[32 * n +: 32] == 0)
@@ -2380,7 +2395,6 @@ module vpt_tb;
     end
     compare_flags();
   endtask
-
 
   // Hardware set against a software clear of one flag bit in the same cycle
 
