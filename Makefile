@@ -44,6 +44,7 @@ include flow/layout.mk
 include flow/handoff.mk
 include sim/sim.mk
 include checks/checks.mk
+include formal/formal.mk
 
 # Synthesis
 synth: synth-part synth-top
@@ -141,7 +142,7 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)
 	exit $$status
 
 own-checks: sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area \
-  check-floorplan test-check-floorplan
+  check-floorplan test-check-floorplan proofs test-proofs
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff)

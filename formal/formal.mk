@@ -1,0 +1,50 @@
+# Proofs for mutants of the sign-off's draw that change no output of the design. Each job compares the RTL
+# with a copy that carries a test case's patch, and its controls must fail.
+
+FORMAL_BUILD := $(BUILD)/formal
+SBY ?= sby
+
+.PHONY: proofs test-proofs
+
+# Copy of the RTL with a patch: JOB, patch
+define mutated_copy
+$(FORMAL_BUILD)/$(1)/rtl/patched: $(PART_RTL) $(2)
+	rm -rf $(FORMAL_BUILD)/$(1)/rtl && mkdir -p $(FORMAL_BUILD)/$(1)
+	cp -r rtl $(FORMAL_BUILD)/$(1)/rtl
+	patch -p1 -d $(FORMAL_BUILD)/$(1) < $(2)
+	touch $$@
+endef
+
+$(eval $(call mutated_copy,late_q_finish,tests/cases/late_q_at_finish/late_q_sum.patch))
+$(eval $(call mutated_copy,load_wait_clear,tests/cases/load_wait_accumulates/clear.patch))
+
+# A task that must pass: JOB, TASK
+define proof_task
+$(FORMAL_BUILD)/$(1)/$(2)/PASS: formal/$(1).sby $(FORMAL_BUILD)/$(1)/rtl/patched $(wildcard formal/*.sv formal/$(1).*)
+	nice $(SBY) -f formal/$(1).sby -d $(FORMAL_BUILD)/$(1)/$(2) $(2) > /dev/null \
+	  || (grep -E 'ERROR|failed|DONE' $(FORMAL_BUILD)/$(1)/$(2)/logfile.txt | tail -5; exit 1)
+endef
+
+# A control that must fail on the lines that it lists: JOB, TASK, expected line
+define control_task
+$(FORMAL_BUILD)/$(1)/$(2)/FAIL: formal/$(1).sby $(FORMAL_BUILD)/$(1)/rtl/patched $(wildcard formal/*.sv formal/$(1).*)
+	if nice $(SBY) -f formal/$(1).sby -d $(FORMAL_BUILD)/$(1)/$(2) $(2) > /dev/null; then \
+	  echo "control $(1) $(2) passed"; exit 1; fi
+	grep -m1 -F '$(3)' $(FORMAL_BUILD)/$(1)/$(2)/logfile.txt
+	touch $$@
+endef
+
+$(eval $(call proof_task,late_q_finish,bounded))
+$(eval $(call proof_task,late_q_finish,induction))
+$(eval $(call proof_task,load_wait_clear,bounded))
+$(eval $(call control_task,late_q_finish,control,failed assertion))
+$(eval $(call control_task,late_q_finish,induction_control,unproven))
+$(eval $(call control_task,load_wait_clear,control,failed assertion))
+
+PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded
+CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control
+
+proofs: $(addsuffix /PASS,$(addprefix $(FORMAL_BUILD)/,$(PROOF_TASKS)))
+	for task in $(PROOF_TASKS); do grep -h DONE $(FORMAL_BUILD)/$$task/logfile.txt; done
+
+test-proofs: $(addsuffix /FAIL,$(addprefix $(FORMAL_BUILD)/,$(CONTROL_TASKS)))
