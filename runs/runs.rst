@@ -26,4 +26,5 @@ r12 RTL      bench         n/a                        n/a                       
 r13 vpt_top  routed        +0.102 / 0                 +0.110                    0        0 (router)       3,589 x 2,393 um      no overflow at seeds 1 to 4; clock buffers to their loads, mouth at 45%
 r14 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    3        0                53.05%                SIGNOFF PASS, release bars pass
 r14 vpt_top  GDS, sign-off +0.243 / 0                 +0.116                    0        0                3,589 x 2,393 um      SIGNOFF PASS; every project check passes
+r18 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   partition mutants 29 of 30; two survivors proved equal
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================

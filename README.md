@@ -68,7 +68,10 @@ stands with the others in `runs/`.
 - The reset nets were buffered by repair, not built as trees, and carry chains of small
   buffers; the worst reset path in scan shift has +1.07 ns against its 8.70 ns bound.
 - Top setup margin is +0.24 ns at slow; flat core skew is 0.39 ns against a limit of 0.6.
-- Three surviving mutants, each explained (run r05).
+- Each level's sign-off draw leaves mutants alive. The top's three are explained in run r05.
+  Of the partition's three, the limits run now catches one, and the other two are proved
+  to change no output of the partition (run r18, `make proofs`); one of those proofs is
+  bounded at 20 core cycles.
 
 ## Using the repository
 
@@ -82,17 +85,17 @@ the placed partition with its RTL, and the early constraint checks of both level
 18 minutes. `make signoff` rebuilds both levels from a clean checkout to GDS (about 6
 minutes of layout), runs the sign-off command on each and then the project's own checks of
 what it does not measure (flat timing in both modes, the clock table, hold-cell area, scan
-shift through every chain, the four-state reset run, the floorplan targets), about 75 minutes
-in all. `make handoff` writes the hand-off views of both routed levels into `build/handoff`
-(GDS, LEF, Liberty, netlists, SPEF and standalone SDC, listed in the integration notes,
-section Hand-off views). `make long-clean` runs the bench's clean workload on the RTL for
-about an hour at the workload's lock settings, and fails on its false spoof flag (run r12);
-`LOCK_THRESHOLD=600` repeats the exploratory run of that record, a value chosen after the
-failure and no fix.
+shift through every chain, the four-state reset run, the floorplan targets, the proofs for
+surviving mutants), about 85 minutes in all. `make handoff` writes the hand-off views of
+both routed levels into `build/handoff` (GDS, LEF, Liberty, netlists, SPEF and standalone
+SDC, listed in the integration notes, section Hand-off views). `make long-clean` runs the
+bench's clean workload on the RTL for about an hour at the workload's lock settings, and
+fails on its false spoof flag (run r12); `LOCK_THRESHOLD=600` repeats the exploratory run of
+that record, a value chosen after the failure and no fix.
 
 The machine needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform files in
-`$FLOW_HOME`, OpenROAD and KLayout, the synthesis, place-and-route, simulation and
-equivalence tools listed with their versions and steps in `tools/README.rst`, and the
+`$FLOW_HOME`, OpenROAD, KLayout, Yosys with SBY, the synthesis, place-and-route, simulation
+and equivalence tools listed with their versions and steps in `tools/README.rst`, and the
 `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed
 off.
 
@@ -106,5 +109,6 @@ off.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
+| `formal/` | proofs that surviving mutants change no output, with their harnesses |
 | `tests/cases/` | inputs the project writes, including the bad inputs its checks must fail on |
 | `tools/` | tool command lines, the synthesis script and equivalence job |
