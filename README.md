@@ -63,7 +63,7 @@ the early constraint checks of both levels, in about 20 minutes.
 
 | Target | What it does | Time on a 15-core machine |
 |---|---|---|
-| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, signs off both levels and runs the project's own checks | 77 to 122 minutes (r14; a repeat on main) |
+| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, signs off both levels and runs the project's own checks, the proofs for surviving mutants (run r18) among them | 77 to 122 minutes before the proofs (r14; a repeat on main), about 10 more with them |
 | `make eco` | builds release 1.1 through the ECO, on release 1.0's build (which it builds first if missing) | about 12 minutes after 1.0's layout |
 | `make eco-signoff` | signs off 1.1 at both levels, then its own checks (flat timing both modes, clock table, hold area, floorplan, scan shift, four-state reset, netlist runs from random starts) | ECO_SIGNOFF_TIME |
 | `make handoff` | writes release 1.1's hand-off views into `build/handoff` | a few minutes after the ECO |
@@ -74,8 +74,8 @@ the early constraint checks of both levels, in about 20 minutes.
 | `make long-clean` | release 1.0's clean run, which fails (r12) | about an hour |
 
 The machine needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform files in
-`$FLOW_HOME`, OpenROAD and KLayout, the synthesis, place-and-route, simulation and
-equivalence tools listed with their versions and steps in `tools/README.rst`, and the
+`$FLOW_HOME`, OpenROAD, KLayout, Yosys with SBY, the synthesis, place-and-route, simulation
+and equivalence tools listed with their versions and steps in `tools/README.rst`, and the
 `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed
 off.
 
@@ -90,5 +90,6 @@ off.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
+| `formal/` | proofs that surviving mutants change no output, with their harnesses |
 | `tests/cases/` | inputs the project writes, including the bad inputs its checks must fail on |
 | `tools/` | tool command lines, the synthesis script and equivalence job |
