@@ -15,7 +15,7 @@ The partition, the outline and the pins are those of release 1.0, so their figur
 come from the release build of 1.0. That is run r14, a clean ``make signoff`` of commit
 831b39e that gave SIGNOFF PASS at both levels, followed by ``make handoff`` on the same
 build. The top's clock figures and the flat timing and clock tree of both levels
-together come from the ECO build of 1.1, run r17 (commit 471ad3b), whose routed top is
+together come from the ECO build of 1.1, run r17 (commit db4b55b), whose routed top is
 in build/eco/src/build/vpt_top. The top's power and static drop are still those of r14
 (see Power). Each section names the run that its figures come from.
 
@@ -124,29 +124,29 @@ registers. The chip must therefore balance its own flops that face the block to 
 block's mean latency of that clock: for ``core_clk`` the flops that capture
 ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch flops, and
 for ``hclk`` the AHB-Lite master's. The partition's budgets count from the mean over
-its own registers, from its ``clk`` pin. The top's means below come from the flat
-clock table of run r17 on sign-off's extraction, and the layout flow's own arrival
-report on the ECO's final layout gives the same figures. The partition's mean is
+its own registers, from its ``clk`` pin. The top's means below come from the flat clock
+table of run r17 on sign-off's extraction, and the layout flow's own arrival report on
+the ECO's final layout gives the same figures within 0.001 ns. The partition's mean is
 unchanged from run r14, where it is also the figure that the headers of the hand-off
 constraints give.
 
 ================================ ============== ======================= ======================== =====
 Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)  Run
 ================================ ============== ======================= ======================== =====
-``vpt_top``, 2,930 own flops     ``core_clk``   3.079                   1.336                    r17
+``vpt_top``, 2,930 own flops     ``core_clk``   3.068                   1.334                    r17
 ``vpt_top``, 179 flops           ``sample_clk`` 0.869                   0.359                    r17
-``vpt_top``, 106 flops           ``hclk``       0.367                   0.155                    r17
+``vpt_top``, 106 flops           ``hclk``       0.370                   0.156                    r17
 ``vpt_part``, 2,595 flops        ``clk``        1.378                   0.579                    r14
 ================================ ============== ======================= ======================== =====
 
-Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.245 ns
-earlier than the top's own at slow (mean 2.834 against 3.079 ns) and 0.097 ns earlier
-at fast (1.239 against 1.336 ns), although the top's tree was built to the latency that
-the partition's timing view gives. The core skew over the flops of both levels is 0.521
-ns at slow and 0.162 ns at fast. That is within the 0.6 ns limit but above the plan's
-0.4 ns. It was 0.391 ns in r14, and it grew because the latest register is now a bit of
-the loop engine's new code integral (``u_loop_engine.code_integral[22]``), whose clock
-arrives at 3.286 ns at slow against the latest 3.158 ns of r14. The top's port budgets
+Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.234 ns
+earlier than the top's own at slow (mean 2.834 against 3.068 ns) and 0.095 ns earlier
+at fast (1.239 against 1.334 ns), although the top's tree was built to the latency that
+the partition's timing view gives. The core skew over the flops of both levels is 0.495
+ns at slow and 0.191 ns at fast. That is within the 0.6 ns limit but above the plan's
+0.4 ns. It was 0.391 ns in r14, and it grew because the latest clock now arrives at
+3.261 ns at slow against 3.158 ns in r14. That register is the pass sequencer's
+``u_pass_seq.pending_offset[1]``, which the ECO does not change. The top's port budgets
 count from the top's own mean, so that is the figure the chip balances to.
 
 The table below gives the flat-extracted insertion delay at every partition clock port
@@ -171,23 +171,23 @@ with release 1.0's partition, it gives:
 ====== ====== ================= ================ ========
 Mode   Corner Worst setup (ns)  Worst hold (ns)  Verdict
 ====== ====== ================= ================ ========
-func   slow   +0.090            +0.297           pass
-func   fast   +2.757            +0.097           pass
-shift  slow   +0.883            +0.297           pass
-shift  fast   +5.318            +0.097           pass
+func   slow   +0.122            +0.305           pass
+func   fast   +2.779            +0.097           pass
+shift  slow   +0.806            +0.305           pass
+shift  fast   +5.309            +0.097           pass
 ====== ====== ================= ================ ========
 
 In functional mode the worst setup path runs from the loop engine's state register to
-the context write data of the link beside ``u_part2`` (+0.090 ns), and the core reset's
-release into the SRAM wrapper of ``u_part3`` follows (+0.152 ns). The worst hold paths
-are scan data paths into the loop engine at slow (+0.297 ns) and end at SRAM data pins
-at fast (+0.097 ns). In scan shift ``test_mode`` bypasses the synchronizers, so
-``core_rst_n`` runs straight through the top's reset buffers and each partition's reset
-tree. The shift constraints bound the resets like asynchronous inputs at 8.70 ns,
-because the tester holds them still while it shifts, and they meet it with +0.883 ns at
-the sample front end and +1.469 ns or more into every partition. The top's sign-off
-times the partitions by their Liberty views and so leaves out the paths inside them,
-which only this flat check sees.
+the context write data of the link beside ``u_part0`` (+0.122 ns), and the path from
+that link's result data into the write data of loop bank 0 follows (+0.145 ns). The
+worst hold paths end at SRAM data pins, in the ring buffers at slow (+0.305 ns) and in
+the partitions at fast (+0.097 ns). In scan shift ``test_mode`` bypasses the
+synchronizers, so ``core_rst_n`` runs straight through the top's reset buffers and each
+partition's reset tree. The shift constraints bound the resets like asynchronous inputs
+at 8.70 ns, because the tester holds them still while it shifts, and they meet it with
++0.806 ns at the sample front end and +1.504 ns or more into every partition. The top's
+sign-off times the partitions by their Liberty views and so leaves out the paths inside
+them, which only this flat check sees.
 
 The five worst paths of each mode, check and corner are quoted in the run record Flat
 timing of release 1.1, run r17, in both modes, beside release 1.0's figures of r14.
