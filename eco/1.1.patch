@@ -1,5 +1,4 @@
-diff --git a/rtl/vpt_loop_engine.sv b/rtl/vpt_loop_engine.sv
-index 7f3eb44..dc4877d 100644
+diff -ruN a/rtl/vpt_loop_engine.sv b/rtl/vpt_loop_engine.sv
 --- a/rtl/vpt_loop_engine.sv
 +++ b/rtl/vpt_loop_engine.sv
 @@ -2,7 +2,8 @@
@@ -12,7 +11,7 @@ index 7f3eb44..dc4877d 100644
  module vpt_loop_engine #(
    parameter int SAMPLES_PER_CYCLE = 2
  ) (
-@@ -66,6 +67,12 @@ module vpt_loop_engine #(
+@@ -66,6 +67,12 @@
    // Scratch words after the slots, copy 1 of the primaries after the slot records
    localparam logic [8:0] SCRATCH_BASE = 9'(8 * LANE_SLOTS);
    localparam logic [7:0] COPY_ONE_BASE = 8'(4 * LANE_SLOTS);
@@ -25,7 +24,7 @@ index 7f3eb44..dc4877d 100644
  
    typedef enum logic [3:0] {
      IDLE,
-@@ -122,6 +129,10 @@ module vpt_loop_engine #(
+@@ -122,6 +129,10 @@
    logic signed [4:0]  aid;
    logic               spoofed;
    logic [19:0]        code_new;
@@ -36,7 +35,7 @@ index 7f3eb44..dc4877d 100644
  
    // divider
    logic        divide_start;
-@@ -258,6 +269,10 @@ module vpt_loop_engine #(
+@@ -258,6 +269,10 @@
            engine_enable = 2'b10;
            engine_addr = primary_slot;
          end
@@ -47,7 +46,7 @@ index 7f3eb44..dc4877d 100644
          default: begin
            engine_enable = 2'b00;
          end
-@@ -270,6 +285,14 @@ module vpt_loop_engine #(
+@@ -270,6 +285,14 @@
        engine_wdata = {lock_count, rate_new, 32'd0};
        engine_mask = 4'b1100;
      end
@@ -62,7 +61,7 @@ index 7f3eb44..dc4877d 100644
    end
  
    assign engine_bank_use = |engine_enable;
-@@ -336,6 +359,16 @@ module vpt_loop_engine #(
+@@ -336,6 +359,16 @@
    logic signed [25:0] spoof_limit_below;
    logic signed [33:0] code_sum;
    logic [9:0]         amplitude;
@@ -79,7 +78,7 @@ index 7f3eb44..dc4877d 100644
    logic signed [31:0] rate_times_five;
    /* verilator lint_off UNUSEDSIGNAL */
    logic signed [25:0] rate_excess_up;
-@@ -389,12 +422,36 @@ module vpt_loop_engine #(
+@@ -389,12 +422,36 @@
    assign spoof_limit_below = ~$signed({2'b00, reg_spoof_threshold});
    assign rate_excess_up = 26'(rate_new) - 26'(primary_rate) + spoof_limit_below;
    assign rate_excess_down = 26'(primary_rate) - 26'(rate_new) + spoof_limit_below;
@@ -119,7 +118,7 @@ index 7f3eb44..dc4877d 100644
    // Divider operands, held until the quotient is done
    logic code_division;
  
-@@ -450,7 +507,7 @@ module vpt_loop_engine #(
+@@ -450,7 +507,7 @@
          default: begin
            eng_ctx_op = OP_AMP_SMOOTH;
            eng_ctx_addr = {record_word[7:2], 2'd2, 1'b0};
@@ -128,7 +127,7 @@ index 7f3eb44..dc4877d 100644
          end
        endcase
      end
-@@ -467,7 +524,9 @@ module vpt_loop_engine #(
+@@ -467,7 +524,9 @@
        lane <= 4'd0;
        step <= 3'd0;
        update <= 2'd0;
@@ -138,7 +137,7 @@ index 7f3eb44..dc4877d 100644
        eng_collect_done <= 1'b0;
        eng_epoch_done <= 1'b0;
        eng_spoof_set <= 1'b0;
-@@ -612,6 +671,11 @@ module vpt_loop_engine #(
+@@ -612,6 +671,11 @@
        endcase
      end
  
@@ -150,7 +149,7 @@ index 7f3eb44..dc4877d 100644
      if (state == DIVIDE_CARRIER && divide_done) begin
        carrier_error <= signed_quotient;
      end
-@@ -627,8 +691,20 @@ module vpt_loop_engine #(
+@@ -627,8 +691,20 @@
        term <= rate_times_five;
      end
  
@@ -171,20 +170,19 @@ index 7f3eb44..dc4877d 100644
      end
  
      if (state == CODE_TERM) begin
-diff --git a/sim/sim.mk b/sim/sim.mk
-index 92bd9f7..45e8d02 100644
+diff -ruN a/sim/sim.mk b/sim/sim.mk
 --- a/sim/sim.mk
 +++ b/sim/sim.mk
-@@ -5,7 +5,7 @@ SCAN_NETLIST_vpt_top ?= build/vpt_top/final.v
+@@ -5,7 +5,7 @@
  SIM_BUILD := build/sim
  
  .PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x bench-starts test-bench-starts \
--  sim-checks long-clean test-long-clean
-+  sim-checks long-clean test-long-clean model-clean test-model-clean spoofer-offsets
+-  test-context-lock sim-checks long-clean test-long-clean
++  test-context-lock sim-checks long-clean test-long-clean model-clean test-model-clean spoofer-offsets
  
  # Kit models
  CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-@@ -140,9 +140,8 @@ sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-star
+@@ -156,9 +156,8 @@
  # Long clean run of the bench's workload on the RTL, outside CI
  # LONG_EPOCHS is set for about an hour at four threads. The run is niced, since it shares the machine with
  # layout jobs, and its watchdog allows a millisecond an epoch and five to spare.
@@ -196,7 +194,7 @@ index 92bd9f7..45e8d02 100644
  LONG_EPOCHS ?= 1200
  LONG_THREADS ?= 4
  LOCK_THRESHOLD ?=
-@@ -166,13 +165,93 @@ $(LONG_CLEAN)/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
+@@ -182,13 +181,93 @@
  long-clean: $(LONG_CLEAN)/run.log
  	grep -E '^(FIGURE|BENCH)' $<
  
@@ -292,10 +290,8 @@ index 92bd9f7..45e8d02 100644
 +
 +spoofer-offsets: $(foreach case,$(SPOOFER_CASES),$(SPOOFER_DIR)/$(call case_name,$(case)).log)
 +	grep -H -E '^FIGURE spoofer_(offset_chips|doppler_hz|flag_epoch|flagged_slots)' $^
-diff --git a/tb/vpt_model_clean.sv b/tb/vpt_model_clean.sv
-new file mode 100644
-index 0000000..36af381
---- /dev/null
+diff -ruN a/tb/vpt_model_clean.sv b/tb/vpt_model_clean.sv
+--- a/tb/vpt_model_clean.sv
 +++ b/tb/vpt_model_clean.sv
 @@ -0,0 +1,320 @@
 +// Long clean run of the reference model alone, on the workload of the bench's test=long_clean
@@ -618,11 +614,10 @@ index 0000000..36af381
 +  end
 +
 +endmodule
-diff --git a/tb/vpt_model_pkg.sv b/tb/vpt_model_pkg.sv
-index 3269f29..a4aee81 100644
+diff -ruN a/tb/vpt_model_pkg.sv b/tb/vpt_model_pkg.sv
 --- a/tb/vpt_model_pkg.sv
 +++ b/tb/vpt_model_pkg.sv
-@@ -16,6 +16,7 @@ package vpt_model_pkg;
+@@ -16,6 +16,7 @@
    localparam int NOMINAL_CODE_RATE = 419430;
    localparam int PRIMARY_COPY_BASE = 4 * PASSES;
    localparam int LAST_PASS_WORDS = 8 * PASSES;
@@ -630,7 +625,7 @@ index 3269f29..a4aee81 100644
  
    typedef struct packed {
      bit [63:0] w2;
-@@ -137,6 +138,7 @@ package vpt_model_pkg;
+@@ -137,6 +138,7 @@
      bit [31:0] carrier_rate;
      longint code_phase;
      int unsigned code_rate;
@@ -638,7 +633,7 @@ index 3269f29..a4aee81 100644
      int data_mode;
      int data_phase;
      int unsigned data_seed;
-@@ -151,6 +153,7 @@ package vpt_model_pkg;
+@@ -151,6 +153,7 @@
        this.carrier_rate = carrier_rate;
        this.code_phase = code_phase;
        this.code_rate = code_rate;
@@ -646,7 +641,7 @@ index 3269f29..a4aee81 100644
        data_mode = 0;
        data_phase = 0;
        data_seed = 0;
-@@ -166,8 +169,23 @@ package vpt_model_pkg;
+@@ -166,8 +169,23 @@
        return carrier_phase + 32'(t * longint'(carrier_rate));
      endfunction
  
@@ -671,7 +666,7 @@ index 3269f29..a4aee81 100644
      endfunction
  
      // Data bit sign: bit edges fall on code wraps, every 20 code periods
-@@ -177,7 +195,7 @@ package vpt_model_pkg;
+@@ -177,7 +195,7 @@
        longint unsigned h;
        if (data_mode == 0)
          return 1;
@@ -680,7 +675,7 @@ index 3269f29..a4aee81 100644
        bit_index = (period + data_phase) / 20;
        if (data_mode == 2)
          return bit_index[0] ? -1 : 1;
-@@ -188,7 +206,7 @@ package vpt_model_pkg;
+@@ -188,7 +206,7 @@
      // Shift the NCOs so that presented sample t shows the given carrier and code phase
      function void align(longint t, bit [31:0] carrier, longint code);
        carrier_phase = carrier - 32'(t * longint'(carrier_rate));
@@ -689,7 +684,7 @@ index 3269f29..a4aee81 100644
        if (code_phase < 0)
          code_phase += CODE_MODULUS;
      endfunction
-@@ -314,6 +332,11 @@ package vpt_model_pkg;
+@@ -314,6 +332,11 @@
      return (rate * 85) >>> 27;
    endfunction
  
@@ -701,7 +696,7 @@ index 3269f29..a4aee81 100644
    // Chip sequence of a record: entry c is the chip at index c
    function automatic void code_sequence(input record_t r, output bit chips[CODE_CHIPS]);
      bit [9:0] g1;
-@@ -719,7 +742,9 @@ package vpt_model_pkg;
+@@ -719,7 +742,9 @@
        int programmed;
        int measured;
        int difference;
@@ -712,7 +707,7 @@ index 3269f29..a4aee81 100644
        int target;
        bit [10:0] amplitude;
        bit [10:0] step;
-@@ -754,10 +779,14 @@ package vpt_model_pkg;
+@@ -754,10 +779,14 @@
        if (primary || locked) begin
          phase_add = (carrier_error <<< 18) >>> gain_kp;
          rate_new = saturate(longint'(rate) + longint'((carrier_error <<< 12) >>> gain_kf), -(1 << 23), (1 << 23) - 1);
@@ -728,7 +723,7 @@ index 3269f29..a4aee81 100644
          rate_new = int'($signed(loop_word[primary_slot][55:32]));
          programmed = int'(last_result[slot][9]);
          measured = int'(last_result[slot][8]);
-@@ -768,6 +797,8 @@ package vpt_model_pkg;
+@@ -768,6 +797,8 @@
        loop_word[slot][63:56] = 8'(count);
        loop_word[slot][55:32] = 24'(rate_new);
        loop_known[slot] = 1;
@@ -737,7 +732,7 @@ index 3269f29..a4aee81 100644
  
        // Spoof comparison against the primary's new rate
        if (!primary && locked) begin
-@@ -784,10 +815,13 @@ package vpt_model_pkg;
+@@ -784,10 +815,13 @@
        context_word[lane][target][63:32] += 32'(phase_add);
        context_word[lane][target][31:0] = 32'(rate_new);
        context_word[lane][target + 1][31:0] = 32'(code_new);
@@ -753,11 +748,10 @@ index 3269f29..a4aee81 100644
          amplitude = amplitude + 11'($signed(step) >>> amp_shift);
          context_word[lane][target + 2][9:0] = amplitude[9:0];
        end
-diff --git a/tb/vpt_tb.sv b/tb/vpt_tb.sv
-index 83c3d71..dbc775b 100644
+diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
 --- a/tb/vpt_tb.sv
 +++ b/tb/vpt_tb.sv
-@@ -548,7 +548,7 @@ module vpt_tb;
+@@ -548,7 +548,7 @@
      result_t result;
      model.load_epoch(stream, epoch_sample(e, 0));
      result = model.single_pass(r, 0, r, 1, 1);
@@ -766,7 +760,7 @@ index 83c3d71..dbc775b 100644
    endfunction
  
    // Records of signal group g on a lane, aligned to the signal at stream epoch e
-@@ -584,11 +584,15 @@ module vpt_tb;
+@@ -584,11 +584,15 @@
          write_context(lane, w, model.context_word[lane][w]);
    endtask
  
@@ -786,7 +780,7 @@ index 83c3d71..dbc775b 100644
    endtask
  
    // Read-back against the model
-@@ -643,6 +647,10 @@ module vpt_tb;
+@@ -643,6 +647,10 @@
          read_word(loop_address(1, s, 0), seen);
          check_value($sformatf("loop word %0d", s), model.loop_word[s], seen);
        end
@@ -797,7 +791,7 @@ index 83c3d71..dbc775b 100644
      end
      for (int w = LAST_PASS_WORDS + 2 * lane; w < LAST_PASS_WORDS + 2 * lane + 2; w++) begin
        if (model.correlation_known[w]) begin
-@@ -1032,31 +1040,52 @@ module vpt_tb;
+@@ -1032,31 +1040,52 @@
      check_value("irq_spoof after clear", 0, irq_spoof);
    endtask
  
@@ -854,7 +848,7 @@ index 83c3d71..dbc775b 100644
  
      void'($value$plusargs("epochs=%d", epochs));
      void'($value$plusargs("lock_epochs=%d", lock_epochs));
-@@ -1088,10 +1117,17 @@ module vpt_tb;
+@@ -1088,10 +1117,17 @@
      cycles_largest = 0;
      error_largest = 0;
      locked_total = 0;
@@ -872,7 +866,7 @@ index 83c3d71..dbc775b 100644
      for (int n = 0; n <= last; n++) begin
        if (n == last)
          hold_after_start(first + n);
-@@ -1102,11 +1138,8 @@ module vpt_tb;
+@@ -1102,11 +1138,8 @@
  
        // Spoof flags as the design and the model see them, with what the model held for each new one
        flags_before = flags_seen;
@@ -886,7 +880,7 @@ index 83c3d71..dbc775b 100644
        for (int s = 0; s < SLOTS; s++) begin
          if (!flags_seen[s] || flags_before[s])
            continue;
-@@ -1126,11 +1159,18 @@ module vpt_tb;
+@@ -1126,11 +1159,18 @@
            continue;
          if (model.locked_last_epoch[s]) begin
            locked++;
@@ -905,7 +899,7 @@ index 83c3d71..dbc775b 100644
          end
        end
        locked_total += locked;
-@@ -1162,8 +1202,145 @@ module vpt_tb;
+@@ -1162,8 +1202,145 @@
      $display("FIGURE clean_locked_secondary_epochs %0d", locked_total);
      $display("FIGURE clean_secondary_prompt_largest %0d", prompt_largest);
      $display("FIGURE clean_secondary_prompt_largest_slot %0d", prompt_slot);
@@ -1051,7 +1045,7 @@ index 83c3d71..dbc775b 100644
    endtask
  
    // Registers, windows and responses
-@@ -1415,7 +1592,7 @@ module vpt_tb;
+@@ -1415,7 +1592,7 @@
      for (int w = 0; w < 3; w++)
        write_context(lane, record_word(10 * g, 1, w), model.context_word[lane][record_word(10 * g, 1, w)]);
      for (int k = 0; k < 10; k++)
@@ -1060,7 +1054,7 @@ index 83c3d71..dbc775b 100644
    endtask
  
    task automatic set_enable(int slot, bit value);
-@@ -1676,7 +1853,7 @@ module vpt_tb;
+@@ -1676,7 +1853,7 @@
      int j;
      vpt_model alternate;
      record_t original[TARGETS];
@@ -1069,7 +1063,7 @@ index 83c3d71..dbc775b 100644
      bit [31:0] phase_add;
      int loaded_new;
      int overwritten;
-@@ -1797,6 +1974,7 @@ module vpt_tb;
+@@ -1797,6 +1974,7 @@
          read_word(context_address(lane, record_word(j, 0, w), 0), seen[w]);
        read_word(loop_address(0, slot, 0), seen[3]);
        read_word(loop_address(1, slot, 0), seen[4]);
@@ -1077,7 +1071,7 @@ index 83c3d71..dbc775b 100644
        phase_add = model.context_word[lane][4 * j][63:32] - (original[i].w0[63:32] + 32'(SAMPLES_PER_EPOCH) * original[i].w0[31:0]);
        if (seen[3] == alternate.correlation_word[slot] && seen[4] == alternate.loop_word[slot]
            && seen[0] == alternate.context_word[lane][4 * j]) begin
-@@ -1806,12 +1984,15 @@ module vpt_tb;
+@@ -1806,12 +1984,15 @@
            fail($sformatf("slot %0d written mid-pass ran the new record", slot));
          check_value($sformatf("slot %0d word 1 after a write before its load", slot), alternate.context_word[lane][4 * j + 1], seen[1]);
          check_value($sformatf("slot %0d word 2 after a write before its load", slot), alternate.context_word[lane][4 * j + 2], seen[2]);
@@ -1093,7 +1087,7 @@ index 83c3d71..dbc775b 100644
          check_value($sformatf("slot %0d carrier rate", slot), model.context_word[lane][4 * j][31:0], seen[0][31:0]);
          check_value($sformatf("slot %0d word 1", slot), model.context_word[lane][4 * j + 1], seen[1]);
          check_value($sformatf("slot %0d word 2", slot), model.context_word[lane][4 * j + 2], seen[2]);
-@@ -1834,6 +2015,7 @@ module vpt_tb;
+@@ -1834,6 +2015,7 @@
        model.context_word[lane][4 * j + 2] = seen[2];
        model.correlation_word[slot] = seen[3];
        model.loop_word[slot] = seen[4];
@@ -1101,7 +1095,7 @@ index 83c3d71..dbc775b 100644
      end
      for (int n = 0; n < TARGETS; n++)
        $display("broken-rule write to slot %0d at %0.0f cycles from its pass end: %s", target_slot[order[n]],
-@@ -1858,7 +2040,7 @@ module vpt_tb;
+@@ -1858,7 +2040,7 @@
      r.w0[63:32] += 32'h8000_0000;
      for (int w = 0; w < 3; w++)
        write_context(slot / PASSES, record_word(slot % PASSES, 0, w), w == 0 ? r.w0 : w == 1 ? r.w1 : r.w2);
@@ -1110,7 +1104,7 @@ index 83c3d71..dbc775b 100644
    endtask
  
    // Core reset alone
-@@ -2553,6 +2735,7 @@ module vpt_tb;
+@@ -2567,6 +2749,7 @@
      case (test_name)
        "workload": test_workload();
        "long_clean": test_long_clean();
