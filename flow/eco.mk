@@ -26,7 +26,7 @@ ECO_RELEASED := $(foreach file,final.odb final.def final.v final.gds final_slow.
 eco_make = $(MAKE) -C $(ECO_SRC) $(addprefix -o ,$(ECO_RELEASED)) PYTHON=$(PYTHON)
 
 .PHONY: eco eco-signoff eco-checks eco-floorplan eco-picture eco-bench eco-long-clean eco-test-long-clean eco-model-clean \
-  eco-test-model-clean eco-spoofer-offsets
+  eco-test-model-clean eco-spoofer-offsets eco-drc-extra
 
 # Patched copy of the sources, with the released partition's build folder linked in. The scripts, which the
 # patches do not touch, are copied in a step of their own, so that a change to them leaves the ECO's
@@ -144,3 +144,14 @@ eco-long-clean eco-test-long-clean eco-model-clean eco-test-model-clean eco-spoo
 # The bench of 1.1 as sign-off runs it, for CI
 eco-bench: $(ECO)/design.json $(ECO)/vpt_part.json
 	$(SIGNOFF_RUN) signoff/vpt_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_top_eco.bench
+
+# The top's DRC with the deck's extra rules, which its whole sign-off run leaves out (they run on one core):
+# 1.1's configuration with them switched on, drc alone, about 36 minutes on the ECO build (r17)
+$(ECO)/vpt_top_eco_extra.toml: signoff/vpt_top_eco.toml
+	mkdir -p $(@D)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+eco-drc-extra: eco $(ECO)/vpt_top_eco_extra.toml
+	$(SIGNOFF_VALIDATE) $(ECO)/vpt_top_eco_extra.toml
+	$(SIGNOFF_RUN) $(ECO)/vpt_top_eco_extra.toml --only drc --out $(BUILD)/signoff/vpt_top_eco.extra

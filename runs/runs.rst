@@ -26,5 +26,9 @@ r12 RTL      bench         n/a                        n/a                       
 r13 vpt_top  routed        +0.102 / 0                 +0.110                    0        0 (router)       3,589 x 2,393 um      no overflow at seeds 1 to 4; clock buffers to their loads, mouth at 45%
 r14 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    3        0                53.05%                SIGNOFF PASS, release bars pass
 r14 vpt_top  GDS, sign-off +0.243 / 0                 +0.116                    0        0                3,589 x 2,393 um      SIGNOFF PASS; every project check passes
+r15 model    clean run     n/a                        n/a                       n/a      n/a              n/a                   cause: primaries 0.124 chip late, replica amplitude 0.80
+r16 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   1.1: 1,200 clean epochs, 0 flags; spoofers flagged in 5-15
+r17 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    3        0                53.05%                SIGNOFF PASS under 1.1's configuration (1.0 layout)
+r17 vpt_top  GDS, sign-off +0.123 / 0                 +0.116                    n/a      0                3,589 x 2,393 um      SIGNOFF PASS; 1,296-cell ECO patch; every project check passes
 r18 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   partition mutants 29 of 30; two survivors proved equal
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================

@@ -13,6 +13,20 @@ vpt_part,setup_slack_ns,1.26062
 vpt_part,synth_cells,26010
 vpt_part,timed_endpoints,11336
 vpt_part,wire_length_um,1.39019e+06
+vpt_part_eco,bench_epoch_cycles,106406
+vpt_part_eco,bench_pass_cycles,5320
+vpt_part_eco,cell_area_um2,414879
+vpt_part_eco,core_area_um2,1.13338e+06
+vpt_part_eco,die_area_um2,1.15453e+06
+vpt_part_eco,excepted_endpoints,0
+vpt_part_eco,exceptions,4
+vpt_part_eco,hold_slack_ns,0.08984
+vpt_part_eco,period_ns,8.7
+vpt_part_eco,power_mw,14.0718
+vpt_part_eco,setup_slack_ns,1.26062
+vpt_part_eco,synth_cells,26010
+vpt_part_eco,timed_endpoints,11336
+vpt_part_eco,wire_length_um,1.39019e+06
 vpt_top,bench_epoch_cycles,106406
 vpt_top,bench_pass_cycles,5320
 vpt_top,cell_area_um2,385418
@@ -28,3 +42,18 @@ vpt_top,setup_slack_ns,0.243411
 vpt_top,synth_cells,13658
 vpt_top,timed_endpoints,16769
 vpt_top,wire_length_um,2.60271e+06
+vpt_top_eco,bench_epoch_cycles,106406
+vpt_top_eco,bench_pass_cycles,5320
+vpt_top_eco,cell_area_um2,408929
+vpt_top_eco,core_area_um2,6.82714e+06
+vpt_top_eco,die_area_um2,8.58781e+06
+vpt_top_eco,excepted_endpoints,2710
+vpt_top_eco,exceptions,16
+vpt_top_eco,hold_slack_ns,0.116099
+vpt_top_eco,max_delays_ns,8.7
+vpt_top_eco,period_ns,8.7
+vpt_top_eco,power_mw,74.3056
+vpt_top_eco,setup_slack_ns,0.122648
+vpt_top_eco,synth_cells,14905
+vpt_top_eco,timed_endpoints,16951
+vpt_top_eco,wire_length_um,2.7149e+06

@@ -32,11 +32,36 @@ change. `make eco-signoff` signs 1.1 off at both levels under its own configurat
 (`signoff/vpt_part_eco.toml`, `signoff/vpt_top_eco.toml`, with a `[frozen]` table for the
 top) and runs the project's own checks on the ECO build.
 
-ECO_STATUS_PARAGRAPH
+Release 1.1 is **signed off** (run r17, built at commit db4b55b): SIGNOFF PASS for
+`vpt_part` and for `vpt_top` under the 1.1 configurations, the top's frozen items
+unchanged (ports, pins, their order, outline), its netlist proved equal to the changed RTL,
+and every project check passing on the same build. On the RTL the workload's clean run
+passes 1,200 epochs with no flag, the model passes 10,000 epochs on three signal sets, and
+spoofers half a chip and a chip on either side of their host are flagged in 5 to 15 epochs
+(run r16).
 
 ## Targets of release 1.1
 
-ECO_TARGETS_TABLE
+Measured on release 1.1's build (run r17) unless another run is named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock setup at slow (1.08 V, 125 C), sign-off | WNS ≥ 0 at 8.70 ns | +1.261 ns partition, +0.123 ns top (func); +0.806 ns top (shift) | r17 |
+| Hold at the fast corner, sign-off | ≥ 0 | +0.090 ns partition, +0.116 ns top | r17 |
+| Setup and hold, flat over both levels | ≥ 0 in both modes, slow and fast | func setup +0.122 ns, hold +0.097 ns; shift setup +0.806 ns, hold +0.097 ns | r17 |
+| Core skew over all flops of both levels, flat | ≤ 0.6 ns | 0.495 ns slow, 0.191 ns fast (13,310 registers) | r17 |
+| Insertion delay to any flop or SRAM clock pin | ≤ 5.1 ns | 3.261 ns slow, 1.403 ns fast | r17 |
+| Hold buffers | < 10% of standard-cell area | 0.93% partition, 1.91% top | r17 |
+| Partition utilization | 53% | 53.05% (sign-off), die 1,519.56 x 759.78 um | r17 |
+| Plain channels between partitions | ≤ 30 um | 29.88 um | r17 |
+| Keep-out, a fifth of the height at the south-west corner | no cells, macros or signal routes | 478.55 um square, empty, blocked on every signal layer | r17 |
+| Static IR drop per rail (1.5% top + 1.5% partition) | ≤ 3% | 0.129% top + 0.032% partition, each fed over all its top straps | r17 |
+| TopMetal2 spacing (TM2.bR) | 5 um | no pair closer over 48 lines | r17 |
+| Epoch work | ≤ 115,000 core cycles | 106,406 | r17, bench workload |
+| DRC and LVS | clean | 0 markers (main rules), LVS pass, both levels | r17 |
+| Sign-off command | SIGNOFF PASS at both levels | PASS, PASS | r17 |
+| Clean operation at the specified lock settings | no spoof flag | 0 flags in 1,200 RTL epochs and 3 x 10,000 model epochs | r16 |
+| Spoofer 3 dB below its host at ±0.5 and ±1 chip, 150 Hz | flagged | in 5 to 15 epochs | r16 |
 
 ## Release 1.0
 
@@ -48,7 +73,32 @@ kept as released; release 1.1's clean run is `make eco-long-clean`.
 
 ## Open items and weaknesses
 
-ECO_OPEN_ITEMS
+- Clean operation relies on the specified lock settings as well as the fix: at one epoch
+  over 400 (release 1.0's workload setting) both releases flag a clean slot within a few
+  hundred epochs, since noise and cross-correlation alone pass 400 in about 0.4% of
+  secondary-epochs (r16). Locks still gather half a chip after the primary, a little more
+  often than elsewhere.
+- The detector has no frequency discriminator: spoofers 300 Hz from their host took 16 to 29
+  epochs in exploratory runs, and one more than about 500 Hz away is not seen by a secondary
+  that follows its primary. The spoofer runs and model runs stay outside the sign-off
+  bench, which holds 12 runs at most.
+- No bench run starts from a stale code loop integral; the clamp that bounds one is
+  compared with the model in every run, from cleared words only.
+- Core skew grew to 0.495 ns (limit 0.6) and top setup margin is +0.12 ns at slow after the
+  ECO; the east end's registers moved away from their held clock leaves.
+- The ECO was signed off at commit db4b55b; later commits regenerated the patch on the
+  released bench (same RTL) and changed documents, and `make eco-bench` passed on them.
+- The DRC deck's extra rules are left out of the top's whole sign-off run. Run on their own
+  on release 1.1's top (`make eco-drc-extra`, r17), 862 rules gave 0 markers in 36 minutes;
+  release 1.0's top passed them too. Density rules were not run.
+- Static IR drop is read with every top strap as an ideal feed point (edge-fed estimate
+  about 0.27%, integration notes).
+- The partition's global route ends with 3 tracks over capacity on 2 edges; its detailed
+  route is clean. The reset nets are chains of repair buffers, not trees.
+- Each level's sign-off draw leaves mutants alive. The top's are explained in run r05. Of
+  the partition's three, the limits run now catches one, and the other two are proved to
+  change no output of the partition (run r18, `make proofs`); one proof is bounded at 20
+  core cycles.
 
 ## Using the repository
 
@@ -65,12 +115,13 @@ the early constraint checks of both levels, in about 20 minutes.
 |---|---|---|
 | `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, signs off both levels and runs the project's own checks, the proofs for surviving mutants (run r18) among them | 77 to 122 minutes before the proofs (r14; a repeat on main), about 10 more with them |
 | `make eco` | builds release 1.1 through the ECO, on release 1.0's build (which it builds first if missing) | about 12 minutes after 1.0's layout |
-| `make eco-signoff` | signs off 1.1 at both levels, then its own checks (flat timing both modes, clock table, hold area, floorplan, scan shift, four-state reset, netlist runs from random starts) | ECO_SIGNOFF_TIME |
+| `make eco-signoff` | signs off 1.1 at both levels, then its own checks (flat timing both modes, clock table, hold area, floorplan, scan shift, four-state reset, netlist runs from random starts) | about 70 minutes (r17) |
 | `make handoff` | writes release 1.1's hand-off views into `build/handoff` | a few minutes after the ECO |
 | `make eco-long-clean` | 1,200 epochs of the clean workload on 1.1's RTL | 42 minutes (r16) |
 | `make eco-model-clean` | 10,000 epochs of the clean workload on the model, three signal sets | 7.5 minutes (r16) |
 | `make eco-spoofer-offsets` | spoofers at ±0.5 and ±1 chip, each to be flagged within 20 epochs | 2 minutes (r16) |
 | `make eco-test-model-clean`, `make eco-test-long-clean` | the clean runs on inputs they must fail on | 1 to 2 minutes |
+| `make eco-drc-extra` | the top's DRC with the deck's extra rules on 1.1's build, which the whole run leaves out | 36 minutes (r17) |
 | `make long-clean` | release 1.0's clean run, which fails (r12) | about an hour |
 
 The machine needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform files in
