@@ -16,7 +16,7 @@ set_load 0.020 [all_outputs]
 # Link budgets
 # Every data port has a register on both sides of the boundary with only wire between, so each side
 # gets half of the period after setup uncertainty, counted from the mean clock arrival at its registers.
-# For hold we allow the other level's register 0.2 ns from that mean (half of the planned 0.4 ns skew).
+# For hold the other level's register is allowed 0.2 ns from that mean (half of the planned 0.4 ns skew).
 # An input then arrives no earlier than -0.2 + 0.12 ns (clock-to-output of sg13g2_dfrbp_1 at the fast
 # corner), and an output must stay until the top's register has closed 0.2 ns after the mean.
 source /opt/signoff/sdc.tcl

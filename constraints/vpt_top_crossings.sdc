@@ -1,7 +1,7 @@
 # vpt_top clock crossings, the same in both modes
 
 # Every path between two of the three asynchronous clocks ends in a two-flop synchronizer or carries data
-# that a synchronized flag qualifies. We bound each by one core period, the shortest of the three, and drop
+# that a synchronized flag qualifies. Each is bounded by one core period, the shortest of the three, and loses
 # its hold check: the data then settles within one period of its destination clock, before the flag.
 
 # Sample FIFO words and write pointer, sample reset level

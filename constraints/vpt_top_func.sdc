@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] vpt_top_ports.sdc]
 
 # Asynchronous resets
 # core_rst_n and sample_rst_n may change at any time and reach only the first stages of their reset
-# synchronizers, so we bound them like a crossing and drop their removal check.
+# synchronizers, so they are bounded like a crossing, without a removal check.
 set_max_delay 8.70 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]
 

@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] vpt_top_ports.sdc]
 # Resets from the tester
 # test_mode bypasses the reset synchronizers, so core_rst_n and sample_rst_n reach registers of every clock
 # domain straight from their ports, through the whole reset tree of both levels. The tester holds them
-# still while it shifts, so we bound them like asynchronous inputs, as in functional mode, and drop their
+# still while it shifts, so they are bounded like asynchronous inputs, as in functional mode, without a
 # removal check.
 set_max_delay 8.70 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]

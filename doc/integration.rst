@@ -103,7 +103,7 @@ still those of release 1.0, because the sign-off run of 1.1's top had not finish
 when these notes were brought to 1.1.
 
 A chip that joins the straps only at the block's east and west edges adds the drop
-along each TopMetal2 strap, which sign-off does not see. We estimate it from the
+along each TopMetal2 strap, which sign-off does not see. It is estimated here from the
 block's power in run r14, 75.0 mW with its four partitions, or
 63 mA over 8.59 mm\ :sup:`2` (7.3 nA/um\ :sup:`2`). A strap of
 width w = 10 um and 0.0145 ohm a square that serves a band p = 100 um wide and is fed

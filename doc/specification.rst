@@ -1,7 +1,7 @@
 Valerian-VPT specification
 ==========================
 
-Valerian-VPT is the vestigial-peak tracking correlator of our GNSS timing receiver.
+Valerian-VPT is the vestigial-peak tracking correlator of a GNSS timing receiver.
 It tracks the correlation peaks of 160 slots at once and watches the code phases
 next to each tracked peak for a second, weaker one, which is how a spoofer shows
 itself. The block records 2-bit complex baseband into a ring of SRAMs and replays
@@ -104,18 +104,18 @@ Software sets the loop gains and the lock rule in registers (Valerian-VPT interf
 specification, section Registers). For signals of the workload's kind, 16 signals of
 amplitude 0.5 to 0.7 in noise of sigma 2.0 ahead of the 2-bit quantizer, it should use:
 
-================== ======= ==================================================
-Register           Value   Reason
-================== ======= ==================================================
-``LOOP_GAINS``     KP 2,   carrier loop settles in a few epochs; code loop
-                   KF 10,  gain 0.04 per epoch with the integral's damping
-                   KC 17,  of 0.8; unlocked secondaries follow their
-                   KO 14   programmed offsets within 0.05 chip
-``AMP_SHIFT``      2       amplitude averaged over about four epochs
-``LOCK_THRESHOLD`` 400     see below
-``LOCK_EPOCHS``    3       see below
-``SPOOF_THRESHOLD`` 40,000 95 Hz of carrier Doppler
-================== ======= ==================================================
+=================== ======= ==================================================
+Register            Value   Reason
+=================== ======= ==================================================
+``LOOP_GAINS``      KP 2,   carrier loop settles in a few epochs; code loop
+                    KF 10,  gain 0.04 per epoch with the integral's damping
+                    KC 17,  of 0.8; unlocked secondaries follow their
+                    KO 14   programmed offsets within 0.05 chip
+``AMP_SHIFT``       2       amplitude averaged over about four epochs
+``LOCK_THRESHOLD``  400     see below
+``LOCK_EPOCHS``     3       see below
+``SPOOF_THRESHOLD`` 40,000  95 Hz of carrier Doppler
+=================== ======= ==================================================
 
 The lock rule has to separate two levels of a secondary's prompt magnitude
 ``|PI16| + |PQ16|``. In clean operation it is noise, the cross-correlation of the other
@@ -182,9 +182,9 @@ Netlist of run r01            S = 4       S = 2
 ``vpt_top``, its own logic    15,836      13,670
 ============================= =========== ===========
 
-S = 2 is the lowest value in the range and the one nearest 17,000 cells, so we chose
-it. Even there a partition is about 1.5 times the estimate, and we corrected the
-planned size to the synthesized one rather than cut the design to meet the estimate.
+S = 2 is the lowest value in the range and the one nearest 17,000 cells, so it was
+chosen. Even there a partition is about 1.5 times the estimate, and the plan's size
+was corrected to the synthesized one rather than cut the design to meet the estimate.
 As synthesized, the block holds 4 x 26,012 + 13,670 = 117,718 cells and 16 SRAMs. At
 S = 2 it tracks 160 slots, which are 16 signals with nine secondaries each.
 
@@ -219,8 +219,8 @@ adds to the epoch::
 Every data port is registered on both sides of the boundary, so ``r`` is at least
 3 cycles (top launch register, partition input register, partition output register,
 top capture register). With ``r = 3`` the fixed part is 104,540 + 480 = 105,020
-cycles, which leaves 115,000 − 105,020 = 9,980 cycles (8.7%) for ``20 d + P``. We
-budget the processing of a pass to end within the lead and beats of the next one,
+cycles, which leaves 115,000 − 105,020 = 9,980 cycles (8.7%) for ``20 d + P``. The
+budget lets the processing of a pass end within the lead and beats of the next one,
 32 + 5,115 = 5,147 cycles, so that it never holds up the next result reads. Taking
 ``P`` at that bound leaves 9,980 − 5,147 = 4,833 cycles, which allows a drain of up
 to 241 cycles a pass. Each cycle of round trip beyond 3 takes 8 cycles from that
@@ -463,7 +463,7 @@ The clock is the main risk of the block. Flops, the ring SRAMs and each partitio
 context SRAMs sit at very different insertion delays, links cross the partition
 boundary in both directions, and the south-east copy, beyond the keep-out, is the
 farthest from the root. Skew that helps setup on a link in one direction costs hold
-on the link in the other at the fast corner, so we keep every boundary link a plain
+on the link in the other at the fast corner, so every boundary link stays a plain
 flop-to-flop path and balance its two ends rather than skew them.
 
 The root is ``core_clk`` on the west edge above the keep-out. One trunk runs from it

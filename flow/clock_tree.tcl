@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Nets of the ungated tree, upright (buffered an even number of times)
-# We walk from the clock port through buffers and inverters, and stop at flops and clock gates.
+# The walk goes from the clock port through buffers and inverters, and stops at flops and clock gates.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set tree_nets {}
 set pending [list $clock_net 0]
@@ -53,7 +53,7 @@ while {[llength $pending]} {
 # Early SRAM clock tap
 # A buffer between the SRAMs' facing clock pins drives them, and a feed buffer beside a net of the tree drives
 # it. The pins face each other across a channel that opens only at its ends, so the feed's wire runs around an
-# SRAM, which placement estimates miss by several tenths of a nanosecond. We therefore try the feed on each
+# SRAM, which placement estimates miss by several tenths of a nanosecond. The feed is therefore tried on each
 # upright tree net that arrives early enough, judge it on global routes, and keep the net whose SRAM clock
 # arrival comes nearest to the aimed lead over the flops.
 set x 0

@@ -1,4 +1,4 @@
-# Clock trees of vpt_top from a trunk and H placed by hand, and timing repair at both corners
+# Clock trees of vpt_top from a trunk and H placed by this script, and timing repair at both corners
 
 source $::env(FLOW_DIR)/common.tcl
 load_stage 5_dpl $timing_corners
@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set slow [lindex $timing_corners 0]
 
-# We place the core clock's trunk and H ourselves and give the tree builder only the nets below the
+# This script places the core clock's trunk and H itself and gives the tree builder only the nets below the
 # taps (clock_tree_synthesis -clk_nets). Given the whole clock, it would balance every sink from the
 # port by its own routes: the trunk would not keep to the centre channel, the partitions would not get
 # equal wire, and the SRAMs would be balanced with the flops instead of ahead of them.
@@ -364,8 +364,8 @@ proc pad_groups {cell delay reserve} {
 
 # Offsets of the routes
 # Global routes of this crowded channel move by up to a tenth of a nanosecond from one call to the next,
-# which would leave a balance on them chasing noise. We route once, note for every group how much later
-# its sinks are on the routes than on placement estimates, and balance on the estimates with these
+# which would leave a balance on them chasing noise. The channel is routed once, the offset of every group's
+# sinks on the routes against placement estimates is noted, and the balance works on the estimates with these
 # offsets, which the short nets of the delay cells hardly change.
 set_global_route_layers
 global_route -allow_congestion
@@ -413,7 +413,7 @@ report_clock_arrivals $timing_corners
 
 # Long wires, setup, then hold at both corners
 # A net that crosses an SRAM row can come out of detailed routing at three times its global route, once
-# TopMetal1 over the row is full, and a weak driver then misses its slew limit. We buffer every net at a
+# TopMetal1 over the row is full, and a weak driver then misses its slew limit. Every net is buffered at a
 # length limit first, so that each such crossing has a driver sized for it.
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin

@@ -6,8 +6,8 @@ import sys
 
 import pya
 
-# Stream settings of the kit's technology, with our own LEF views
-# The technology would read every LEF beside the DEF; we name the views instead, so that the
+# Stream settings of the kit's technology, with the project's LEF views
+# The technology would read every LEF beside the DEF; the views are named instead, so that the
 # result does not depend on what lies in the build folder.
 technology = pya.Technology()
 technology.load(tech_path)

@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Drop budget
 # Each level gets 1.5% of 1.2 V, 18 mV on each rail, since the drops of the two levels add.
-# A placed partition draws about 47 mW at an input activity of 0.2. We allow 60 mW with its clock
+# A placed partition draws about 47 mW at an input activity of 0.2. The grid allows 60 mW with its clock
 # tree, 50 mA over 1.5 mm2 (34 nA/um2). A Metal1 rail (0.44 um, 0.31 ohm/um) then carries 130 nA/um
 # between TopMetal1 straps p apart, and drops 130e-9 * 0.31 * p^2 / 8 at mid-span: 0.03 mV at
 # p = 75.6 um. A TopMetal1 strap fed every 100 um by the top's TopMetal2 drops under 0.02 mV more.

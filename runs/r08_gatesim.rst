@@ -2,8 +2,8 @@ r08: netlist runs from random start states
 ==========================================
 
 In the release run r07, 15 of the 22 netlist runs of sign-off's gatesim check failed from
-random start states, while the RTL bench passed and equivalence held. We repeated the
-synthesized netlist's ``test=registers`` run from seed 2 with its command file and a
+random start states, while the RTL bench passed and equivalence held. To find the cause, the
+synthesized netlist's ``test=registers`` run was repeated from seed 2 with its command file and a
 waveform dump, and the routed netlist's ``test=workload`` from seed 1 likewise.
 
 Cause

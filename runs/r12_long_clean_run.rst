@@ -44,7 +44,7 @@ miss (``long_clean`` in the sign-off pending list) until the design is mended.
 Exploratory run at a threshold of 600
 -------------------------------------
 
-After seeing that failure we repeated the hour run with the lock threshold at 600
+After that failure the hour run was repeated with the lock threshold at 600
 (``make long-clean LOCK_THRESHOLD=600``, commit 9d4b9b8). The value was chosen after the
 failure was seen, to lie above the residual's usual level and below the workload's
 spoofer. It is not a fix, and the run does not show that the design meets R2. It

@@ -1,10 +1,10 @@
 r15: cause of the false spoof flag in clean operation
-====================================================
+=====================================================
 
 Run r12 found that ``make long-clean`` raises a spoof flag on a clean sky after
 epoch 385, because secondaries half a chip to one chip after their primary lock on a
-residual of the primary. RTL and model agreed on every flag word, so we measured the
-cause on the reference model, where the true state of every signal is known. A small
+residual of the primary. RTL and model agreed on every flag word, so the cause was
+measured on the reference model, where the true state of every signal is known. A small
 model-only driver ran the long-clean workload (16 signals of amplitude 0.5, noise
 sigma 2.0 ahead of the 2-bit quantizer, Doppler within ±3 kHz, 50 bps data, the
 workload's loop gains KP 2, KF 10, KC 17, KO 14 and AMP_SHIFT 2). With the same seed
@@ -14,7 +14,7 @@ epochs a second, so every figure below covers hundreds to thousands of epochs.
 The primary lags its signal
 ---------------------------
 
-At each epoch start we compared every primary's code phase with the truth. From
+At each epoch start every primary's code phase was compared with the truth. From
 epoch 100 on, all 16 primaries sat behind their signals, by 0.124 chip on average
 and up to 0.21 chip, and the lag never settled towards zero.
 
@@ -64,7 +64,7 @@ The residual
 A replica that lags by L with amplitude a (1 - L) leaves
 a [Λ(D - L) - (1 - L) Λ(D)] at an offset D from the replica, which for L = 0.13 is
 0.23 a at +0.5 chip and close to zero before the primary. The profile around one
-primary (lane 0, group 1), averaged over 40 epochs from epoch 200, in |PI16| + |PQ16|
+primary (lane 0, group 1), averaged over 40 epochs from epoch 200, in ``|PI16| + |PQ16|``
 with offsets from the true code phase, shows it. The columns are: no subtraction;
 the 1.0 loop's tracked state; the true code and carrier phase with the tracked
 amplitude; the true state with the true amplitude; and the tracked state of the

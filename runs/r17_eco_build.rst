@@ -1,7 +1,7 @@
 r17: release 1.1, the functional ECO of the top, and its sign-off
 =================================================================
 
-Release 1.1 changes the loop engine only (r15, r16). We built it as a functional ECO on
+Release 1.1 changes the loop engine only (r15, r16). It was built as a functional ECO on
 release 1.0's routed top: ``make eco`` on commit db4b55b, in a clone whose build folder
 held release 1.0's build of run r14 (commit 831b39e, whose layout inputs are those of
 this commit), so that the ECO started from the very database that 1.0 signed off.
@@ -138,7 +138,8 @@ The ECO was built and signed off at commit db4b55b. Later commits regenerated
 (r18); the RTL of the patch is unchanged and ``make eco-bench`` passed the patched bench
 on it, but the whole sign-off of 1.1 was not repeated on those commits. The ECO started
 from release 1.0's build of r14 rather than from a rebuild at this commit; the layout
-inputs are the same files. The DRC deck's extra rules, which the whole
+inputs are the same files at db4b55b, and later commits changed only comments in the
+flow's scripts and the constraints. The DRC deck's extra rules, which the whole
 run leaves out, ran on their own on this build's top GDS, with 1.1's configuration and
 ``extra_rules = true`` (the configuration that ``make eco-drc-extra`` writes), drc alone:
 862 KLayout rules, 0 markers, 2,165 s, the partitions and SRAMs black boxes as in the whole

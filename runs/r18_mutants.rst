@@ -16,8 +16,8 @@ there. The sign-off report of the release build said:
      stuck at 0 as the condition of 'end else if (finish) begin', in the logic of
      g_lane[1].u_lane.u_correlator.late_q_sum
 
-We applied each mutant by hand as a patch to a copy of the RTL, ran all twelve bench
-runs on it in the simulator, and worked out what it changes. Each patch stands in
+Each mutant was written as a patch to a copy of the RTL, all twelve bench runs ran on
+it in the simulator, and what it changes was worked out from those runs. Each patch stands in
 ``tests/cases``.
 
 Context lock held after an update
