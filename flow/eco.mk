@@ -13,7 +13,7 @@ ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO_SRC)/build/vpt_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := rtl tb sim tests design.json designs
-ECO_SCRIPTS := constraints tools flow checks signoff doc Makefile
+ECO_SCRIPTS := constraints tools flow checks signoff doc formal Makefile
 ECO_NETLIST := $(ECO)/synth/vpt_top.v
 ECO_SYNTH_SDC := constraints/vpt_top_eco_synth.sdc
 ECO_STAGE_OUT := $(ECO_TOP)/9_repair.odb $(ECO_TOP)/9_repair.def $(ECO_TOP)/9_repair.v
@@ -39,7 +39,7 @@ $(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/* sim/* tests/cases
 	test -e $(ECO_SRC)/build/vpt_part || ln -s $(CURDIR)/build/vpt_part $(ECO_SRC)/build/vpt_part
 	touch $@
 
-$(ECO_SRC)/.scripts: $(ECO_SRC)/.patched $(wildcard constraints/* tools/* flow/* checks/* checks/*/* signoff/* doc/*) Makefile
+$(ECO_SRC)/.scripts: $(ECO_SRC)/.patched $(wildcard constraints/* tools/* flow/* checks/* checks/*/* signoff/* doc/* formal/*) Makefile
 	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_SCRIPTS))
 	cp -r $(ECO_SCRIPTS) $(ECO_SRC)/
 	touch $@
