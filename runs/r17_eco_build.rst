@@ -136,7 +136,8 @@ Not run or not covered
 The ECO was built and signed off at commit db4b55b. Later commits regenerated
 ``eco/1.1.patch`` on the released bench, whose limits run gained an epoch of primaries
 (r18); the RTL of the patch is unchanged and ``make eco-bench`` passed the patched bench
-on it, but the whole sign-off of 1.1 was not repeated on those commits. The ECO started
+on it, and run r19 repeated
+the whole chain from a clean checkout of b9c51a3 with the same figures. The ECO started
 from release 1.0's build of r14 rather than from a rebuild at this commit; the layout
 inputs are the same files at db4b55b, and later commits changed only comments in the
 flow's scripts and the constraints. The DRC deck's extra rules, which the whole

@@ -35,7 +35,9 @@ top) and runs the project's own checks on the ECO build.
 Release 1.1 is **signed off** (run r17, built at commit db4b55b): SIGNOFF PASS for
 `vpt_part` and for `vpt_top` under the 1.1 configurations, the top's frozen items
 unchanged (ports, pins, their order, outline), its netlist proved equal to the changed RTL,
-and every project check passing on the same build. On the RTL the workload's clean run
+and every project check passing on the same build. A clean checkout of commit b9c51a3
+rebuilt release 1.0 and then 1.1 through the ECO with the same figures and layouts, and
+signed both off again (run r19). On the RTL the workload's clean run
 passes 1,200 epochs with no flag, the model passes 10,000 epochs on three signal sets, and
 spoofers half a chip and a chip on either side of their host are flagged in 5 to 15 epochs
 (run r16).
@@ -86,8 +88,10 @@ kept as released; release 1.1's clean run is `make eco-long-clean`.
   compared with the model in every run, from cleared words only.
 - Core skew grew to 0.495 ns (limit 0.6) and top setup margin is +0.12 ns at slow after the
   ECO; the east end's registers moved away from their held clock leaves.
-- The ECO was signed off at commit db4b55b; later commits regenerated the patch on the
-  released bench (same RTL) and changed documents, and `make eco-bench` passed on them.
+- Run r17 built and signed off the ECO at commit db4b55b; run r19 repeated it from a clean
+  checkout of b9c51a3, where `make eco-checks` could not start until the ECO's copy took
+  the proofs' folder (commit 5bf1864, after which it passed). The long clean and spoofer
+  runs were not repeated there.
 - The DRC deck's extra rules are left out of the top's whole sign-off run. Run on their own
   on release 1.1's top (`make eco-drc-extra`, r17), 862 rules gave 0 markers in 36 minutes;
   release 1.0's top passed them too. Density rules were not run.
@@ -113,9 +117,9 @@ the early constraint checks of both levels, in about 20 minutes.
 
 | Target | What it does | Time on a 15-core machine |
 |---|---|---|
-| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, signs off both levels and runs the project's own checks, the proofs for surviving mutants (run r18) among them | 77 to 122 minutes before the proofs (r14; a repeat on main), about 10 more with them |
+| `make signoff` | rebuilds release 1.0 from a clean checkout to GDS, signs off both levels and runs the project's own checks, the proofs for surviving mutants (run r18) among them | 75 minutes with the proofs (r19); 77 (r14) to 122 (a repeat on main) before them |
 | `make eco` | builds release 1.1 through the ECO, on release 1.0's build (which it builds first if missing) | about 12 minutes after 1.0's layout |
-| `make eco-signoff` | signs off 1.1 at both levels, then its own checks (flat timing both modes, clock table, hold area, floorplan, scan shift, four-state reset, netlist runs from random starts) | about 70 minutes (r17) |
+| `make eco-signoff` | signs off 1.1 at both levels, then its own checks (flat timing both modes, clock table, hold area, floorplan, scan shift, four-state reset, netlist runs from random starts) | 77 minutes with the ECO build, then 5 for the checks (r19) |
 | `make handoff` | writes release 1.1's hand-off views into `build/handoff` | a few minutes after the ECO |
 | `make eco-long-clean` | 1,200 epochs of the clean workload on 1.1's RTL | 42 minutes (r16) |
 | `make eco-model-clean` | 10,000 epochs of the clean workload on the model, three signal sets | 7.5 minutes (r16) |
