@@ -35,13 +35,12 @@ PLACED_STAGE := 5_dpl
 PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 
 .PHONY: all synth synth-part synth-top bench eqcheck test-eqcheck check-placed test-check-placed signoff-early ci \
-  signoff own-checks validate clean
+  signoff own-checks validate drc-extra clean
 .DELETE_ON_ERROR:
 
 all: synth
 
 include flow/layout.mk
-include flow/eco.mk
 include flow/handoff.mk
 include sim/sim.mk
 include checks/checks.mk
@@ -125,11 +124,9 @@ signoff-early: $(PLACED_PART).def $(NETLIST_vpt_top)
 validate:
 	$(SIGNOFF_VALIDATE) signoff/vpt_part.toml
 	$(SIGNOFF_VALIDATE) signoff/vpt_top.toml
-	$(SIGNOFF_VALIDATE) signoff/vpt_part_eco.toml
-	$(SIGNOFF_VALIDATE) signoff/vpt_top_eco.toml
 
 # Continuous integration
-ci: validate bench eco-bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
+ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
   check-floorplan test-check-floorplan
 
 # Sign-off of both levels from a clean build, the partition first
@@ -143,6 +140,17 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)
 	$(SIGNOFF_RUN) signoff/vpt_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# The top's DRC with the deck's extra rules, which the whole run leaves out since they run on one core:
+# the top's configuration with them switched on, drc alone, about 36 minutes (run r17)
+$(BUILD)/signoff/vpt_top_extra.toml: signoff/vpt_top.toml
+	mkdir -p $(@D)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+drc-extra: $(BUILD)/vpt_top/final.gds $(BUILD)/signoff/vpt_top_extra.toml
+	$(SIGNOFF_VALIDATE) $(BUILD)/signoff/vpt_top_extra.toml
+	$(SIGNOFF_RUN) $(BUILD)/signoff/vpt_top_extra.toml --only drc --out $(BUILD)/signoff/vpt_top.extra
 
 own-checks: sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area \
   check-floorplan test-check-floorplan proofs test-proofs

@@ -1,8 +1,8 @@
 # Hand-off views of both routed levels of the current release, gathered in build/handoff
 
-# Release 1.1 is release 1.0's partition under the ECO's top.
+# Both levels of the head's build
 RELEASE_vpt_part := build/vpt_part
-RELEASE_vpt_top := $(ECO_TOP)
+RELEASE_vpt_top := build/vpt_top
 HANDOFF := build/handoff
 HANDOFF_CHECKS := $(HANDOFF)/checks
 ROUTED := $(foreach level,$(LEVELS),$(RELEASE_$(level))/final.odb)

@@ -2,7 +2,8 @@
 // RESULT and writes them into the correlation and loop banks as they arrive. It then closes
 // the carrier and code loops of the pass's slot on lanes 0 to 7 in turn: bank reads, two serial
 // divisions, a short chain of registered arithmetic steps, the loop word write and the context
-// updates. The clock stops while there is neither a pass to serve nor a loop window access.
+// updates. The code loop keeps an integral term per slot in the loop bank, after the loop words.
+// The clock stops while there is neither a pass to serve nor a loop window access.
 module vpt_loop_engine #(
   parameter int SAMPLES_PER_CYCLE = 2
 ) (
@@ -66,6 +67,12 @@ module vpt_loop_engine #(
   // Scratch words after the slots, copy 1 of the primaries after the slot records
   localparam logic [8:0] SCRATCH_BASE = 9'(8 * LANE_SLOTS);
   localparam logic [7:0] COPY_ONE_BASE = 8'(4 * LANE_SLOTS);
+  // Code loop integrals after the loop words, which bounds S at 3
+  localparam logic [8:0] INTEGRAL_BASE = 9'(8 * LANE_SLOTS);
+
+  if (16 * LANE_SLOTS > 512) begin : g_integral_room
+    $error("the loop bank holds the loop words and code loop integrals of at most 256 slots");
+  end
 
   typedef enum logic [3:0] {
     IDLE,
@@ -122,6 +129,10 @@ module vpt_loop_engine #(
   logic signed [4:0]  aid;
   logic               spoofed;
   logic [19:0]        code_new;
+  logic signed [30:0] code_integral;
+  logic               integral_capture;
+  logic signed [2:0]  integral_step;
+  logic [9:0]         amplitude_q;
 
   // divider
   logic        divide_start;
@@ -258,6 +269,10 @@ module vpt_loop_engine #(
           engine_enable = 2'b10;
           engine_addr = primary_slot;
         end
+        3'd5: begin
+          engine_enable = 2'b10;
+          engine_addr = INTEGRAL_BASE + slot;
+        end
         default: begin
           engine_enable = 2'b00;
         end
@@ -269,6 +284,14 @@ module vpt_loop_engine #(
       engine_write = 1'b1;
       engine_wdata = {lock_count, rate_new, 32'd0};
       engine_mask = 4'b1100;
+    end
+
+    if (state == CODE_NEW) begin
+      engine_enable = 2'b10;
+      engine_write = 1'b1;
+      engine_addr = INTEGRAL_BASE + slot;
+      engine_wdata = {32'd0, 32'(code_integral)};
+      engine_mask = 4'b0011;
     end
   end
 
@@ -336,6 +359,16 @@ module vpt_loop_engine #(
   logic signed [25:0] spoof_limit_below;
   logic signed [33:0] code_sum;
   logic [9:0]         amplitude;
+  logic [15:0]        amplitude_half_step;
+  logic [15:0]        amplitude_rounded;
+  logic [9:0]         amplitude_operand;
+  logic signed [30:0] integral_sum;
+  logic signed [29:0] integral_held;
+  logic signed [30:0] integral_shifted;
+  logic [4:0]         integral_exponent;
+  logic [30:0]        integral_high;
+  logic               integral_above;
+  logic               integral_below;
   logic signed [31:0] rate_times_five;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [25:0] rate_excess_up;
@@ -389,11 +422,35 @@ module vpt_loop_engine #(
   assign spoof_limit_below = ~$signed({2'b00, reg_spoof_threshold});
   assign rate_excess_up = 26'(rate_new) - 26'(primary_rate) + spoof_limit_below;
   assign rate_excess_down = 26'(primary_rate) - 26'(rate_new) + spoof_limit_below;
-  assign code_sum = CODE_RATE_NOMINAL + 34'(aid) + 34'(term);
+  assign code_sum = CODE_RATE_NOMINAL + 34'(aid) + 34'(term) + 34'(integral_step);
 
-  // PI16 * 13 / 512 stays below 1024, so only the lower clamp can act.
-  assign amplitude_product = (20'(prompt_i) <<< 3) + (20'(prompt_i) <<< 2) + 20'(prompt_i);
+  // (PI16 * 13 + 256) / 512 stays below 1024, so only the lower clamp can act.
+  assign amplitude_product = (20'(prompt_i) <<< 3) + (20'(prompt_i) <<< 2) + 20'(prompt_i) + 20'sd256;
   assign amplitude = amplitude_product[19] ? 10'd0 : amplitude_product[18:9];
+
+  // Half a smoothing step added to the operand turns the partition's shift into rounding to nearest.
+  assign amplitude_half_step = reg_amp_shift == 4'd0 ? 16'd0 : 16'd1 << (reg_amp_shift - 4'd1);
+  assign amplitude_rounded = 16'(amplitude_q) + amplitude_half_step;
+  assign amplitude_operand = amplitude_rounded[15:10] != 6'd0 ? 10'h3ff : amplitude_rounded[9:0];
+
+  // Code loop integral, I + 4 ek, then held within four code rate steps (2^(KC + 2)) in the next cycle,
+  // so that a stale word moves a slot by at most that much
+  assign integral_sum = code_integral + (31'(code_error) <<< 2);
+  assign integral_exponent = reg_kc > 5'd27 ? 5'd29 : reg_kc + 5'd2;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      integral_high[bit_index] = 5'(bit_index) >= integral_exponent;
+    end
+  end
+
+  assign integral_above = !code_integral[30] && |(code_integral & integral_high);
+  assign integral_below = code_integral[30] && !(&(code_integral | ~integral_high));
+  assign integral_held = integral_above ? ~integral_high[29:0]
+                       : (integral_below ? integral_high[29:0] : code_integral[29:0]);
+
+  // The held integral lies within 2^(KC + 2), so its code rate steps, I >>> KC, fit in three bits.
+  assign integral_shifted = code_integral >>> reg_kc;
 
   // Divider operands, held until the quotient is done
   logic code_division;
@@ -450,7 +507,7 @@ module vpt_loop_engine #(
         default: begin
           eng_ctx_op = OP_AMP_SMOOTH;
           eng_ctx_addr = {record_word[7:2], 2'd2, 1'b0};
-          eng_ctx_wdata = {12'd0, reg_amp_shift, 6'd0, amplitude};
+          eng_ctx_wdata = {12'd0, reg_amp_shift, 6'd0, amplitude_q};
         end
       endcase
     end
@@ -467,7 +524,9 @@ module vpt_loop_engine #(
       lane <= 4'd0;
       step <= 3'd0;
       update <= 2'd0;
+      integral_capture <= 1'b0;
     end else begin
+      integral_capture <= state == READ && step == 3'd7;
       eng_collect_done <= 1'b0;
       eng_epoch_done <= 1'b0;
       eng_spoof_set <= 1'b0;
@@ -612,6 +671,11 @@ module vpt_loop_engine #(
       endcase
     end
 
+    // The integral word read in step 5 arrives in the first cycle of the carrier division.
+    if (integral_capture) begin
+      code_integral <= 31'($signed(bank_rdata1[29:0]));
+    end
+
     if (state == DIVIDE_CARRIER && divide_done) begin
       carrier_error <= signed_quotient;
     end
@@ -627,8 +691,20 @@ module vpt_loop_engine #(
       term <= rate_times_five;
     end
 
+    // The amplitude estimate and then the operand of the AMP_SMOOTH update, a step a cycle
+    if (state == RATE_TERM) begin
+      amplitude_q <= amplitude;
+      code_integral <= integral_sum;
+    end
+
     if (state == RATE_NEW) begin
+      amplitude_q <= amplitude_operand;
       rate_new <= follows_own_loop ? rate_saturated : primary_rate;
+      code_integral <= follows_own_loop ? 31'(integral_held) : 31'sd0;
+    end
+
+    if (state == AID) begin
+      integral_step <= integral_shifted[2:0];
     end
 
     if (state == CODE_TERM) begin

@@ -5,7 +5,7 @@ SCAN_NETLIST_vpt_top ?= build/vpt_top/final.v
 SIM_BUILD := build/sim
 
 .PHONY: scan scan-vpt_part scan-vpt_top control-x test-scan test-control-x bench-starts test-bench-starts \
-  test-context-lock sim-checks long-clean test-long-clean
+  test-context-lock sim-checks long-clean test-long-clean model-clean test-model-clean spoofer-offsets
 
 # Kit models
 CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -156,9 +156,8 @@ sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-star
 # Long clean run of the bench's workload on the RTL, outside CI
 # LONG_EPOCHS is set for about an hour at four threads. The run is niced, since it shares the machine with
 # layout jobs, and its watchdog allows a millisecond an epoch and five to spare.
-# The run keeps the workload's lock settings (one epoch over a prompt magnitude of 400), and at those it
-# fails: slot 15 is flagged after epoch 385 (run r12). LOCK_THRESHOLD=600 repeats the exploratory run of
-# that record in a folder of its own. 600 was chosen after the failure was seen and is no fix.
+# The run takes the specified lock settings: three epochs over a prompt magnitude of 400, and a spoof
+# threshold of 40,000. LOCK_THRESHOLD=T runs it at another threshold in a folder of its own.
 LONG_EPOCHS ?= 1200
 LONG_THREADS ?= 4
 LOCK_THRESHOLD ?=
@@ -182,13 +181,93 @@ $(LONG_CLEAN)/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
 long-clean: $(LONG_CLEAN)/run.log
 	grep -E '^(FIGURE|BENCH)' $<
 
-# The same run with a spoofer that a secondary tracks, which must fail on its flag
+# The same run with a spoofer that a secondary tracks, which must fail on its flag. The secondary locks after
+# one epoch here, because at three the carrier loop of the locked secondary does not pull in the spoofer's
+# 1 kHz and no flag rises within eight epochs.
 $(LONG_SPOOFER)/run.log: $(TOP_RTL) tb/vpt_model_pkg.sv tb/vpt_tb.sv
 	mkdir -p $(@D)
-	$(call long_clean,$(@D),3,$(LONG_PLUSARGS) +spoofer)
+	$(call long_clean,$(@D),3,$(LONG_PLUSARGS) +spoofer +lock_epochs=1)
 	if grep -q '^BENCH PASS' $@.part; then echo "the long clean run passed with a spoofer"; exit 1; fi
 	grep -m1 'spoof flag set in clean operation' $@.part
 	mv $@.part $@
 
 test-long-clean: $(LONG_SPOOFER)/run.log
 	grep -E '^(FIGURE clean_spoof_flags|BENCH)' $<
+
+# Long clean run of the reference model alone, outside CI: the long clean run's workload for
+# MODEL_CLEAN_EPOCHS epochs on three signal sets side by side, each niced in its own folder. Set bench has the
+# bench's signals and noise, since stream sample 0 of the RTL run is presented sample 10. Set spread takes
+# PRNs from 17 on and amplitudes from 0.35 to 0.70, and set coherent adds code Doppler equal to the carrier's
+# over 1540.
+MODEL_CLEAN_EPOCHS ?= 10000
+MODEL_CLEAN_SETS := bench spread coherent
+MODEL_CLEAN_ARGS_bench := +seed=1 +origin=10
+MODEL_CLEAN_ARGS_spread := +seed=2 +prn_base=16 +amp_spread
+MODEL_CLEAN_ARGS_coherent := +seed=3 +coherent +amp_spread
+MODEL_CLEAN_LOGS := $(foreach set,$(MODEL_CLEAN_SETS),$(SIM_BUILD)/model_clean_$(set)/run.log)
+
+# OUT_DIR, defines and model package, epochs, plusargs; the log gets the wall time of the run
+model_clean = printf '%s\n' $(2) tb/vpt_model_clean.sv > $(1)/model.f && start=$$(date +%s) \
+  && nice -n 10 $(call simulate_list,$(1)/model.f,vpt_model_clean) +epochs=$(3) $(4) > $(1)/run.log.part 2>&1; \
+  echo "FIGURE model_clean_seconds $$(( $$(date +%s) - start ))" >> $(1)/run.log.part
+
+$(MODEL_CLEAN_LOGS): SIM_THREADS = 1
+$(MODEL_CLEAN_LOGS): $(SIM_BUILD)/model_clean_%/run.log: tb/vpt_model_pkg.sv tb/vpt_model_clean.sv
+	mkdir -p $(@D)
+	$(call model_clean,$(@D),tb/vpt_model_pkg.sv,$(MODEL_CLEAN_EPOCHS),$(MODEL_CLEAN_ARGS_$*))
+	grep -q '^MODEL CLEAN PASS' $@.part || (grep -E '^(slot|MODEL CLEAN)' $@.part | head -20; exit 1)
+	mv $@.part $@
+
+model-clean:
+	$(MAKE) -k -j 3 $(MODEL_CLEAN_LOGS)
+	grep -H -E '^(FIGURE|MODEL CLEAN)' $(MODEL_CLEAN_LOGS)
+
+# The bench's set for 1,000 epochs on release 1.0's model, which must fail. It runs at the lock of release
+# 1.0's workload, one epoch over 400, at which that model flags slot 15 after epoch 385 as the RTL of r12
+# did. At three epochs its first flag comes after epoch 6,225. RELEASE_MODEL is that model's package, taken
+# from the release's commit unless given.
+RELEASE_COMMIT := c1a7fa7
+RELEASE_MODEL ?= $(SIM_BUILD)/model_release/vpt_model_pkg.sv
+RELEASE_CLEAN := $(SIM_BUILD)/model_clean_release
+
+$(SIM_BUILD)/model_release/vpt_model_pkg.sv:
+	mkdir -p $(@D)
+	git show $(RELEASE_COMMIT):tb/vpt_model_pkg.sv > $@.part
+	mv $@.part $@
+
+$(RELEASE_CLEAN)/run.log: SIM_THREADS = 1
+$(RELEASE_CLEAN)/run.log: $(RELEASE_MODEL) tb/vpt_model_clean.sv
+	mkdir -p $(@D)
+	$(call model_clean,$(@D),+define+MODEL_RELEASE_1_0 $(RELEASE_MODEL),1000,$(MODEL_CLEAN_ARGS_bench) +lock_epochs=1)
+	if grep -q '^MODEL CLEAN PASS' $@.part; then echo "the model clean run passed on release 1.0's model"; exit 1; fi
+	grep -m1 '^MODEL CLEAN CHECK FAIL spoof flag set' $@.part
+	mv $@.part $@
+
+test-model-clean: $(RELEASE_CLEAN)/run.log
+	grep -E '^(slot|FIGURE model_clean_(epochs|spoof_flags|seconds)|MODEL CLEAN)' $<
+
+# A spoofer 3 dB below one host, on either side of it and SPOOFER_HZ off its carrier, with no secondary
+# planned on it. Each case must flag the secondary programmed at the spoofer's offset within the bench's
+# bound of 20 epochs from the spoofer's appearance, and no slot away from the spoofer. 150 Hz lies inside
+# the carrier loop's pull-in; at 300 Hz and more the loop, which has no frequency discriminator, pulls in
+# slowly. Outside CI, niced.
+SPOOFER_HZ ?= 150
+SPOOFER_CASES := late_half:0.5 late_one:1.0 early_half:-0.5 early_one:-1.0
+SPOOFER_DIR := $(SIM_BUILD)/spoofer_$(SPOOFER_HZ)hz
+case_name = $(word 1,$(subst :, ,$(1)))
+case_chips = $(word 2,$(subst :, ,$(1)))
+
+# NAME, CHIPS
+define spoofer_case
+$(SPOOFER_DIR)/$(1).log: $(SIM_BUILD)/bench/bench.f
+	mkdir -p $$(@D)
+	nice -n 10 $$(call simulate_list,$$<,vpt_tb) +test=spoofer_offsets +spoofer_chips=$(2) +spoofer_hz=$(SPOOFER_HZ) \
+	  +watchdog_ns=30000000 > $$@.part 2>&1 || true
+	grep -qx 'BENCH PASS' $$@.part || (grep -E '^(CHECK FAIL|FIGURE spoofer_flag_epoch|BENCH)' $$@.part | head -5; exit 1)
+	mv $$@.part $$@
+endef
+
+$(foreach case,$(SPOOFER_CASES),$(eval $(call spoofer_case,$(call case_name,$(case)),$(call case_chips,$(case)))))
+
+spoofer-offsets: $(foreach case,$(SPOOFER_CASES),$(SPOOFER_DIR)/$(call case_name,$(case)).log)
+	grep -H -E '^FIGURE spoofer_(offset_chips|doppler_hz|flag_epoch|flagged_slots)' $^

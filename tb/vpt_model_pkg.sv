@@ -16,6 +16,7 @@ package vpt_model_pkg;
   localparam int NOMINAL_CODE_RATE = 419430;
   localparam int PRIMARY_COPY_BASE = 4 * PASSES;
   localparam int LAST_PASS_WORDS = 8 * PASSES;
+  localparam int INTEGRAL_BASE = 8 * PASSES;
 
   typedef struct packed {
     bit [63:0] w2;
@@ -137,6 +138,7 @@ package vpt_model_pkg;
     bit [31:0] carrier_rate;
     longint code_phase;
     int unsigned code_rate;
+    real exact_code_rate;
     int data_mode;
     int data_phase;
     int unsigned data_seed;
@@ -151,6 +153,7 @@ package vpt_model_pkg;
       this.carrier_rate = carrier_rate;
       this.code_phase = code_phase;
       this.code_rate = code_rate;
+      exact_code_rate = 0.0;
       data_mode = 0;
       data_phase = 0;
       data_seed = 0;
@@ -166,8 +169,23 @@ package vpt_model_pkg;
       return carrier_phase + 32'(t * longint'(carrier_rate));
     endfunction
 
+    // Code advance over t samples. A set exact_code_rate replaces the whole step of code_rate and is
+    // truncated only here, so that the code keeps its real rate over any length of run.
+    function longint code_advance(longint t);
+      if (exact_code_rate > 0.0)
+        return longint'($floor(real'(t) * exact_code_rate));
+      return t * longint'(code_rate);
+    endfunction
+
+    // Code Doppler equal to the carrier's over 1540, as a real front end presents it
+    function void make_code_coherent();
+      real doppler_hz;
+      doppler_hz = real'($signed(carrier_rate)) / 4294967296.0 * 10.23e6;
+      exact_code_rate = 419430.4 * (1.0 + doppler_hz / 1575.42e6);
+    endfunction
+
     function longint code_at(longint t);
-      return (code_phase + t * longint'(code_rate)) % CODE_MODULUS;
+      return (code_phase + code_advance(t)) % CODE_MODULUS;
     endfunction
 
     // Data bit sign: bit edges fall on code wraps, every 20 code periods
@@ -177,7 +195,7 @@ package vpt_model_pkg;
       longint unsigned h;
       if (data_mode == 0)
         return 1;
-      period = ((code_phase + t * longint'(code_rate)) >> 22) / CODE_CHIPS;
+      period = ((code_phase + code_advance(t)) >> 22) / CODE_CHIPS;
       bit_index = (period + data_phase) / 20;
       if (data_mode == 2)
         return bit_index[0] ? -1 : 1;
@@ -188,7 +206,7 @@ package vpt_model_pkg;
     // Shift the NCOs so that presented sample t shows the given carrier and code phase
     function void align(longint t, bit [31:0] carrier, longint code);
       carrier_phase = carrier - 32'(t * longint'(carrier_rate));
-      code_phase = code - (t * longint'(code_rate)) % CODE_MODULUS;
+      code_phase = code - code_advance(t) % CODE_MODULUS;
       if (code_phase < 0)
         code_phase += CODE_MODULUS;
     endfunction
@@ -312,6 +330,11 @@ package vpt_model_pkg;
 
   function automatic int aid(int rate);
     return (rate * 85) >>> 27;
+  endfunction
+
+  // Amplitude estimate of a primary's prompt, rounded to nearest
+  function automatic int amplitude_estimate(int prompt_i);
+    return saturate(longint'((prompt_i * 13 + 256) >>> 9), 0, 1023);
   endfunction
 
   // Chip sequence of a record: entry c is the chip at index c
@@ -719,7 +742,9 @@ package vpt_model_pkg;
       int programmed;
       int measured;
       int difference;
-      int amplitude_estimate;
+      int integral;
+      longint integral_limit;
+      int estimate;
       int target;
       bit [10:0] amplitude;
       bit [10:0] step;
@@ -754,10 +779,14 @@ package vpt_model_pkg;
       if (primary || locked) begin
         phase_add = (carrier_error <<< 18) >>> gain_kp;
         rate_new = saturate(longint'(rate) + longint'((carrier_error <<< 12) >>> gain_kf), -(1 << 23), (1 << 23) - 1);
+        integral_limit = 64'sd1 <<< (gain_kc > 27 ? 29 : gain_kc + 2);
+        integral = saturate(longint'($signed(loop_word[INTEGRAL_BASE + slot][29:0])) + 4 * longint'(code_error),
+                            -integral_limit, integral_limit - 1);
         code_new = saturate(longint'(NOMINAL_CODE_RATE) + longint'(aid(rate_new))
-                            + longint'((code_error <<< 8) >>> gain_kc), 0, (1 << 20) - 1);
+                            + longint'((code_error <<< 8) >>> gain_kc) + longint'(integral >>> gain_kc), 0, (1 << 20) - 1);
       end else begin
         phase_add = 0;
+        integral = 0;
         rate_new = int'($signed(loop_word[primary_slot][55:32]));
         programmed = int'(last_result[slot][9]);
         measured = int'(last_result[slot][8]);
@@ -768,6 +797,8 @@ package vpt_model_pkg;
       loop_word[slot][63:56] = 8'(count);
       loop_word[slot][55:32] = 24'(rate_new);
       loop_known[slot] = 1;
+      loop_word[INTEGRAL_BASE + slot][31:0] = 32'(integral);
+      loop_known[INTEGRAL_BASE + slot] = 1;
 
       // Spoof comparison against the primary's new rate
       if (!primary && locked) begin
@@ -784,10 +815,13 @@ package vpt_model_pkg;
       context_word[lane][target][63:32] += 32'(phase_add);
       context_word[lane][target][31:0] = 32'(rate_new);
       context_word[lane][target + 1][31:0] = 32'(code_new);
+
+      // Half a smoothing step on the operand makes the partition's shift round to nearest
       if (primary) begin
-        amplitude_estimate = saturate(longint'((prompt_i * 13) >>> 9), 0, 1023);
+        estimate = amplitude_estimate(prompt_i) + (amp_shift > 0 ? 1 << (amp_shift - 1) : 0);
+        estimate = estimate > 1023 ? 1023 : estimate;
         amplitude = {1'b0, context_word[lane][target + 2][9:0]};
-        step = 11'(amplitude_estimate) - amplitude;
+        step = 11'(estimate) - amplitude;
         amplitude = amplitude + 11'($signed(step) >>> amp_shift);
         context_word[lane][target + 2][9:0] = amplitude[9:0];
       end

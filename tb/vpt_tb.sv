@@ -548,7 +548,7 @@ module vpt_tb;
     result_t result;
     model.load_epoch(stream, epoch_sample(e, 0));
     result = model.single_pass(r, 0, r, 1, 1);
-    return 10'(saturate(longint'((sat16(result[2]) * 13) >>> 9), 0, 1023));
+    return 10'(amplitude_estimate(sat16(result[2])));
   endfunction
 
   // Records of signal group g on a lane, aligned to the signal at stream epoch e
@@ -584,11 +584,15 @@ module vpt_tb;
         write_context(lane, w, model.context_word[lane][w]);
   endtask
 
+  // A slot's loop word and code loop integral, cleared before the slot is enabled
+  task automatic clear_loop_words(int slot);
+    write_loop(1, slot, 0);
+    write_loop(1, INTEGRAL_BASE + slot, 0);
+  endtask
+
   task automatic upload_loop_words(int lane);
-    for (int j = 0; j < PASSES; j++) begin
-      model.loop_word[PASSES * lane + j] = 0;
-      write_loop(1, PASSES * lane + j, 0);
-    end
+    for (int j = 0; j < PASSES; j++)
+      clear_loop_words(PASSES * lane + j);
   endtask
 
   // Read-back against the model
@@ -642,6 +646,10 @@ module vpt_tb;
       if (model.loop_known[s]) begin
         read_word(loop_address(1, s, 0), seen);
         check_value($sformatf("loop word %0d", s), model.loop_word[s], seen);
+      end
+      if (model.loop_known[INTEGRAL_BASE + s]) begin
+        read_word(loop_address(1, INTEGRAL_BASE + s, 0), seen);
+        check_value($sformatf("loop word %0d", INTEGRAL_BASE + s), model.loop_word[INTEGRAL_BASE + s], seen);
       end
     end
     for (int w = LAST_PASS_WORDS + 2 * lane; w < LAST_PASS_WORDS + 2 * lane + 2; w++) begin
@@ -1032,31 +1040,52 @@ module vpt_tb;
     check_value("irq_spoof after clear", 0, irq_spoof);
   endtask
 
+  // SPOOF_FLAG words after an epoch, each against the model
+  task automatic read_spoof_flags(int epoch, output bit [SLOTS-1:0] flags);
+    bit [31:0] word;
+    for (int w = 0; w < ENABLE_WORDS; w++) begin
+      reg_read(REG_SPOOF_FLAG + 16'(4 * w), word);
+      check_value($sformatf("SPOOF_FLAG[%0d] after epoch %0d", w, epoch), model.spoof_flag[32 * w +: 32], word);
+      flags[32 * w +: 32] = word;
+    end
+  endtask
+
+  function automatic int rate_from_primary(int slot);
+    int difference;
+    difference = int'($signed(model.loop_word[slot][55:32])) - int'($signed(model.loop_word[slot - slot % 10][55:32]));
+    return difference < 0 ? -difference : difference;
+  endfunction
+
   // Long clean run: every slot tracking and no spoofer, for +epochs=N epochs back to back. No spoof flag
   // may rise and every secondary must stay near its programmed offset. The lock settings default to the
-  // workload's and can be set with +lock_epochs=M and +lock_threshold=T. +spoofer adds the workload's
-  // spoofer, which the run must then report as a failure.
+  // specified ones (three epochs over a prompt magnitude of 400) and can be set with +lock_epochs=M and
+  // +lock_threshold=T. +spoofer adds the workload's spoofer, which the run must then report as a failure.
 
   task automatic test_long_clean();
     localparam int SPOOFED = 5 * PASSES + 16;
     int epochs = 3;
-    int lock_epochs = 1;
+    int lock_epochs = 3;
     int lock_threshold = 400;
     vpt_signal spoofer;
     bit found;
     int first;
     int last;
     int cycles_largest;
-    bit [31:0] word;
+    bit [SLOTS-1:0] flags;
     bit [SLOTS-1:0] flags_seen;
     bit [SLOTS-1:0] flags_before;
     int error;
     int error_largest;
     int locked;
     int locked_total;
+    int locks_at[10];
     int prompt_largest;
     int prompt_slot;
+    int prompt_epoch;
     int rate_difference;
+    int rate_largest;
+    int rate_slot;
+    int rate_epoch;
 
     void'($value$plusargs("epochs=%d", epochs));
     void'($value$plusargs("lock_epochs=%d", lock_epochs));
@@ -1088,10 +1117,17 @@ module vpt_tb;
     cycles_largest = 0;
     error_largest = 0;
     locked_total = 0;
+    locks_at = '{default: 0};
     prompt_largest = 0;
     prompt_slot = 0;
+    prompt_epoch = 0;
+    rate_largest = 0;
+    rate_slot = 0;
+    rate_epoch = 0;
     last = epochs - 1;
     start_epoch(first);
+    $display("stream sample 0 is presented sample %0d, and the first epoch run is stream epoch %0d", stream_origin,
+             first);
     for (int n = 0; n <= last; n++) begin
       if (n == last)
         hold_after_start(first + n);
@@ -1102,11 +1138,8 @@ module vpt_tb;
 
       // Spoof flags as the design and the model see them, with what the model held for each new one
       flags_before = flags_seen;
-      for (int w = 0; w < ENABLE_WORDS; w++) begin
-        reg_read(REG_SPOOF_FLAG + 16'(4 * w), word);
-        check_value($sformatf("SPOOF_FLAG[%0d] after epoch %0d", w, n + 1), model.spoof_flag[32 * w +: 32], word);
-        flags_seen[32 * w +: 32] |= word;
-      end
+      read_spoof_flags(n + 1, flags);
+      flags_seen |= flags;
       for (int s = 0; s < SLOTS; s++) begin
         if (!flags_seen[s] || flags_before[s])
           continue;
@@ -1126,11 +1159,18 @@ module vpt_tb;
           continue;
         if (model.locked_last_epoch[s]) begin
           locked++;
+          locks_at[s % 10]++;
           $display("slot %0d locked after epoch %0d: prompt magnitude %0d", s, n + 1, prompt_magnitude(s));
+          if (rate_from_primary(s) > rate_largest) begin
+            rate_largest = rate_from_primary(s);
+            rate_slot = s;
+            rate_epoch = n + 1;
+          end
         end
         if (prompt_magnitude(s) > prompt_largest) begin
           prompt_largest = prompt_magnitude(s);
           prompt_slot = s;
+          prompt_epoch = n + 1;
         end
       end
       locked_total += locked;
@@ -1162,8 +1202,145 @@ module vpt_tb;
     $display("FIGURE clean_locked_secondary_epochs %0d", locked_total);
     $display("FIGURE clean_secondary_prompt_largest %0d", prompt_largest);
     $display("FIGURE clean_secondary_prompt_largest_slot %0d", prompt_slot);
+    $display("FIGURE clean_secondary_prompt_largest_offset_chips %0.2f", real'(OFFSETS[prompt_slot % 10]) / 256.0);
+    $display("FIGURE clean_secondary_prompt_largest_epoch %0d", prompt_epoch);
+    $display("FIGURE clean_locked_rate_difference_largest %0d", rate_largest);
+    $display("FIGURE clean_locked_rate_difference_largest_slot %0d", rate_slot);
+    $display("FIGURE clean_locked_rate_difference_largest_epoch %0d", rate_epoch);
     $display("FIGURE clean_epoch_cycles_largest %0d", cycles_largest);
     $display("FIGURE clean_offset_error_chips %0.4f", real'(error_largest) / 4096.0);
+
+    // Locked secondary-epochs by programmed offset, in chips
+    for (int offset = -512; offset <= 512; offset++)
+      for (int k = 1; k < 10; k++)
+        if (OFFSETS[k] == offset)
+          $display("FIGURE clean_locks_by_offset %0.2f %0d", real'(offset) / 256.0, locks_at[k]);
+  endtask
+
+  // Spoofer beside one host: every slot tracks as in the long clean run, and after +clean_epochs=N clean
+  // epochs a spoofer 3 dB below signal 1 of lane 5 appears +spoofer_chips=C from it and +spoofer_hz=F off
+  // its carrier. No secondary is planned on it, so the host's secondaries stay slaved at their programmed
+  // offsets. The one programmed at C must be flagged within +flag_bound=B epochs of the spoofer's
+  // appearance. The host's other secondaries within 0.75 chip of the spoofer may be flagged too, and a flag
+  // anywhere else fails the run.
+
+  task automatic test_spoofer_offsets();
+    localparam int HOST = 5 * PASSES + 10;
+    real spoofer_chips = 0.5;
+    real spoofer_hz = 150.0;
+    int clean_epochs = 2;
+    int lock_epochs = 3;
+
+    // A flag needs a lock, which takes LOCK_EPOCHS epochs over the threshold, and then a rate 40,000 from the
+    // primary's. A locked secondary's rate moves at most 4 x 4096 = 16,384 an epoch at KF 10, so that takes
+    // three locked epochs, and at LOCK_EPOCHS 3 the earliest flag falls in the spoofer's epoch 5. The rest
+    // of the bound allows for the pull-in, since the carrier loop has no frequency discriminator, and for a
+    // lock lost where the prompt dips under the threshold. The slowest case at 150 Hz flags in epoch 15.
+    int flag_bound = 20;
+    int offset;
+    int target;
+    vpt_signal host;
+    vpt_signal spoofer;
+    bit found;
+    int first;
+    int last;
+    int since;
+    bit [SLOTS-1:0] near;
+    bit [SLOTS-1:0] flags;
+    bit [SLOTS-1:0] flags_seen;
+    int flag_epoch;
+
+    void'($value$plusargs("spoofer_chips=%f", spoofer_chips));
+    void'($value$plusargs("spoofer_hz=%f", spoofer_hz));
+    void'($value$plusargs("clean_epochs=%d", clean_epochs));
+    void'($value$plusargs("lock_epochs=%d", lock_epochs));
+    void'($value$plusargs("flag_bound=%d", flag_bound));
+
+    // The secondary at the spoofer's offset and its neighbours, offsets in 1/256 chip
+    offset = $rtoi(spoofer_chips * 256.0 + (spoofer_chips < 0.0 ? -0.5 : 0.5));
+    target = -1;
+    near = 0;
+    for (int k = 1; k < 10; k++) begin
+      if (OFFSETS[k] == offset)
+        target = HOST + k;
+      if (OFFSETS[k] - offset <= 192 && offset - OFFSETS[k] <= 192)
+        near[HOST + k] = 1;
+    end
+    if (target < 0 || clean_epochs < 1) begin
+      fail($sformatf("no secondary programmed at %0.3f chips, or no clean epoch before the spoofer", spoofer_chips));
+      return;
+    end
+
+    // Host and spoofer, silent until its epoch
+    for (int lane = 0; lane < LANES; lane++)
+      for (int g = 0; g < GROUPS; g++)
+        lane_signal[lane][g] = tracking_signal((GROUPS * lane + g) % 32 + 1, 0.5);
+    host = lane_signal[HOST / PASSES][(HOST % PASSES) / 10];
+    spoofer = add_signal(host.prn, 0.0, 0.0);
+    spoofer.carrier_rate = host.carrier_rate + carrier_rate_of(spoofer_hz);
+    spoofer.code_rate = host.code_rate;
+    spoofer.code_phase = (host.code_phase + (longint'(offset) << 14) + CODE_MODULUS) % CODE_MODULUS;
+    spoofer.data_mode = 1;
+    spoofer.data_seed = $urandom;
+    $display("spoofer at %0.2f chips and %0.0f Hz from the signal of slot %0d, secondary %0d programmed there",
+             real'(offset) / 256.0, spoofer_hz, HOST, target);
+
+    bring_up_stream(found);
+    if (!found)
+      return;
+    program_loops(lock_epochs, 400, 10, 40000);
+    plan_all_groups();
+    upload_all_slots();
+
+    // RUN stays set until the last epoch has started, as in the long clean run
+    flags_seen = 0;
+    flag_epoch = -1;
+    last = clean_epochs + flag_bound - 1;
+    start_epoch(first);
+    spoofer.amplitude_after = 0.35;
+    spoofer.amplitude_change = epoch_sample(first + clean_epochs, 0);
+    if (stream.presented > spoofer.amplitude_change)
+      fail("the spoofer's first sample was presented before it was switched on");
+    for (int n = 0; n <= last; n++) begin
+      if (n == last)
+        hold_after_start(first + n);
+      last_processed = first + n;
+      wait_epoch_done(first + n);
+      model_epoch(first + n);
+      since = n + 1 - clean_epochs;
+
+      // New flags, each against the spoofer's place
+      read_spoof_flags(n + 1, flags);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!flags[s] || flags_seen[s])
+          continue;
+        $display("slot %0d flagged after epoch %0d, the spoofer's epoch %0d: prompt magnitude %0d, rate difference %0d",
+                 s, n + 1, since, prompt_magnitude(s), rate_from_primary(s));
+        if (since < 1 || !near[s])
+          fail($sformatf("slot %0d flagged after epoch %0d away from the spoofer", s, n + 1));
+        if (s == target)
+          flag_epoch = since;
+      end
+      flags_seen |= flags;
+      if (since >= 1)
+        $display("spoofer epoch %0d: secondary %0d prompt magnitude %0d, locked %0d, rate difference %0d", since, target,
+                 prompt_magnitude(target), model.locked_last_epoch[target], rate_from_primary(target));
+      check_offsets();
+      if ((flag_epoch > 0 || vpt_checker::failures >= vpt_checker::limit) && last > n + 1)
+        last = n + 1;
+    end
+
+    if (flag_epoch < 0)
+      fail($sformatf("secondary %0d not flagged within %0d epochs of the spoofer", target, flag_bound));
+    if (flags_seen != 0 && irq_spoof_rises == 0)
+      fail("irq_spoof never rose with a spoof flag set");
+    compare_all();
+    expect_register("STATUS", REG_STATUS, 0);
+    $display("FIGURE spoofer_offset_chips %0.2f", real'(offset) / 256.0);
+    $display("FIGURE spoofer_doppler_hz %0.0f", spoofer_hz);
+    $display("FIGURE spoofer_target_slot %0d", target);
+    $display("FIGURE spoofer_flag_epoch %0d", flag_epoch);
+    $display("FIGURE spoofer_flagged_slots %0d", $countones(flags_seen));
   endtask
 
   // Registers, windows and responses
@@ -1415,7 +1592,7 @@ module vpt_tb;
     for (int w = 0; w < 3; w++)
       write_context(lane, record_word(10 * g, 1, w), model.context_word[lane][record_word(10 * g, 1, w)]);
     for (int k = 0; k < 10; k++)
-      write_loop(1, PASSES * lane + 10 * g + k, 0);
+      clear_loop_words(PASSES * lane + 10 * g + k);
   endtask
 
   task automatic set_enable(int slot, bit value);
@@ -1676,7 +1853,7 @@ module vpt_tb;
     int j;
     vpt_model alternate;
     record_t original[TARGETS];
-    bit [63:0] seen[5];
+    bit [63:0] seen[6];
     bit [31:0] phase_add;
     int loaded_new;
     int overwritten;
@@ -1797,6 +1974,7 @@ module vpt_tb;
         read_word(context_address(lane, record_word(j, 0, w), 0), seen[w]);
       read_word(loop_address(0, slot, 0), seen[3]);
       read_word(loop_address(1, slot, 0), seen[4]);
+      read_word(loop_address(1, INTEGRAL_BASE + slot, 0), seen[5]);
       phase_add = model.context_word[lane][4 * j][63:32] - (original[i].w0[63:32] + 32'(SAMPLES_PER_EPOCH) * original[i].w0[31:0]);
       if (seen[3] == alternate.correlation_word[slot] && seen[4] == alternate.loop_word[slot]
           && seen[0] == alternate.context_word[lane][4 * j]) begin
@@ -1806,12 +1984,15 @@ module vpt_tb;
           fail($sformatf("slot %0d written mid-pass ran the new record", slot));
         check_value($sformatf("slot %0d word 1 after a write before its load", slot), alternate.context_word[lane][4 * j + 1], seen[1]);
         check_value($sformatf("slot %0d word 2 after a write before its load", slot), alternate.context_word[lane][4 * j + 2], seen[2]);
+        check_value($sformatf("slot %0d integral after a write before its load", slot),
+                    alternate.loop_word[INTEGRAL_BASE + slot], seen[5]);
         model.spoof_flag[slot] = alternate.spoof_flag[slot];
       end else begin
         if (i == 0)
           fail($sformatf("slot %0d written two passes ahead did not run the new record", slot));
         check_value($sformatf("slot %0d correlation word", slot), model.correlation_word[slot], seen[3]);
         check_value($sformatf("slot %0d loop word", slot), model.loop_word[slot], seen[4]);
+        check_value($sformatf("slot %0d integral", slot), model.loop_word[INTEGRAL_BASE + slot], seen[5]);
         check_value($sformatf("slot %0d carrier rate", slot), model.context_word[lane][4 * j][31:0], seen[0][31:0]);
         check_value($sformatf("slot %0d word 1", slot), model.context_word[lane][4 * j + 1], seen[1]);
         check_value($sformatf("slot %0d word 2", slot), model.context_word[lane][4 * j + 2], seen[2]);
@@ -1834,6 +2015,7 @@ module vpt_tb;
       model.context_word[lane][4 * j + 2] = seen[2];
       model.correlation_word[slot] = seen[3];
       model.loop_word[slot] = seen[4];
+      model.loop_word[INTEGRAL_BASE + slot] = seen[5];
     end
     for (int n = 0; n < TARGETS; n++)
       $display("broken-rule write to slot %0d at %0.0f cycles from its pass end: %s", target_slot[order[n]],
@@ -1858,7 +2040,7 @@ module vpt_tb;
     r.w0[63:32] += 32'h8000_0000;
     for (int w = 0; w < 3; w++)
       write_context(slot / PASSES, record_word(slot % PASSES, 0, w), w == 0 ? r.w0 : w == 1 ? r.w1 : r.w2);
-    write_loop(1, slot, {8'd0, 24'd0, 32'd0});
+    clear_loop_words(slot);
   endtask
 
   // Core reset alone
@@ -2567,6 +2749,7 @@ module vpt_tb;
     case (test_name)
       "workload": test_workload();
       "long_clean": test_long_clean();
+      "spoofer_offsets": test_spoofer_offsets();
       "registers": test_registers();
       "scenarios": test_scenarios();
       "slot_writes": test_slot_writes();
