@@ -325,6 +325,59 @@ clock while it is idle. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach
 their loads in a partition through buffers only, because a scan flop on any of them
 would be shifted along with the chains.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 gates the clock of every register group that holds its value in most
+cycles of the workload, because a flop's clock pin draws about 2 to 4.5 uW at
+115 MHz whether its data changes or not. In release 1.1, 3,164 of the top's 3,215
+flops and 2,235 of the partition's 2,595 changed in fewer than one cycle in ten,
+and most of them were clocked in every cycle (Valerian-VPT run records, run r21).
+Pipeline stages of the lane's sample path load a new value in every cycle of a pass
+and keep the lane's gate only.
+
+Every gate is a ``vpt_clock_gate`` (``sg13g2_slgcp_1``) whose test pin is ``scan_en``,
+so every gate is open in ``shift`` and each chain shifts through gated flops as
+through free ones. Its enable is latched while the clock is low, so an enable must
+settle within the half period before the rising edge, less the gate's own insertion
+ahead of its flops. We therefore drive enables from registers or from one or two
+levels of logic on registers, never from an SRAM output or a long datapath.
+
+A group is gated on the condition under which its RTL loads a new value. Where a
+register loads in every cycle but its value is only read under a qualifier, the
+enable is that qualifier and the register keeps its old value in the other cycles.
+That is allowed only where no output, SRAM input that is enabled, or other register
+reads the value outside the qualifier. Flops with an asynchronous reset are reset
+whatever the gate does. A flop whose RTL clears it synchronously (``state == IDLE``
+and the like) has that clear in its enable, so a reset in mid-pass or an abort
+leaves every gated group as the ungated RTL would.
+
+============================ ============================================== ===================================
+Group                        Enable (loads when)                            Level
+============================ ============================================== ===================================
+SRAM wrapper inputs          a read or write request                        context, ring and loop SRAMs
+(address, data, mask)
+SRAM wrapper outputs         the cycle after a read                         context, ring and loop SRAMs
+context port and unit        a context request, grant or result strobe      partition, top context links
+slot constants of a lane     slot start, context load, finish and the       partition
+(rates, offsets, amplitudes, offset wrap
+bases)
+correlator sums and beats    a beat, the start of a pass                    partition
+software registers           a write to the register, or its status event   top (``vpt_regs``)
+(enables, flags, settings,
+counters)
+host bridge and AHB slave    a request, an acknowledge, a data phase        top (``core_clk`` and ``hclk``)
+ring writer, reader,         a stream word, a window row, a pass start      top
+pass sequencer, launch
+============================ ============================================== ===================================
+
+A gate is placed beside the registers that it drives, and the tree below it is built
+from the gate, so the gate's own delay of about 0.25 ns at the slow corner comes on
+top of the insertion delay of its flops and the tree balances its flops with the
+ungated ones. The loop engine's gate and the lanes' gates stay as they are. The
+register groups and their gates are counted in the breakdown and the change record
+of release 1.2 (runs r21 and r22).
+
 Floorplan
 ---------
 
