@@ -97,3 +97,22 @@ test-hold-area: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) checks/ho
 	  then echo "hold area of $(level) passed a limit of $(file < $(LOW_HOLD_LIMIT)/limit)%"; exit 1; fi;)
 	cat $(foreach level,$(LEVELS),$(CHECKS_BUILD)/low_hold_limit_$(level).log) > $(CHECKS_BUILD)/low_hold_limit.log
 	$(call expect_lines,$(LOW_HOLD_LIMIT)/expected.txt,$(CHECKS_BUILD)/low_hold_limit.log)
+
+# Power of both levels by kind, unit, register group and SRAM access, reconciled with sign-off's figures
+.PHONY: power-breakdown test-power-breakdown
+POWER_BREAKDOWN = python3 checks/power_breakdown.py
+POWER_LEVELS = --part-signoff $(BUILD)/signoff/vpt_part --part-netlist $(BUILD)/vpt_part/final.v \
+  --top-signoff $(BUILD)/signoff/vpt_top --top-netlist $(BUILD)/vpt_top/final.v
+
+power-breakdown: checks/power_breakdown.py
+	mkdir -p $(CHECKS_BUILD)
+	$(POWER_BREAKDOWN) $(POWER_LEVELS) --output $(CHECKS_BUILD)/power_breakdown.txt > $(CHECKS_BUILD)/power_breakdown.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/power_breakdown.log; exit $$status
+
+TRUNCATED_POWER := tests/cases/power_breakdown_bad
+test-power-breakdown: checks/power_breakdown.py $(wildcard $(TRUNCATED_POWER)/*)
+	mkdir -p $(CHECKS_BUILD)
+	if $(POWER_BREAKDOWN) $(POWER_LEVELS) --part-signoff $(TRUNCATED_POWER)/signoff/vpt_part \
+	  > $(CHECKS_BUILD)/power_breakdown_bad.log 2>&1; then \
+	  echo "power breakdown passed a truncated power table"; exit 1; fi
+	$(call expect_lines,$(TRUNCATED_POWER)/expected.txt,$(CHECKS_BUILD)/power_breakdown_bad.log)
