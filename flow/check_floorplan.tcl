@@ -1,4 +1,4 @@
-# Holds a placed level and its layout settings to the floorplan and scan targets
+# Holds a placed or routed level and its layout settings to the floorplan and scan targets
 
 source $::env(FLOW_DIR)/common.tcl
 read_physical_views
@@ -74,7 +74,7 @@ check pin_layers [expr {[llength $misplaced] == 0}] \
 # Utilization
 # Partition utilization counts the synthesized cells, with flops at their scan twins and the growth that
 # layout adds, and the SRAMs over the core. Placement drops and adds buffers, so the cells come from the
-# netlist; the placed figure is shown beside it.
+# netlist; the placed figure is shown beside it, without the fill cells of a routed level.
 if {$design eq "vpt_part"} {
   set planned 0.0
   set netlist [open $::env(NETLIST)]
@@ -98,6 +98,9 @@ if {$design eq "vpt_part"} {
   close $netlist
   set placed 0.0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set box [$inst getBBox]
     set placed [expr {$placed + [microns [$box dx]] * [microns [$box dy]]}]
   }
@@ -354,9 +357,20 @@ if {$design eq "vpt_part"} {
 }
 
 # Scan chains
-# Traced from each scan input through buffers and inverters to the scan output of the same index.
+# Each chain is traced from its scan input to the scan output of the same index through every cell with one
+# input and one output whose Liberty function is that input or its complement. Routing puts hold delay cells
+# and repair buffers on the shift paths, so the cells come from the libraries rather than from a name list.
+set repeater_masters [dict create]
+foreach cell [get_lib_cells *] {
+  if {[$cell is_buffer] || [$cell is_inverter]} {
+    dict set repeater_masters [get_name $cell] 1
+  }
+}
+puts "Shift paths may pass through [dict size $repeater_masters] cells: [lsort [dict keys $repeater_masters]]"
+
 proc is_repeater {inst} {
-  return [string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]
+  global repeater_masters
+  return [dict exists $repeater_masters [[$inst getMaster] getName]]
 }
 
 proc next_scan_pins {net} {

@@ -7,7 +7,8 @@ SDC_vpt_top ?= constraints/vpt_top_func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: layout-vpt_part layout-vpt_top abstract-vpt_part pictures congestion-vpt_part congestion-vpt_top \
-  check-floorplan check-floorplan-vpt_part check-floorplan-vpt_top test-check-floorplan route-vpt_part \
+  check-floorplan check-floorplan-vpt_part check-floorplan-vpt_top check-floorplan-routed-vpt_part \
+  check-floorplan-routed-vpt_top test-check-floorplan route-vpt_part \
   route-vpt_top abstract-vpt_top pin-tables
 
 # Settings that every stage of a level reads
@@ -148,38 +149,49 @@ runs/vpt_top_congestion.png: build/vpt_top/7_grt.def build/vpt_part/vpt_part.lef
 
 pictures: runs/vpt_part_placed.png runs/vpt_top_placed.png runs/vpt_part_routed.png runs/vpt_top_routed.png
 
-# Floorplan and scan targets on the placed levels
-check-floorplan: check-floorplan-vpt_part check-floorplan-vpt_top
+# Floorplan and scan targets on the placed levels, and again on the routed ones, whose shift paths carry the
+# hold cells
+check-floorplan: $(foreach level,vpt_part vpt_top,check-floorplan-$(level) check-floorplan-routed-$(level))
 
+# LEVEL, TARGET, STAGE, LOG
 define floorplan_check
-check-floorplan-$(1): build/$(1)/5_dpl.odb flow/check_floorplan.tcl
-	$$(call layout_env,$(1)) CHECK_DEF=build/$(1)/5_dpl.def $$(PLACE_AND_ROUTE) flow/check_floorplan.tcl \
-	  > build/$(1)/check_floorplan.log 2>&1 || (grep -E '^(FAIL|Error)' build/$(1)/check_floorplan.log; exit 1)
-	grep -E '^(PASS|FAIL)' build/$(1)/check_floorplan.log; tail -1 build/$(1)/check_floorplan.log
+$(2): build/$(1)/$(3).odb flow/check_floorplan.tcl
+	$$(call layout_env,$(1)) CHECK_DEF=build/$(1)/$(3).def $$(PLACE_AND_ROUTE) flow/check_floorplan.tcl \
+	  > $(4) 2>&1 || (grep -E '^(FAIL|Error)' $(4); exit 1)
+	grep -E '^(PASS|FAIL)' $(4); tail -1 $(4)
 endef
 
-$(eval $(call floorplan_check,vpt_part))
-$(eval $(call floorplan_check,vpt_top))
+$(eval $(call floorplan_check,vpt_part,check-floorplan-vpt_part,5_dpl,build/vpt_part/check_floorplan.log))
+$(eval $(call floorplan_check,vpt_top,check-floorplan-vpt_top,5_dpl,build/vpt_top/check_floorplan.log))
+$(eval $(call floorplan_check,vpt_part,check-floorplan-routed-vpt_part,final,build/vpt_part/check_floorplan_routed.log))
+$(eval $(call floorplan_check,vpt_top,check-floorplan-routed-vpt_top,final,build/vpt_top/check_floorplan_routed.log))
 
-# Bad inputs that the check must fail, each with the line it must print
+# Bad inputs that the check must fail, each with the lines it must print
 PIN_NORTH := tests/cases/floorplan_pin_north
 CLOSE_STRAP := tests/cases/topmetal2_close
-test-check-floorplan: build/vpt_part/pin_north_check.log build/vpt_top/close_strap_check.log
-	grep -F -f $(PIN_NORTH)/expected.txt build/vpt_part/pin_north_check.log
-	grep -F -f $(CLOSE_STRAP)/expected.txt build/vpt_top/close_strap_check.log
+CHAIN_BROKEN := tests/cases/scan_chain_broken
+PIN_NORTH_LOG := build/vpt_part/pin_north_check.log
+CLOSE_STRAP_LOG := build/vpt_top/close_strap_check.log
+CHAIN_BROKEN_LOG := build/vpt_part/chain_broken_check.log
 
-# LEVEL, CASE, SCRIPT that makes the bad DEF from the placed one, LOG
+test-check-floorplan: $(PIN_NORTH_LOG) $(CLOSE_STRAP_LOG) $(CHAIN_BROKEN_LOG)
+	$(call expect_lines,$(PIN_NORTH)/expected.txt,$(PIN_NORTH_LOG))
+	$(call expect_lines,$(CLOSE_STRAP)/expected.txt,$(CLOSE_STRAP_LOG))
+	$(call expect_lines,$(CHAIN_BROKEN)/expected.txt,$(CHAIN_BROKEN_LOG))
+
+# LEVEL, CASE, SCRIPT that makes the bad DEF from the good one, LOG, STAGE of the good one
 define failing_check
-$(4): build/$(1)/5_dpl.odb flow/check_floorplan.tcl $(3)
-	$$(call layout_env,$(1)) GOOD_DEF=build/$(1)/5_dpl.def BAD_DEF=build/$(1)/$(2).def \
+$(4): build/$(1)/$(5).odb flow/check_floorplan.tcl $(3)
+	$$(call layout_env,$(1)) GOOD_DEF=build/$(1)/$(5).def BAD_DEF=build/$(1)/$(2).def \
 	  $$(PLACE_AND_ROUTE) $(3) > build/$(1)/$(2).log 2>&1 || (tail -20 build/$(1)/$(2).log; exit 1)
 	if $$(call layout_env,$(1)) CHECK_DEF=build/$(1)/$(2).def $$(PLACE_AND_ROUTE) flow/check_floorplan.tcl \
 	  > $(4).part 2>&1; then echo "floorplan check passed build/$(1)/$(2).def"; exit 1; fi
 	mv $(4).part $(4)
 endef
 
-$(eval $(call failing_check,vpt_part,pin_north,$(PIN_NORTH)/move_pin.tcl,build/vpt_part/pin_north_check.log))
-$(eval $(call failing_check,vpt_top,close_strap,$(CLOSE_STRAP)/add_strap.tcl,build/vpt_top/close_strap_check.log))
+$(eval $(call failing_check,vpt_part,pin_north,$(PIN_NORTH)/move_pin.tcl,$(PIN_NORTH_LOG),5_dpl))
+$(eval $(call failing_check,vpt_top,close_strap,$(CLOSE_STRAP)/add_strap.tcl,$(CLOSE_STRAP_LOG),5_dpl))
+$(eval $(call failing_check,vpt_part,chain_broken,$(CHAIN_BROKEN)/break_chains.tcl,$(CHAIN_BROKEN_LOG),final))
 
 # Outline, keep-out, pins and supply straps of each routed level, for the integration notes
 # PIN_TABLE_BUILD may name the build folder of another checkout whose run the notes quote.
