@@ -202,7 +202,100 @@ build).
      - none
      - Not a fault: the spoofer stays above the lock threshold at ±0.5 and ±1
        chip, and the lock rule and carrier loop are unchanged.
-     - ``make eco-spoofer-offsets`` (r16: flagged in 5 to 15 epochs at 150 Hz)
+     - ``make spoofer-offsets`` (r16: flagged in 5 to 15 epochs at 150 Hz)
+   * - G1
+     - A flop that reloads from a condition in every cycle (the ring writer's
+       ``epoch_complete``, the launch's ``pass_start``, the sequencer's epoch start
+       and overrun, the link's ``ctx_valid``) gated by that condition holds 1 until
+       the next enable: the overrun count climbs by about 88 an epoch and the
+       partition's result wait never ends.
+     - high
+     - Pulse flops stay on the free clock.
+     - ``test=workload``, ``test=overrun``, every bench run
+   * - G2
+     - A valid flop gated by its own valid (the lane's ``beat_valid_q``, the
+       partition's ``smp_valid_q``) keeps 1 after the last beat, so the lane never
+       drains and its clock stays on.
+     - high
+     - Valid flops stay on their lane's or free clock. Only the data beside them is
+       gated.
+     - ``test=workload``, ``test=limits``
+   * - G3
+     - Correlator sums gated on a beat lose the last six beats of a pass, which are
+       still in the sample path's pipeline.
+     - high
+     - The sums load on a clear, a finish, ``RUN`` or ``DRAIN``, which equals the
+       ungated RTL because the residual is zero outside a beat.
+     - ``test=workload``, ``test=scenarios`` (correlations equal the model's word
+       for word)
+   * - G4
+     - The plan gave an enable half a period and asked for registered enables. A
+       registered enable of the context SRAM's inputs comes a cycle late, so the
+       SRAM reads the previous address. The AHB address phase cannot be registered
+       either.
+     - high
+     - The gate is a latch open while the clock is low, timed by the clock-gating
+       check over a full period less the gate's lead. Enables are the load
+       conditions themselves and may be combinational. Sign-off times them.
+     - sign-off ``slack`` (clock-gating checks in both modes, runs r23 and r24),
+       ``test=slot_writes``, ``test=registers``
+   * - G5
+     - Synchronizer flops gated by the host handshake freeze ``ack_seen`` at 1 and
+       hang the bus. A core-clock gate enabled by an ``hclk`` signal is a new
+       crossing.
+     - high
+     - No synchronizer flop is gated. Core-clock enables use the synchronized
+       request.
+     - ``test=host_reset``, ``test=core_reset``, ``test=registers``, sign-off
+       ``crossings``
+   * - G6
+     - The ring writer's count registers gated on a stream word miss the stream
+       flush of a sample reset, so the partial epoch is kept.
+     - high
+     - Their enable is a write or a stream flush.
+     - ``test=sample_reset``, ``test=resets_together``
+   * - G7
+     - An SRAM output flop enabled by the registered read strobe loads one cycle
+       early and holds the previous word.
+     - high
+     - A ``read_done`` flop, one cycle after the read strobe, enables the output.
+     - ``test=slot_writes`` (read-back of every word), ``test=workload``
+   * - G8
+     - Gated link registers at the top leave their partition's clock branch, so the
+       skew on a link depends on which of the four placements it serves.
+     - medium
+     - The link registers (``vpt_launch``, ``vpt_ctx_link``, the partition's port
+       registers) stay on the free clock of their branch.
+     - flat timing in both modes and corners over all four copies (runs r23, r24)
+   * - G9
+     - Every new gate at the top would hang on a spine feed, beyond the fanout of 8
+       that the tree script keeps, and gates on ``hclk`` and ``sample_clk`` had no
+       tree.
+     - medium
+     - The top's tree script takes every gate of each clock as a sink of its own
+       tree and builds the tree below the gate.
+     - sign-off ``electrical`` and ``clocks``, flat skew (runs r23, r24)
+   * - G10
+     - The interrupt outputs, gated by their status event, never rise a cycle after
+       the event and never fall after a clear.
+     - high
+     - ``irq_epoch`` and ``irq_spoof`` stay on the free clock.
+     - ``test=registers``, ``test=flag_race``
+   * - G11
+     - The plan cited runs that were not yet recorded, left out the pass
+       sequencer's existing gate, and gave no skew budget to the gates.
+     - low
+     - The breakdown (r21) was recorded before the plan cited it. The plan names the
+       existing gates, and the gates' delay is taken out of the tree below them.
+     - flat skew check (runs r23, r24)
+   * - G12
+     - Nothing in the plan shows that gating changed no output.
+     - high
+     - Every run of the locked bench passes on the gated RTL and on both netlists,
+       and the long clean, model and spoofer runs repeat release 1.1's. No
+       sequential equivalence proof between the two releases was run.
+     - sign-off ``bench`` and ``gatesim`` at both levels (runs r23, r24), the long
+       clean and spoofer runs (run r22)
 
 The review also recomputed and confirmed the pass length, the slot count, the ring's
 capacity, both outlines, the SRAM read paths, the four-cycle replay path, the pin

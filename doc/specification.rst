@@ -329,54 +329,65 @@ Clock gating
 ~~~~~~~~~~~~
 
 Release 1.2 gates the clock of every register group that holds its value in most
-cycles of the workload, because a flop's clock pin draws about 2 to 4.5 uW at
-115 MHz whether its data changes or not. In release 1.1, 3,164 of the top's 3,215
-flops and 2,235 of the partition's 2,595 changed in fewer than one cycle in ten,
-and most of them were clocked in every cycle (Valerian-VPT run records, run r21).
-Pipeline stages of the lane's sample path load a new value in every cycle of a pass
-and keep the lane's gate only.
+cycles of the workload, because a scan flop's clock pin draws about 4.6 uW at 115 MHz
+whether its data changes or not. In release 1.1, 3,164 of the top's 3,215 flops and
+2,096 of the partition's 2,595 changed in fewer than one cycle in ten, and most of
+those outside the lanes were clocked in every cycle (Valerian-VPT run records, run
+r21). Pipeline stages of the lane's sample path load a new value in every cycle of a
+pass and keep the lane's gate only.
 
 Every gate is a ``vpt_clock_gate`` (``sg13g2_slgcp_1``) whose test pin is ``scan_en``,
 so every gate is open in ``shift`` and each chain shifts through gated flops as
-through free ones. Its enable is latched while the clock is low, so an enable must
-settle within the half period before the rising edge, less the gate's own insertion
-ahead of its flops. We therefore drive enables from registers or from one or two
-levels of logic on registers, never from an SRAM output or a long datapath.
+through free ones. The gate latches its enable while the clock is low and is timed by
+the library's clock-gating check at its clock pin, so an enable has a full period,
+less the gate's lead on its flops and the clock uncertainty. Enables may therefore
+be combinational, and sign-off times them in both modes at both corners.
 
 A group is gated on the condition under which its RTL loads a new value. Where a
 register loads in every cycle but its value is only read under a qualifier, the
 enable is that qualifier and the register keeps its old value in the other cycles.
-That is allowed only where no output, SRAM input that is enabled, or other register
-reads the value outside the qualifier. Flops with an asynchronous reset are reset
-whatever the gate does. A flop whose RTL clears it synchronously (``state == IDLE``
-and the like) has that clear in its enable, so a reset in mid-pass or an abort
-leaves every gated group as the ungated RTL would.
+That is allowed only where nothing reads the value outside the qualifier. Flops with
+an asynchronous reset are reset whatever the gate does. A synchronous clear of a
+group (``state == IDLE``, a stream flush and the like) is part of its enable, so a
+reset in mid-pass or an abort leaves every gated group as the ungated RTL would. The
+following stay on their free clock:
+
+- pulse and valid flops that reload from a condition in every cycle, since gating
+  them by that condition would hold them high (epoch and pass starts, overrun,
+  acknowledges, the valid bits of a pipeline, the interrupt outputs),
+- the enable flops of each SRAM wrapper, which the SRAM samples in every cycle,
+- every flop of a synchronizer, and every core-clock enable is taken from the core
+  side of the host handshake,
+- the link registers at the partition boundary (``vpt_launch``, ``vpt_ctx_link`` and
+  the partition's port registers), which the clock tree keeps on their partition's
+  branch so that one partition model holds in all four placements.
 
 ============================ ============================================== ===================================
 Group                        Enable (loads when)                            Level
 ============================ ============================================== ===================================
-SRAM wrapper inputs          a read or write request                        context, ring and loop SRAMs
-(address, data, mask)
-SRAM wrapper outputs         the cycle after a read                         context, ring and loop SRAMs
-context port and unit        a context request, grant or result strobe      partition, top context links
-slot constants of a lane     slot start, context load, finish and the       partition
-(rates, offsets, amplitudes, offset wrap
-bases)
-correlator sums and beats    a beat, the start of a pass                    partition
+SRAM wrapper inputs          a read or write request (data: a write)        context, ring and loop SRAMs
+SRAM wrapper outputs         the cycle after the SRAM's read edge           context, ring and loop SRAMs
+                             (a ``read_done`` flop)
+context unit                 an accepted operation, a read-data step        partition
+slot constants of a lane     slot start, slot word loads, finish and the    partition
+                             offset wrap, each with the lane's gate
+correlator sums              a clear, a finish, ``RUN`` or ``DRAIN``        partition
 software registers           a write to the register, or its status event   top (``vpt_regs``)
-(enables, flags, settings,
-counters)
-host bridge and AHB slave    a request, an acknowledge, a data phase        top (``core_clk`` and ``hclk``)
-ring writer, reader,         a stream word, a window row, a pass start      top
-pass sequencer, launch
+host bridge and AHB slave    a request seen, a completion, a data phase     top (``core_clk`` and ``hclk``)
+ring writer                  a stream word or a stream flush                top
+ring reader, pass sequencer  a replay start or an active replay, a window   top
+                             request, an epoch begin or a pass step
 ============================ ============================================== ===================================
 
-A gate is placed beside the registers that it drives, and the tree below it is built
-from the gate, so the gate's own delay of about 0.25 ns at the slow corner comes on
-top of the insertion delay of its flops and the tree balances its flops with the
-ungated ones. The loop engine's gate and the lanes' gates stay as they are. The
-register groups and their gates are counted in the breakdown and the change record
-of release 1.2 (runs r21 and r22).
+Inside a lane a gate takes the free clock and an enable that includes the lane's own
+``lane_clock_on``, so no gate sits behind another and every flop has at most one gate
+ahead of it. A gate is placed beside the registers that it drives and the tree below
+it is built from the gate. Its own delay of about 0.25 ns at the slow corner is taken
+out of the flops' tree below it, so that gated and free flops meet the same skew
+target, which the flat skew check measures over every flop of both levels. The loop
+engine's gate, the lanes' gates and the pass sequencer's gate stay as they are. The
+design review of the plan (rows G1 to G12 of the Valerian-VPT design review) lists the
+cases that shaped these rules.
 
 Floorplan
 ---------
