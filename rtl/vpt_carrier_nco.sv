@@ -5,6 +5,7 @@ module vpt_carrier_nco #(
   parameter int SAMPLES_PER_CYCLE = 2
 ) (
   input  logic                                    clk,
+  input  logic                                    rate_clk,
   input  logic                                    load,
   input  logic [31:0]                             load_phase,
   input  logic [31:0]                             load_rate,
@@ -50,10 +51,14 @@ module vpt_carrier_nco #(
   always_ff @(posedge clk) begin
     if (load) begin
       phase <= load_phase;
-      rate <= load_rate;
     end else begin
       phase <= phase + multiple[advance_count];
     end
+  end
+
+  // Rate, clocked only when load is high
+  always_ff @(posedge rate_clk) begin
+    rate <= load_rate;
   end
 
   // Sample phases

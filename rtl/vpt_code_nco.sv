@@ -6,6 +6,7 @@ module vpt_code_nco #(
   parameter int SAMPLES_PER_CYCLE = 2
 ) (
   input  logic                                    clk,
+  input  logic                                    rate_clk,
   input  logic                                    load_phase,
   input  logic [9:0]                              load_chip,
   input  logic [21:0]                             load_fraction,
@@ -116,7 +117,6 @@ module vpt_code_nco #(
     if (load_phase) begin
       chip <= load_chip;
       fraction <= load_fraction;
-      rate <= load_rate;
     end else begin
       fraction <= base_sum[21:0];
       if (chip_sum >= 11'd1023) begin
@@ -125,6 +125,11 @@ module vpt_code_nco #(
         chip <= chip_sum[9:0];
       end
     end
+  end
+
+  // Rate, clocked only when load_phase is high
+  always_ff @(posedge rate_clk) begin
+    rate <= load_rate;
   end
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,8 @@ module vpt_ctx_unit (
   output logic             corr_valid_next,
   output logic             corr_lane_next,
   output logic [3:0]       corr_index_next,
-  output logic [31:0]      corr_data_next
+  output logic [31:0]      corr_data_next,
+  input  logic             scan_en
 );
 
   localparam logic [2:0] OP_READ = 3'd0;
@@ -58,14 +59,20 @@ module vpt_ctx_unit (
   logic [2:0]  code;
   logic [8:0]  address;
   logic [31:0] data;
+  logic        operation_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && op_valid) begin
-      lane <= op_lane;
-      code <= op_code;
-      address <= op_address;
-      data <= op_data;
-    end
+  vpt_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && op_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    lane <= op_lane;
+    code <= op_code;
+    address <= op_address;
+    data <= op_data;
   end
 
   logic        memory_op;
@@ -94,18 +101,24 @@ module vpt_ctx_unit (
   logic signed [10:0] amplitude_step;
   logic        [9:0]  amplitude_sum;
   logic        [31:0] write_word;
+  logic               modified_clk;
 
   assign amplitude_difference = $signed({1'b0, data[9:0]}) - $signed({1'b0, read_word[9:0]});
   assign amplitude_step = amplitude_difference >>> data[19:16];
   assign amplitude_sum = read_word[9:0] + modified[9:0];
 
-  always_ff @(posedge clk) begin
-    if (state == READ_DATA) begin
-      if (code == OP_PHASE_ADD) begin
-        modified <= read_word[63:32] + data;
-      end else begin
-        modified <= 32'(amplitude_step);
-      end
+  vpt_clock_gate u_modified_gate (
+    .clk         (clk),
+    .enable      (state == READ_DATA),
+    .test_enable (scan_en),
+    .gated_clk   (modified_clk)
+  );
+
+  always_ff @(posedge modified_clk) begin
+    if (code == OP_PHASE_ADD) begin
+      modified <= read_word[63:32] + data;
+    end else begin
+      modified <= 32'(amplitude_step);
     end
   end
 

@@ -3,11 +3,15 @@
 // through two carrier NCOs, two code NCOs and one sample path per sample into
 // the accumulators. After the last beat it wipes the prompt sums, measures the
 // code offset to the primary, writes the advanced state back and holds the
-// result words until they are read.
+// result words until they are read. Registers that load only at a few points
+// of the pass sit behind gates of their own, hung from the free clock with
+// the lane's clock-on level in their enable so that no gate feeds another.
 module vpt_lane #(
   parameter int SAMPLES_PER_CYCLE = 2
 ) (
   input  logic                              clk,
+  input  logic                              free_clk,
+  input  logic                              clock_on,
   input  logic                              rst_n,
   input  logic                              start,
   input  logic [6:0]                        slot,
@@ -22,7 +26,8 @@ module vpt_lane #(
   input  logic [63:0]                       memory_read_data,
   output logic                              done,
   input  logic [3:0]                        result_index,
-  output logic [31:0]                       result_word
+  output logic [31:0]                       result_word,
+  input  logic                              scan_en
 );
 
   localparam int S = SAMPLES_PER_CYCLE;
@@ -97,12 +102,19 @@ module vpt_lane #(
   assign other_base_next = slot_primary ? (parity ? {slot_index, 2'd0} : copy_one_base)
                                         : (parity ? copy_one_base : copy_zero_base);
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && start) begin
-      primary <= slot_primary;
-      own_base <= own_base_next;
-      other_base <= other_base_next;
-    end
+  logic slot_clk;
+
+  vpt_clock_gate u_slot_gate (
+    .clk         (free_clk),
+    .enable      (clock_on && state == IDLE && start),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    primary <= slot_primary;
+    own_base <= own_base_next;
+    other_base <= other_base_next;
   end
 
   // Memory requests
@@ -159,24 +171,57 @@ module vpt_lane #(
   assign load_primary_code = tag_valid[2] && (tag_word[2] == 3'd4);
   assign load_primary_slot = tag_valid[2] && (tag_word[2] == 3'd5);
 
+  // Slot words
   logic [9:0]  amplitude;
   logic [15:0] code_offset;
   logic [9:0]  primary_amplitude;
+  logic        own_slot_clk;
+  logic        primary_slot_clk;
 
-  always_ff @(posedge clk) begin
-    if (load_own_slot) begin
-      amplitude <= memory_read_data[9:0];
-      code_offset <= memory_read_data[47:32];
-    end
-    if (load_primary_slot) begin
-      primary_amplitude <= memory_read_data[9:0];
-    end
+  vpt_clock_gate u_own_slot_gate (
+    .clk         (free_clk),
+    .enable      (clock_on && load_own_slot),
+    .test_enable (scan_en),
+    .gated_clk   (own_slot_clk)
+  );
+
+  vpt_clock_gate u_primary_slot_gate (
+    .clk         (free_clk),
+    .enable      (clock_on && load_primary_slot),
+    .test_enable (scan_en),
+    .gated_clk   (primary_slot_clk)
+  );
+
+  always_ff @(posedge own_slot_clk) begin
+    amplitude <= memory_read_data[9:0];
+    code_offset <= memory_read_data[47:32];
+  end
+
+  always_ff @(posedge primary_slot_clk) begin
+    primary_amplitude <= memory_read_data[9:0];
+  end
+
+  // NCO rate clocks, one per word that loads a rate: own carrier, primary
+  // carrier, own code and primary code
+  logic [3:0] rate_load;
+  logic [3:0] rate_clk;
+
+  assign rate_load = {load_primary_code, load_own_code, load_primary_carrier, load_own_carrier};
+
+  for (genvar n = 0; n < 4; n++) begin : g_rate_gate
+    vpt_clock_gate u_rate_gate (
+      .clk         (free_clk),
+      .enable      (clock_on && rate_load[n]),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clk[n])
+    );
   end
 
   // NCOs
   logic                         running;
   logic                         prepare;
   logic [COUNT_WIDTH-1:0]       advance_count;
+  logic [COUNT_WIDTH-1:0]       primary_advance_count;
   logic [S-1:0]                 run_valid;
   logic [S-1:0][6:0]            own_phase;
   logic [S-1:0][6:0]            primary_phase;
@@ -207,10 +252,16 @@ module vpt_lane #(
     end
   end
 
+  // A primary pass forces the replica to zero, so its primary NCOs are held
+  // still to keep the replica path from switching. They are loaded again
+  // before any pass that uses them.
+  assign primary_advance_count = primary ? '0 : advance_count;
+
   vpt_carrier_nco #(
     .SAMPLES_PER_CYCLE (S)
   ) u_own_carrier (
     .clk           (clk),
+    .rate_clk      (rate_clk[0]),
     .load          (load_own_carrier),
     .load_phase    (memory_read_data[63:32]),
     .load_rate     (memory_read_data[31:0]),
@@ -236,11 +287,12 @@ module vpt_lane #(
     .SAMPLES_PER_CYCLE (S)
   ) u_primary_carrier (
     .clk           (clk),
+    .rate_clk      (rate_clk[1]),
     .load          (load_primary_carrier),
     .load_phase    (memory_read_data[63:32]),
     .load_rate     (memory_read_data[31:0]),
     .prepare       (prepare),
-    .advance_count (advance_count),
+    .advance_count (primary_advance_count),
     .sample_phase  (primary_phase),
     .phase         (primary_carrier_phase),
     .rate          (primary_carrier_rate)
@@ -250,6 +302,7 @@ module vpt_lane #(
     .SAMPLES_PER_CYCLE (S)
   ) u_own_code (
     .clk             (clk),
+    .rate_clk        (rate_clk[2]),
     .load_phase      (load_own_code),
     .load_chip       (memory_read_data[63:54]),
     .load_fraction   (memory_read_data[53:32]),
@@ -274,6 +327,7 @@ module vpt_lane #(
     .SAMPLES_PER_CYCLE (S)
   ) u_primary_code (
     .clk             (clk),
+    .rate_clk        (rate_clk[3]),
     .load_phase      (load_primary_code),
     .load_chip       (memory_read_data[63:54]),
     .load_fraction   (memory_read_data[53:32]),
@@ -282,7 +336,7 @@ module vpt_lane #(
     .load_g1         (memory_read_data[19:10]),
     .load_g2         (memory_read_data[29:20]),
     .prepare         (prepare),
-    .advance_count   (advance_count),
+    .advance_count   (primary_advance_count),
     .chip_early      (primary_chip_early),
     .chip_prompt     (primary_chip),
     .chip_late       (primary_chip_late),
@@ -388,21 +442,27 @@ module vpt_lane #(
   logic [32:0] phase_difference;
   logic [21:0] offset_fraction;
   logic [10:0] offset_chip;
+  logic        offset_clk;
 
   assign phase_difference = {1'b0, chip, fraction} - {1'b0, primary_chip_index, primary_fraction};
 
-  always_ff @(posedge clk) begin
+  vpt_clock_gate u_offset_gate (
+    .clk         (free_clk),
+    .enable      (clock_on && (finish || state == OFFSET)),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
     if (finish) begin
       offset_fraction <= primary ? '0 : phase_difference[21:0];
       offset_chip <= primary ? '0 : phase_difference[32:22];
-    end else if (state == OFFSET) begin
-      if ($signed(offset_chip) > 11'sd511 ||
-          ($signed(offset_chip) == 11'sd511 && offset_fraction[21])) begin
-        offset_chip <= offset_chip - 11'd1023;
-      end else if ($signed(offset_chip) < -11'sd512 ||
-                   ($signed(offset_chip) == -11'sd512 && !offset_fraction[21])) begin
-        offset_chip <= offset_chip + 11'd1023;
-      end
+    end else if ($signed(offset_chip) > 11'sd511 ||
+                 ($signed(offset_chip) == 11'sd511 && offset_fraction[21])) begin
+      offset_chip <= offset_chip - 11'd1023;
+    end else if ($signed(offset_chip) < -11'sd512 ||
+                 ($signed(offset_chip) == -11'sd512 && !offset_fraction[21])) begin
+      offset_chip <= offset_chip + 11'd1023;
     end
   end
 

@@ -141,6 +141,8 @@ module vpt_part #(
       .SAMPLES_PER_CYCLE (S)
     ) u_lane (
       .clk               (lane_clk),
+      .free_clk          (clk),
+      .clock_on          (lane_clock_on[l]),
       .rst_n             (rst_n),
       .start             (lane_start[l]),
       .slot              (slot),
@@ -155,7 +157,8 @@ module vpt_part #(
       .memory_read_data  (sram_read_data[l]),
       .done              (lane_done[l]),
       .result_index      (result_index),
-      .result_word       (lane_result_word[l])
+      .result_word       (lane_result_word[l]),
+      .scan_en           (scan_en)
     );
 
     vpt_sram_ctx u_sram (
@@ -166,7 +169,8 @@ module vpt_part #(
       .address    (sram_address[l]),
       .write_data (sram_write_data[l]),
       .write_mask (sram_write_mask[l]),
-      .read_data  (sram_read_data[l])
+      .read_data  (sram_read_data[l]),
+      .scan_en    (scan_en)
     );
   end
 
@@ -206,7 +210,8 @@ module vpt_part #(
     .corr_valid_next    (corr_valid_next),
     .corr_lane_next     (corr_lane_next),
     .corr_index_next    (corr_index_next),
-    .corr_data_next     (corr_data_next)
+    .corr_data_next     (corr_data_next),
+    .scan_en            (scan_en)
   );
 
   // Output port registers
