@@ -22,6 +22,153 @@ report_cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+
+# Timing on fresh global routes
+set_global_route_layers
+proc estimate_on_global_routes {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Gated groups against the rest
+# The tree builder hangs each clock gate on a leaf as if it were a flop, and balances the tree below it on
+# placement estimates. The wrappers' gated flops sit in the channel beside the SRAMs, whose clock wires
+# run round the SRAMs on the global routes, so those groups came out up to 0.3 ns later than the rest.
+# Each round moves every late gate two repeaters up the tree, which keeps the clock's sense, and a gate
+# left early then gets delay cells ahead of its clock pin, all judged on fresh global routes.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } elseif {[[$inst getMaster] getName] ne $::clock_gate_cell} {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+# Net two repeaters up the tree from a net, or the net itself at the root
+proc tree_parent {net} {
+  set parent $net
+  for {set level 0} {$level < 2} {incr level} {
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set parent [[$driver findITerm A] getNet]
+  }
+  return $parent
+}
+
+# A gate joins a net only while the net stays within the fanout limit
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Repeaters left with no load once a gate has moved up, and their nets
+proc drop_unloaded {net} {
+  while {[input_loads $net] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Lateness of each gate's flops against the aim, which is the median over the gated groups and the
+# flops on the free tree. The two lanes' gates hold two thirds of the flops, so the mean of all flops
+# would pull every small group towards them, while they alone can take a delay cell.
+proc gate_errors {gates} {
+  global slow
+  set gated {}
+  set means {}
+  foreach gate $gates {
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    foreach pin $sinks {
+      dict set gated [get_full_name $pin] 1
+    }
+    lappend means [lindex [arrival_spread $sinks $slow] 1]
+  }
+  set free {}
+  foreach pin [flop_clock_pins] {
+    if {![dict exists $gated [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set groups [concat $means [lindex [arrival_spread $free $slow] 1]]
+  set aim [lindex [lsort -real $groups] [expr {[llength $groups] / 2}]]
+  return [lmap mean $means {expr {$mean - $aim}}]
+}
+
+set gates [instances_of $clock_gate_cell]
+set moves 0
+for {set round 0} {$round < $gate_balance_rounds} {incr round} {
+  estimate_on_global_routes
+  set moved 0
+  foreach gate $gates error [gate_errors $gates] {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set parent [tree_parent $net]
+    if {$error > $gate_balance_tolerance && $parent ne $net && [input_loads $parent] < $cts_cluster_size} {
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      drop_unloaded $net
+      incr moved
+    }
+  }
+  incr moves $moved
+  if {$moved == 0} {
+    break
+  }
+}
+set pads 0
+foreach {cell delay} $gate_pad_cells {
+  estimate_on_global_routes
+  foreach gate $gates error [gate_errors $gates] {
+    set count [expr {int(floor((-$error - $gate_balance_tolerance) / $delay + 1.0))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name gate_pad -net_name gate_pad_out
+      incr pads
+    }
+  }
+}
+detailed_placement
+estimate_on_global_routes
+puts [format "Clock gates: %d, %d moves up the tree, %d delay cells ahead of them" [llength $gates] $moves $pads]
+foreach gate $gates error [gate_errors $gates] {
+  puts [format "Gate %s: %+.3f ns against the aim at %s" [$gate getName] $error $slow]
+}
+
 # Nets of the ungated tree, upright (buffered an even number of times)
 # The walk goes from the clock port through buffers and inverters, and stops at flops and clock gates.
 set clock_net [[$block findBTerm $clock_port] getNet]
@@ -78,12 +225,6 @@ foreach iterm $sram_clock_iterms {
 }
 set feed_input [$feed findITerm A]
 
-# Timing on fresh global routes
-set_global_route_layers
-proc estimate_on_global_routes {} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-}
 
 # Feed on a tree net, beside the net's driver
 proc connect_feed {net} {

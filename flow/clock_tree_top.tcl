@@ -253,23 +253,62 @@ foreach key [lsort [dict keys $regions]] {
   incr index
 }
 
-# Clock gates take the clock straight from their feeds; the tree builder builds the gated nets.
-set gated_nets {}
+# Clock gates of the core clock
+# Gates are grouped like the flops, by side of the channel and nearest feed, and each group of at most a
+# cluster's size hangs on a gate tap of its own, so that no feed drives more than the kit's fanout limit.
+# Every gate is a balance group of its own, padded ahead of its clock pin, and the tree builder builds
+# the gated net below it.
+set gate_regions {}
 foreach iterm $gate_pins {
-  set gate [$iterm getInst]
   lassign [pin_place $iterm] x y
-  set name [string map {\\ {} . _ [ _ ] _} [$gate getName]]
-  $iterm connect [nearest_feed $x]
-  set gated [[$gate findITerm GCLK] getNet]
-  lappend gated_nets $gated
-  set sinks {}
-  foreach load [$gated getITerms] {
-    if {[$load isInputSignal]} {
-      lappend sinks [sta_pin $load]
+  if {$y < $lower_top} {
+    set side south
+  } elseif {$y > $upper_bottom} {
+    set side north
+  } else {
+    set side channel
+  }
+  dict lappend gate_regions "$side [[nearest_feed $x] getName]" $iterm
+}
+set gated_nets {}
+set gate_taps 0
+foreach key [lsort [dict keys $gate_regions]] {
+  lassign $key side feed_name
+  set members [dict get $gate_regions $key]
+  for {set first 0} {$first < [llength $members]} {incr first $cts_cluster_size} {
+    set cluster [lrange $members $first [expr {$first + $cts_cluster_size - 1}]]
+    set tap_net [clock_buffer gate_tap_$gate_taps $tap_cell {*}[centroid $cluster] [$block findNet $feed_name]]
+    incr gate_taps
+    foreach iterm $cluster {
+      set gate [$iterm getInst]
+      set name [string map {\\ {} . _ [ _ ] _} [$gate getName]]
+      $iterm connect $tap_net
+      set gated [[$gate findITerm GCLK] getNet]
+      lappend gated_nets $gated
+      set sinks {}
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+          lappend sinks [sta_pin $load]
+        }
+      }
+      dict set groups $name [dict create tap [sta_pin $iterm] net $gated sinks $sinks lead 0.0 pads {} offset 0.0]
     }
   }
-  dict set groups $name [dict create tap [sta_pin $iterm] net $gated sinks $sinks lead 0.0 pads {} offset 0.0]
 }
+puts [format "Core clock gates: %d on %d gate taps" [llength $gate_pins] $gate_taps]
+
+# Gates of the other two clocks hang on those clocks' trees, and their gated nets get trees of their own
+set other_gates 0
+foreach port {sample_clk hclk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+      lappend gated_nets [[$inst findITerm GCLK] getNet]
+      incr other_gates
+    }
+  }
+}
+puts "Gates on sample_clk and hclk: $other_gates"
 
 # Early SRAM taps
 # The facing SRAMs of a column share a tap in the channel between their clock pins.

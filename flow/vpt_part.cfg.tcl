@@ -72,6 +72,12 @@ set sram_clock_lead 0.8
 set sram_tap_cell sg13g2_buf_4
 set sram_feed_cell sg13g2_buf_16
 set root_delay_cell sg13g2_buf_8
+# Clock gates are balanced to the flops' mean within the tolerance, by moving them up the tree and by
+# delay cells of these kinds (cell, delay at slow in ns) ahead of them
+set clock_gate_cell sg13g2_slgcp_1
+set gate_balance_tolerance 0.06
+set gate_balance_rounds 4
+set gate_pad_cells {sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.10}
 
 # Timing repair, from the clock tree on
 set timing_corners {slow fast}
