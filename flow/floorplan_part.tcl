@@ -65,8 +65,22 @@ place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_x $low
 foreach sram $srams {
   $sram setPlacementStatus FIRM
 }
+
+# Mouths of the channel
+# Every wire between the wrappers' flops in the channel and the lanes leaves the channel at one of its ends
+# and turns round a lower corner of the SRAM pair. Cells beside those ends and below the corners stand
+# more thinly, so that the turns have free tracks.
+set end_east [expr {$sram_x + $sram_width + $sram_end_halo}]
+set end_west [expr {$sram_x - $sram_end_halo}]
+set mouth_bottom [expr {$lower_y - $macro_halo - $mouth_below}]
+set mouth_top [expr {$upper_y - $macro_halo}]
+create_blockage -region [list $end_east $mouth_bottom [expr {$end_east + $mouth_depth}] $mouth_top] \
+  -max_density $mouth_density
+create_blockage -region [list [expr {$end_west - $mouth_depth}] $mouth_bottom $end_west $mouth_top] \
+  -max_density $mouth_density
+
 # The kit's cells tie their own wells, so the rows take no tap or end cap cells.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $sram_end_halo -halo_width_y $macro_halo
 
 # Pins on the south edge, clock at the middle
 set pins [expand_ports $pin_order]

@@ -19,6 +19,15 @@ set core_margin_rows 1
 set core_margin_sites 13
 set sram_channel 80.0
 set macro_halo 10.0
+# Rows stop 20 um short of the SRAM pair's east and west ends. With 10 um, the rows overlapped a
+# TopMetal1 strap by 0.5 um, whose via stacks at every rail then left 6.5 um of vertical tracks
+# beside the pair, where the channel's wires turn.
+set sram_end_halo 20.0
+# About 300 wires leave the channel by its two ends. At about 2.5 free tracks a micron after the route
+# adjustments, each end needs some 60 um of thinly placed rows beside the pair and below its corners.
+set mouth_depth 60.0
+set mouth_below 60.0
+set mouth_density 45
 
 # Pins, west to east along the south edge, with the clock at the middle
 set pin_layer Metal4
