@@ -1,7 +1,7 @@
 # Port buffers, electrical repair and detailed placement
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 4_gpl
+load_stage 4_reset
 
 # Port buffers
 # Every port that switches meets a buffer of its own, placed at the pin, so that the outside sees one
@@ -25,8 +25,12 @@ foreach port $left {
   puts "Port without a buffer: $port"
 }
 
+# Electrical repair
+# The reset trees are left out of it, since their stage has built and sized them. Their mark is lifted
+# afterwards, so that the later stages can pad a reset pin for removal and join diodes to their nets.
 estimate_parasitics -placement
 repair_design
+unset_dont_touch [concat [get_cells -quiet reset_tree_*] [get_nets -quiet reset_tree_*]]
 join_fences
 detailed_placement
 check_placement -verbose

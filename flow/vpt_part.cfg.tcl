@@ -60,6 +60,17 @@ set port_buffer_cell sg13g2_buf_2
 set place_density 0.62
 set place_seed 1
 
+# Reset tree
+# Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
+# its pins and a wire to each at the platform's 0.173 fF/um, is within the figure beside it in pF.
+set reset_fanout 8
+set reset_buffers {sg13g2_buf_2 0.04 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16 sg13g2_buf_16 0.32}
+set reset_wire_capacitance 0.000173
+set reset_max_wire 500.0
+set reset_repeater sg13g2_buf_8
+set reset_extra_nets {}
+set tie_cells sg13g2_tie*
+
 # Clock tree
 # Leaves drive at most 8 pins, the kit's fanout limit, which binds clock nets too. The tree builder
 # spaces its own buffers on this kit, so no buffer distance is set.
