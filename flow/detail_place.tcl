@@ -26,11 +26,23 @@ foreach port $left {
 }
 
 # Electrical repair
-# The reset trees are left out of it, since their stage has built and sized them. Their mark is lifted
-# afterwards, so that the later stages can pad a reset pin for removal and join diodes to their nets.
+# The reset trees stay out of every repair, since their stage has built and sized them. The later
+# repairs would otherwise string buffers along them against crosstalk, which no limit asks for, and
+# resize their buffers. Only nets into a hardened block are freed, for its antenna diodes.
 estimate_parasitics -placement
 repair_design
-unset_dont_touch [concat [get_cells -quiet reset_tree_*] [get_nets -quiet reset_tree_*]]
+set block_nets {}
+foreach net [get_nets -quiet reset_tree_*] {
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend block_nets $net
+      break
+    }
+  }
+}
+if {[llength $block_nets]} {
+  unset_dont_touch $block_nets
+}
 join_fences
 detailed_placement
 check_placement -verbose

@@ -215,10 +215,8 @@ foreach inst $tree_cells {
 set_dont_touch [concat [lmap inst $tree_cells {get_cells [$inst getName]}] \
   [lmap net $tree_nets {get_nets [$net getName]}]]
 
-# Legalization
-join_fences
-detailed_placement
-check_placement -verbose
+# The buffers stay where they were put, as global placement left the rest. Detailed placement
+# legalizes them with everything else once electrical repair has run.
 
 # Reports
 estimate_parasitics -placement

@@ -111,6 +111,8 @@ set reset_buffers {sg13g2_buf_2 0.04 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16 sg13g2_
 set reset_wire_capacitance 0.000173
 set reset_max_wire 500.0
 set reset_repeater sg13g2_buf_8
+# The sample reset's synchronized level flushes the FIFO's read side as a synchronous input, so it meets
+# no reset pin and is named here.
 set reset_extra_nets {u_sample_fifo.u_sample_reset_sync.q}
 set tie_cells sg13g2_tie*
 
