@@ -1,7 +1,7 @@
 # Port buffers, electrical repair and detailed placement
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 4_gpl
+load_stage 4_reset
 
 # Port buffers
 # Every port that switches meets a buffer of its own, placed at the pin, so that the outside sees one
@@ -25,8 +25,24 @@ foreach port $left {
   puts "Port without a buffer: $port"
 }
 
+# Electrical repair
+# The reset trees stay out of every repair, since their stage has built and sized them. The later
+# repairs would otherwise string buffers along them against crosstalk, which no limit asks for, and
+# resize their buffers. Only nets into a hardened block are freed, for its antenna diodes.
 estimate_parasitics -placement
 repair_design
+set block_nets {}
+foreach net [get_nets -quiet reset_tree_*] {
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend block_nets $net
+      break
+    }
+  }
+}
+if {[llength $block_nets]} {
+  unset_dont_touch $block_nets
+}
 join_fences
 detailed_placement
 check_placement -verbose
