@@ -5,6 +5,7 @@
 module vpt_ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_en,
   input  logic        hsel,
   input  logic [15:0] haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -49,6 +50,10 @@ module vpt_ahb_slave (
   logic next_error;
   logic finish;
 
+  logic address_clk;
+  logic load_clk;
+  logic finish_clk;
+
   // The acknowledge and ready synchronizers have no reset. Their sources are core flops that
   // reset low, and clearing them on hresetn would drop a request that must outlive hresetn.
   vpt_sync #(
@@ -66,11 +71,18 @@ module vpt_ahb_slave (
   assign faulty = hsize != 3'b010 || haddr[1:0] != 2'b00;
   assign handshake_idle = !host_req && !ack_seen;
 
-  always_ff @(posedge hclk) begin
-    if (accept) begin
-      bus_addr <= haddr[15:2];
-      bus_write <= hwrite;
-    end
+  // The enable comes straight from the bus inputs. Their 8.0 ns input delay leaves about half
+  // of the hclk period to the gate, which is enough for one AND of four inputs.
+  vpt_clock_gate u_address_gate (
+    .clk(hclk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    bus_addr <= haddr[15:2];
+    bus_write <= hwrite;
   end
 
   // data phase
@@ -106,12 +118,17 @@ module vpt_ahb_slave (
   // completes with its own address and data. Each register loads one cycle before the request
   // rises, from a single state flop, so hresetn asserted at an edge cannot pair a raised
   // request with a half-loaded operand.
-  always_ff @(posedge hclk) begin
-    if (data_load) begin
-      host_addr <= bus_addr;
-      host_write <= bus_write;
-      host_wdata <= hwdata;
-    end
+  vpt_clock_gate u_load_gate (
+    .clk(hclk),
+    .enable(data_load),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    host_addr <= bus_addr;
+    host_write <= bus_write;
+    host_wdata <= hwdata;
   end
 
   // A core that is not ready has cleared its end of the handshake, so the request drops too.
@@ -123,10 +140,16 @@ module vpt_ahb_slave (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (finish) begin
-      hrdata <= host_rdata;
-    end
+  // read data
+  vpt_clock_gate u_finish_gate (
+    .clk(hclk),
+    .enable(finish),
+    .test_enable(scan_en),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    hrdata <= host_rdata;
   end
 
 endmodule

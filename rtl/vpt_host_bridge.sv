@@ -4,6 +4,7 @@
 module vpt_host_bridge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         host_req,
   input  logic [15:2]  host_addr,
@@ -57,6 +58,10 @@ module vpt_host_bridge (
   logic [1:0]  partition;
   logic        complete;
   logic [31:0] read_value;
+  logic        take;
+  logic        take_clk;
+  logic        done;
+  logic        done_clk;
 
   vpt_sync #(
     .WIDTH(1),
@@ -73,12 +78,19 @@ module vpt_host_bridge (
   assign core_ready = rst_n;
 
   // The slave holds address and data stable while its request is high.
-  always_ff @(posedge clk) begin
-    if (request_seen && !access && !host_ack) begin
-      addr <= host_addr;
-      write <= host_write;
-      wdata <= host_wdata;
-    end
+  assign take = request_seen && !access && !host_ack;
+
+  vpt_clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    addr <= host_addr;
+    write <= host_write;
+    wdata <= host_wdata;
   end
 
   // address decode
@@ -135,10 +147,10 @@ module vpt_host_bridge (
       access_first <= 1'b0;
       host_ack <= 1'b0;
     end else begin
-      access_first <= request_seen && !access && !host_ack;
-      if (request_seen && !access && !host_ack) begin
+      access_first <= take;
+      if (take) begin
         access <= 1'b1;
-      end else if (access && complete) begin
+      end else if (done) begin
         access <= 1'b0;
         host_ack <= 1'b1;
       end else if (!request_seen) begin
@@ -147,10 +159,18 @@ module vpt_host_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access && complete) begin
-      host_rdata <= write ? 32'd0 : read_value;
-    end
+  // read data
+  assign done = access && complete;
+
+  vpt_clock_gate u_done_gate (
+    .clk(clk),
+    .enable(done),
+    .test_enable(scan_en),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    host_rdata <= write ? 32'd0 : read_value;
   end
 
 endmodule

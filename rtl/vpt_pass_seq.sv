@@ -67,29 +67,58 @@ module vpt_pass_seq #(
   logic                              enable_clk;
   logic [LANES-1:0][LANE_SLOTS-1:0] lane_enable;
   logic [LANES-1:0]                  primary_enable;
+  logic                              epoch_taken;
+  logic                              control_update;
+  logic                              control_clk;
 
   assign begin_epoch = (state == IDLE) && reg_run && pending;
 
   // newest epoch completed while running
+  assign epoch_taken = epoch_complete && reg_run;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_address <= '0;
-      pending_offset <= '0;
       seq_overrun <= 1'b0;
     end else begin
-      seq_overrun <= epoch_complete && reg_run && pending && !begin_epoch;
-      if (epoch_complete && reg_run) begin
+      seq_overrun <= epoch_taken && pending && !begin_epoch;
+      if (epoch_taken) begin
         pending <= 1'b1;
-        pending_address <= epoch_address;
-        pending_offset <= epoch_offset;
       end else if (begin_epoch || !reg_run) begin
         pending <= 1'b0;
       end
     end
   end
 
-  // slot enables, clocked only at the epoch start and between passes
+  // waiting epoch and lead count, clocked only when they load
+  assign control_update = epoch_taken || (state == START) || (state == LEAD);
+
+  vpt_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(control_update),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_address <= '0;
+      pending_offset <= '0;
+      lead_count <= '0;
+    end else begin
+      if (epoch_taken) begin
+        pending_address <= epoch_address;
+        pending_offset <= epoch_offset;
+      end
+      if (state == START) begin
+        lead_count <= LEAD_CYCLES;
+      end else if (state == LEAD) begin
+        lead_count <= lead_count - 5'd1;
+      end
+    end
+  end
+
+  // slot enables and pass settings, clocked only at the epoch start and between passes
   assign next_pass = (state == COLLECT) && eng_collect_done;
   assign enable_update = begin_epoch || next_pass;
 
@@ -119,34 +148,39 @@ module vpt_pass_seq #(
     end
   end
 
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_address <= '0;
+      replay_offset <= '0;
+      parity <= 1'b0;
+      slot <= '0;
+    end else if (begin_epoch) begin
+      replay_address <= pending_address;
+      replay_offset <= pending_offset;
+      parity <= reg_epoch_parity;
+      slot <= '0;
+    end else if (next_pass) begin
+      slot <= slot + 6'd1;
+    end
+  end
+
   // pass control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       seq_epoch_start <= 1'b0;
-      replay_address <= '0;
-      replay_offset <= '0;
-      parity <= 1'b0;
-      slot <= '0;
-      lead_count <= '0;
     end else begin
       seq_epoch_start <= begin_epoch;
       case (state)
         IDLE: begin
           if (begin_epoch) begin
-            replay_address <= pending_address;
-            replay_offset <= pending_offset;
-            parity <= reg_epoch_parity;
-            slot <= '0;
             state <= START;
           end
         end
         START: begin
-          lead_count <= LEAD_CYCLES;
           state <= LEAD;
         end
         LEAD: begin
-          lead_count <= lead_count - 5'd1;
           if (lead_count == 5'd0) begin
             state <= STREAM;
           end
@@ -158,7 +192,6 @@ module vpt_pass_seq #(
         end
         COLLECT: begin
           if (eng_collect_done) begin
-            slot <= slot + 6'd1;
             state <= START;
           end
         end

@@ -4,6 +4,7 @@ module vpt_regs #(
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
 
   input  logic                            reg_write,
   input  logic [10:0]                     reg_index,
@@ -69,19 +70,35 @@ module vpt_regs #(
   logic [SLOTS-1:0] spoof_flag;
   logic [SLOTS-1:0] spoof_set;
   logic [SLOTS-1:0] spoof_clear;
-  logic [SLOTS-1:0] enable_write;
   logic             group_slot_enable;
   logic             group_spoof_flag;
   logic [3:0]       group_word;
   logic             spoof_rise;
   logic [1:0]       irq_clear;
 
+  logic                  settings_clk;
+  logic [SLOT_WORDS-1:0] enable_word_write;
+  logic [SLOT_WORDS-1:0] enable_word_clk;
+  logic [SLOT_WORDS-1:0] spoof_word_update;
+  logic [SLOT_WORDS-1:0] spoof_word_clk;
+  logic                  count_update;
+  logic                  count_clk;
+  logic                  cycle_update;
+  logic                  cycle_clk;
+
   assign group_slot_enable = reg_index[10:4] == GROUP_SLOT_ENABLE && reg_index[3:0] < 4'(SLOT_WORDS);
   assign group_spoof_flag = reg_index[10:4] == GROUP_SPOOF_FLAG && reg_index[3:0] < 4'(SLOT_WORDS);
   assign group_word = reg_index[3:0];
 
   // control and loop settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  vpt_clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(reg_write),
+    .test_enable(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_run <= 1'b0;
       reg_kp <= 5'd0;
@@ -113,25 +130,6 @@ module vpt_regs #(
     end
   end
 
-  // slot enables; bits past the last slot are reserved
-  always_comb begin
-    for (int bit_index = 0; bit_index < SLOTS; bit_index++) begin
-      enable_write[bit_index] = reg_write && group_slot_enable && group_word == 4'(bit_index / 32);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reg_slot_enable <= '0;
-    end else begin
-      for (int bit_index = 0; bit_index < SLOTS; bit_index++) begin
-        if (enable_write[bit_index]) begin
-          reg_slot_enable[bit_index] <= reg_wdata[bit_index % 32];
-        end
-      end
-    end
-  end
-
   // spoof flags, a set wins over a clear in the same cycle
   always_comb begin
     for (int bit_index = 0; bit_index < SLOTS; bit_index++) begin
@@ -141,17 +139,52 @@ module vpt_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spoof_flag <= '0;
-    end else begin
-      spoof_flag <= (spoof_flag & ~spoof_clear) | spoof_set;
+  // Slot enables and spoof flags, one gate per word of each. A flag word also opens for a set
+  // of one of its slots. Bits past the last slot are reserved.
+  for (genvar word = 0; word < SLOT_WORDS; word++) begin : g_slot_word
+    localparam int LOW = 32 * word;
+    localparam int HIGH = (LOW + 32 < SLOTS) ? LOW + 32 : SLOTS;
+
+    assign enable_word_write[word] = reg_write && group_slot_enable && group_word == 4'(word);
+    assign spoof_word_update[word] = (eng_spoof_set && eng_spoof_slot[8:5] == 4'(word))
+                                  || (reg_write && group_spoof_flag && group_word == 4'(word));
+
+    vpt_clock_gate u_enable_gate (
+      .clk(clk),
+      .enable(enable_word_write[word]),
+      .test_enable(scan_en),
+      .gated_clk(enable_word_clk[word])
+    );
+
+    vpt_clock_gate u_spoof_gate (
+      .clk(clk),
+      .enable(spoof_word_update[word]),
+      .test_enable(scan_en),
+      .gated_clk(spoof_word_clk[word])
+    );
+
+    always_ff @(posedge enable_word_clk[word] or negedge rst_n) begin
+      if (!rst_n) begin
+        reg_slot_enable[HIGH-1:LOW] <= '0;
+      end else begin
+        reg_slot_enable[HIGH-1:LOW] <= reg_wdata[HIGH-LOW-1:0];
+      end
+    end
+
+    always_ff @(posedge spoof_word_clk[word] or negedge rst_n) begin
+      if (!rst_n) begin
+        spoof_flag[HIGH-1:LOW] <= '0;
+      end else begin
+        spoof_flag[HIGH-1:LOW] <= (spoof_flag[HIGH-1:LOW] & ~spoof_clear[HIGH-1:LOW])
+                                | spoof_set[HIGH-1:LOW];
+      end
     end
   end
 
   assign spoof_rise = |(spoof_set & ~spoof_flag);
 
-  // interrupt status, a set wins over a clear in the same cycle
+  // Interrupt status, a set wins over a clear in the same cycle. These flops stay on the free
+  // clock, because the interrupt pins follow the status and the enable one cycle later.
   assign irq_clear = {2{reg_write && reg_index == INDEX_IRQ_STATUS}} & reg_wdata[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,13 +200,20 @@ module vpt_regs #(
   end
 
   // epoch counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_update = eng_epoch_done || seq_overrun;
+
+  vpt_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_update),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_count <= 32'd0;
       overrun_count <= 32'd0;
       epoch_cycles <= 32'd0;
-      cycle_count <= 32'd0;
-      counting <= 1'b0;
     end else begin
       if (seq_overrun) begin
         overrun_count <= overrun_count + 32'd1;
@@ -182,14 +222,36 @@ module vpt_regs #(
         epoch_count <= epoch_count + 32'd1;
         epoch_cycles <= cycle_count;
       end
-      if (seq_epoch_start) begin
-        cycle_count <= 32'd1;
-        counting <= 1'b1;
-      end else if (eng_epoch_done) begin
-        counting <= 1'b0;
-      end else if (counting) begin
-        cycle_count <= cycle_count + 32'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+    end else if (seq_epoch_start) begin
+      counting <= 1'b1;
+    end else if (eng_epoch_done) begin
+      counting <= 1'b0;
+    end
+  end
+
+  // epoch work counter, clocked from the epoch start until the epoch is done
+  assign cycle_update = seq_epoch_start || counting;
+
+  vpt_clock_gate u_cycle_gate (
+    .clk(clk),
+    .enable(cycle_update),
+    .test_enable(scan_en),
+    .gated_clk(cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 32'd0;
+    end else if (seq_epoch_start) begin
+      cycle_count <= 32'd1;
+    end else if (counting && !eng_epoch_done) begin
+      cycle_count <= cycle_count + 32'd1;
     end
   end
 

@@ -7,6 +7,7 @@ module vpt_ring_reader #(
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic                           replay_start,
   input  logic [11:0]                    replay_address,
@@ -65,6 +66,12 @@ module vpt_ring_reader #(
   logic [S-1:0]           mask;
   logic                   end_launched;
 
+  logic                   replay_update;
+  logic                   replay_clk;
+  logic                   window_update;
+  logic                   window_clk;
+  logic                   held_clk;
+
   // read decision
   assign last_beat = (beat_count == COUNT_WIDTH'(BEATS - 1));
   assign emit = active && !priming;
@@ -81,8 +88,17 @@ module vpt_ring_reader #(
     end
   end
 
-  // replay state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // replay state, clocked from the start until the last beat
+  assign replay_update = replay_start || active;
+
+  vpt_clock_gate u_replay_gate (
+    .clk(clk),
+    .enable(replay_update),
+    .test_enable(scan_en),
+    .gated_clk(replay_clk)
+  );
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       priming <= 1'b0;
@@ -113,7 +129,17 @@ module vpt_ring_reader #(
   // software window, served in cycles without a replay read
   assign window_issue = window_pending && !replay_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // window request and result share one gate
+  assign window_update = window_request || window_issue || stage_window[3];
+
+  vpt_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_update),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_pending <= 1'b0;
       window_row_address <= '0;
@@ -177,10 +203,15 @@ module vpt_ring_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_fresh[3]) begin
-      held_word <= fresh_word;
-    end
+  vpt_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(stage_fresh[3]),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= fresh_word;
   end
 
   // pass end, one cycle after the last beat is in the launch registers
@@ -203,7 +234,7 @@ module vpt_ring_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (stage_window[3]) begin
       window_data <= fresh_word;
     end

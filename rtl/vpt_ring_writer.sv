@@ -5,6 +5,7 @@
 module vpt_ring_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   input  logic        stream_flush,
@@ -31,6 +32,8 @@ module vpt_ring_writer (
   logic [11:0] start_address;
   logic [2:0]  start_offset;
   logic        low_words_full;
+  logic        count_update;
+  logic        count_clk;
 
   assign write = word_valid && !stream_flush;
   assign address_next = (address == 12'(RING_WORDS - 1)) ? 12'd0 : address + 12'd1;
@@ -46,8 +49,19 @@ module vpt_ring_writer (
   assign ring_write_row = address[8:0];
   assign ring_write_data = word_data;
 
+  // Address and counts load only with a word or a flush, so one gate serves them. The flush is a
+  // synchronous clear and must open the gate, or a sample reset would not restart the epoch count.
+  assign count_update = write || stream_flush;
+
+  vpt_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_update),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
   // write address, cleared only by the core reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
     end else if (write) begin
@@ -56,7 +70,7 @@ module vpt_ring_writer (
   end
 
   // stream and epoch counts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_base <= '0;
       stream_words <= '0;
@@ -64,7 +78,6 @@ module vpt_ring_writer (
       remaining <= 14'(EPOCH_SAMPLES);
       start_address <= '0;
       start_offset <= '0;
-      epoch_complete <= 1'b0;
       epoch_address <= '0;
       epoch_offset <= '0;
     end else if (stream_flush) begin
@@ -74,26 +87,31 @@ module vpt_ring_writer (
       remaining <= 14'(EPOCH_SAMPLES);
       start_address <= address;
       start_offset <= '0;
+    end else if (write) begin
+      // the word count carries between its halves through a flag, which keeps the adder short
+      stream_words[15:0] <= stream_words[15:0] + 16'd1;
+      low_words_full <= (stream_words[15:0] == 16'hFFFE);
+      if (low_words_full) begin
+        stream_words[31:16] <= stream_words[31:16] + 16'd1;
+      end
+      if (epoch_end) begin
+        remaining <= remaining + 14'(EPOCH_SAMPLES - 8);
+        epoch_address <= start_address;
+        epoch_offset <= start_offset;
+        start_address <= remaining[3] ? address_next : address;
+        start_offset <= remaining[2:0];
+      end else begin
+        remaining <= remaining - 14'd8;
+      end
+    end
+  end
+
+  // One-cycle pulse on the free clock. Under the gate it would hold until the next word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       epoch_complete <= 1'b0;
     end else begin
       epoch_complete <= write && epoch_end;
-      // the word count carries between its halves through a flag, which keeps the adder short
-      if (write) begin
-        stream_words[15:0] <= stream_words[15:0] + 16'd1;
-        low_words_full <= (stream_words[15:0] == 16'hFFFE);
-        if (low_words_full) begin
-          stream_words[31:16] <= stream_words[31:16] + 16'd1;
-        end
-        if (epoch_end) begin
-          remaining <= remaining + 14'(EPOCH_SAMPLES - 8);
-          epoch_address <= start_address;
-          epoch_offset <= start_offset;
-          start_address <= remaining[3] ? address_next : address;
-          start_offset <= remaining[2:0];
-        end else begin
-          remaining <= remaining - 14'd8;
-        end
-      end
     end
   end
 

@@ -2,6 +2,7 @@
 module vpt_sram_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -18,6 +19,8 @@ module vpt_sram_loop (
   logic        read_done;
   logic [63:0] bit_mask;
   logic [63:0] sram_dout;
+  logic        input_clk;
+  logic        output_clk;
 
   // input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -30,7 +33,15 @@ module vpt_sram_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The SRAM reads its other inputs only while MEN is high, so they load only with a request.
+  vpt_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     write_q <= write;
     address_q <= address;
     wdata_q <= wdata;
@@ -63,10 +74,15 @@ module vpt_sram_loop (
   );
 
   // read data capture
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= sram_dout;
-    end
+  vpt_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rdata <= sram_dout;
   end
 
 endmodule

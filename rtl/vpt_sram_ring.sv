@@ -2,6 +2,7 @@
 module vpt_sram_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_row,
   input  logic [31:0] write_data,
@@ -14,7 +15,11 @@ module vpt_sram_ring (
   logic [8:0]  write_row_q;
   logic [31:0] write_data_q;
   logic        read_enable_q;
+  logic        read_done;
   logic [8:0]  read_row_q;
+  logic        input_enable;
+  logic        input_clk;
+  logic        output_clk;
   logic [31:0] dout_a_unused;
   logic [31:0] dout_b;
 
@@ -23,13 +28,26 @@ module vpt_sram_ring (
     if (!rst_n) begin
       write_enable_q <= 1'b0;
       read_enable_q <= 1'b0;
+      read_done <= 1'b0;
     end else begin
       write_enable_q <= write_enable;
       read_enable_q <= read_enable;
+      read_done <= read_enable_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Row and data flops load only for an access. The SRAM ignores a port's row and data while its
+  // MEN is low, so a read may load the write flops and a write the read row.
+  assign input_enable = write_enable || read_enable;
+
+  vpt_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(input_enable),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     write_row_q <= write_row;
     write_data_q <= write_data;
     read_row_q <= read_row;
@@ -72,8 +90,15 @@ module vpt_sram_ring (
     .B_BIST_BM(32'd0)
   );
 
-  // data capture beside the DOUT pins
-  always_ff @(posedge clk) begin
+  // data capture beside the DOUT pins, in the cycle after the read edge
+  vpt_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     read_data <= dout_b;
   end
 

@@ -201,6 +201,7 @@ module vpt_top #(
   vpt_ring_writer u_ring_writer (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .word_valid(stream_valid),
     .word_data(stream_data),
     .stream_flush(stream_flush),
@@ -218,6 +219,7 @@ module vpt_top #(
     vpt_sram_ring u_ring (
       .clk(core_clk),
       .rst_n(core_rst_sync_n),
+      .scan_en(scan_en),
       .write_enable(ring_write_enable[k]),
       .write_row(ring_write_row),
       .write_data(ring_write_data),
@@ -232,6 +234,7 @@ module vpt_top #(
   ) u_ring_reader (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .replay_start(replay_start),
     .replay_address(replay_address),
     .replay_offset(replay_offset),
@@ -283,6 +286,7 @@ module vpt_top #(
   vpt_ahb_slave u_ahb_slave (
     .hclk(hclk),
     .hresetn(hresetn),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),
@@ -305,6 +309,7 @@ module vpt_top #(
   vpt_host_bridge u_host_bridge (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .host_req(host_req),
     .host_addr(host_addr),
     .host_write(host_write),
@@ -340,6 +345,7 @@ module vpt_top #(
   ) u_regs (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .reg_write(reg_write),
     .reg_index(reg_index),
     .reg_wdata(reg_wdata),
@@ -418,6 +424,7 @@ module vpt_top #(
   vpt_sram_loop u_loop_bank0 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .enable(bank_enable[0]),
     .write(bank_write),
     .address(bank_addr),
@@ -429,6 +436,7 @@ module vpt_top #(
   vpt_sram_loop u_loop_bank1 (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .enable(bank_enable[1]),
     .write(bank_write),
     .address(bank_addr),
