@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 load_netlist
 set block [ord::get_db_block]
 
-# Core size from the netlist
+# Planned utilization of the netlist
 # Flops count at the area of their scan twins, which replace them before placement.
 set cell_area 0.0
 set sram_area 0.0
@@ -25,17 +25,18 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set cell_area [expr {$cell_area * $layout_growth}]
-set core_height [expr {sqrt(($cell_area + $sram_area) / $core_utilization * $core_aspect)}]
-set rows [expr {round($core_height / $row_height)}]
-puts [format "Core area %.0f um2 for %.0f um2 of cells after layout and %.0f um2 of SRAM" \
-  [expr {($cell_area + $sram_area) / $core_utilization}] $cell_area $sram_area]
 
-# Die of exactly twice its height
-# Margins are whole rows and sites, so the core needs no snapping; its own aspect misses 2:1 by a few um.
-set die_height [format %.3f [expr {($rows + 2 * $core_margin_rows) * $row_height}]]
+# Die frozen with the RTL, twice as wide as high
+# The outline was sized at RTL freeze for 53% of the finished layout and the top is built on it, so a later
+# netlist keeps it. Margins are whole rows and sites, so the core needs no snapping.
+set die_height $frozen_die_height
 set die_width [format %.3f [expr {$die_height / $core_aspect}]]
+set rows [expr {round($die_height / $row_height) - 2 * $core_margin_rows}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set sites [expr {int(($die_width - 2 * $margin_x) / $site_width)}]
+set core_area [expr {$rows * $row_height * $sites * $site_width}]
+puts [format "Core area %.0f um2 for %.0f um2 of cells after layout and %.0f um2 of SRAM: %.1f%% planned" \
+  $core_area $cell_area $sram_area [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x [expr {$core_margin_rows * $row_height}] \

@@ -9,12 +9,12 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 
 # Floorplan
-# The target is the utilization of the finished layout. The clock tree, timing repair, the scan-enable tree,
-# hold cells and antenna diodes added 6.5% to the synthesized cell area in the first routed partition, so
-# the core is sized for the cells as they stand after layout.
-set core_utilization 0.53
+# The outline was frozen with the RTL for 53% utilization of the finished layout, 1,519.56 x 759.78 um.
+# The clock tree, timing repair, the scan-enable tree, hold cells and antenna diodes added 6.5% to the
+# synthesized cell area in the first routed partition, so the planned figure counts the cells at that growth.
 set layout_growth 1.065
 set core_aspect 0.5
+set frozen_die_height 759.78
 set core_margin_rows 1
 set core_margin_sites 13
 set sram_channel 80.0
