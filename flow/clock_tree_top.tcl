@@ -226,16 +226,20 @@ dict for {partition sinks} $band_flops {
 # Other flops by side of the centre channel and nearest feed
 # Taps of the channel's flops stay in the channel, clear of the SRAMs. The east end's flops form groups of
 # their own, since a tree over flops on both sides of the channel's mouth crowds it with clock nets.
+proc channel_side {y} {
+  global lower_top upper_bottom
+  if {$y < $lower_top} {
+    return south
+  } elseif {$y > $upper_bottom} {
+    return north
+  }
+  return channel
+}
+
 set regions {}
 foreach iterm $other_flops {
   lassign [pin_place $iterm] x y
-  if {$y < $lower_top} {
-    set side south
-  } elseif {$y > $upper_bottom} {
-    set side north
-  } else {
-    set side channel
-  }
+  set side [channel_side $y]
   if {$x > $row_end} {
     set side east_$side
   }
@@ -261,14 +265,7 @@ foreach key [lsort [dict keys $regions]] {
 set gate_regions {}
 foreach iterm $gate_pins {
   lassign [pin_place $iterm] x y
-  if {$y < $lower_top} {
-    set side south
-  } elseif {$y > $upper_bottom} {
-    set side north
-  } else {
-    set side channel
-  }
-  dict lappend gate_regions "$side [[nearest_feed $x] getName]" $iterm
+  dict lappend gate_regions "[channel_side $y] [[nearest_feed $x] getName]" $iterm
 }
 set gated_nets {}
 set gate_taps 0
