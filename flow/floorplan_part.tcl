@@ -79,6 +79,93 @@ create_blockage -region [list $end_east $mouth_bottom [expr {$end_east + $mouth_
 create_blockage -region [list [expr {$end_west - $mouth_depth}] $mouth_bottom $end_west $mouth_top] \
   -max_density $mouth_density
 
+# Lane fences
+# Lane 0 keeps to the west of the middle and lane 1 to the east. Left free, the placer sometimes split the
+# lanes north and south, and global route then overflowed at the SRAM pair's ends. Each fence runs up the
+# side of the SRAM pair and along the south below it, stopping short of the middle. The channel between
+# the SRAMs and the strip at the middle stay outside both fences for the wrappers' flops, the port
+# registers and the context unit. The fences steer the first global placement only, since the placer
+# keeps all other cells out of them and the later stages' buffers would need to join them.
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_middle [expr {($core_left + $core_right) / 2}]
+set fence_top [expr {$lower_y - $macro_halo}]
+set lane_boxes [dict create \
+  0 [list [list $core_left $fence_top $sram_x $core_top] \
+    [list $core_left $core_bottom [expr {$core_middle - $lane_fence_gap / 2}] $fence_top]] \
+  1 [list [list [expr {$sram_x + $sram_width}] $fence_top $core_right $core_top] \
+    [list [expr {$core_middle + $lane_fence_gap / 2}] $core_bottom $core_right $fence_top]]]
+
+# A lane's registers are found by name. Synthesis flattens its logic, so a gate joins the lane whose
+# registers it reaches in fewest gates, and a gate that is as near to another lane or to a register
+# outside the lanes joins neither. Nets of more than a bus's fanout (reset, enables) are not followed.
+set lane_of {}
+set frontier {}
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  set label other
+  foreach lane {0 1} {
+    foreach prefix $lane_fence_prefixes {
+      if {[string first [format $prefix $lane] $name] == 0} {
+        set label $lane
+      }
+    }
+  }
+  set inst [$block findInst $name]
+  dict set lane_of $inst $label
+  lappend frontier $inst
+}
+while {[llength $frontier]} {
+  set reached {}
+  foreach inst $frontier {
+    set label [dict get $lane_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net getITermCount] > $lane_fence_fanout} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $lane_of $neighbour]} {
+          continue
+        }
+        if {[dict exists $reached $neighbour] && [dict get $reached $neighbour] ne $label} {
+          dict set reached $neighbour other
+        } else {
+          dict set reached $neighbour $label
+        }
+      }
+    }
+  }
+  set lane_of [dict merge $lane_of $reached]
+  set frontier [dict keys $reached]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+dict for {lane boxes} $lane_boxes {
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType $lane_fence_type
+  set fence_area 0.0
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    lassign $box x1 y1 x2 y2
+    set fence_area [expr {$fence_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set group [odb::dbGroup_create $region lane_$lane]
+  set members 0
+  set area 0.0
+  dict for {inst label} $lane_of {
+    if {$label eq $lane} {
+      $group addInst $inst
+      incr members
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  puts [format "Fence lane_%d: %d cells, %.0f um2 in %.0f um2" $lane $members $area $fence_area]
+}
+
 # The kit's cells tie their own wells, so the rows take no tap or end cap cells.
 cut_rows -halo_width_x $sram_end_halo -halo_width_y $macro_halo
 

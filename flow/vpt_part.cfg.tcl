@@ -25,9 +25,19 @@ set macro_halo 10.0
 set sram_end_halo 20.0
 # About 300 wires leave the channel by its two ends. At about 2.5 free tracks a micron after the route
 # adjustments, each end needs some 60 um of thinly placed rows beside the pair and below its corners.
-set mouth_depth 60.0
+# With the lanes held west and east, each lane's wires turn out of its own end, and the rows just beyond
+# 60 um were still crowded, so the ends beside the pair are 80 um deep.
+set mouth_depth 80.0
 set mouth_below 60.0
 set mouth_density 45
+
+# Lane fences
+# Each lane's registers by name, its clock gate among them. The gap at the middle holds the port registers
+# and the context unit. The placer keeps every other cell out of a fence of either type.
+set lane_fence_prefixes {g_lane[%d].u_lane. g_lane[%d].u_clock_gate}
+set lane_fence_type INCLUSIVE
+set lane_fence_gap 240.0
+set lane_fence_fanout 64
 
 # Pins, west to east along the south edge, with the clock at the middle
 set pin_layer Metal4
@@ -66,6 +76,8 @@ set synchronizer_first_stage {*.meta*}
 set port_buffer_cell sg13g2_buf_2
 
 # Placement
+# The lane fences steer the first global placement alone.
+set placement_fences {lane_0 lane_1}
 set place_density 0.62
 set place_seed 1
 
