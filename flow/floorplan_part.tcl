@@ -167,6 +167,27 @@ dict for {lane boxes} $lane_boxes {
   puts [format "Fence lane_%d: %d cells, %.0f um2 in %.0f um2" $lane $members $area $fence_area]
 }
 
+# Wrapper fence
+# The SRAM wrappers' flops belong in the channel beside the SRAM pins. Left to the lanes' pull, some
+# went below the lower SRAM, and their nets then turned round its corner out of the channel's mouth,
+# where global route ended a track over. Their fence also steers the first placement only.
+set region [odb::dbRegion_create $block channel]
+$region setRegionType $lane_fence_type
+odb::dbBox_create $region [expr {round($sram_x * $dbu)}] [expr {round(($lower_y + $sram_height + $macro_halo) * $dbu)}] \
+  [expr {round(($sram_x + $sram_width) * $dbu)}] [expr {round(($upper_y - $macro_halo) * $dbu)}]
+set group [odb::dbGroup_create $region channel]
+set members 0
+foreach register [all_registers -cells] {
+  set name [get_full_name $register]
+  foreach prefix $channel_fence_prefixes {
+    if {[string first $prefix $name] == 0} {
+      $group addInst [$block findInst $name]
+      incr members
+    }
+  }
+}
+puts "Fence channel: $members wrapper flops"
+
 # The kit's cells tie their own wells, so the rows take no tap or end cap cells.
 cut_rows -halo_width_x $sram_end_halo -halo_width_y $macro_halo
 

@@ -38,6 +38,7 @@ set lane_fence_prefixes {g_lane[%d].u_lane. g_lane[%d].u_clock_gate}
 set lane_fence_type INCLUSIVE
 set lane_fence_gap 240.0
 set lane_fence_fanout 64
+set channel_fence_prefixes {g_lane[0].u_sram. g_lane[1].u_sram.}
 
 # Pins, west to east along the south edge, with the clock at the middle
 set pin_layer Metal4
@@ -77,7 +78,7 @@ set port_buffer_cell sg13g2_buf_2
 
 # Placement
 # The lane fences steer the first global placement alone.
-set placement_fences {lane_0 lane_1}
+set placement_fences {lane_0 lane_1 channel}
 set place_density 0.62
 set place_seed 1
 
