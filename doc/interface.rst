@@ -35,6 +35,14 @@ Clock           Period    Shift mode Logic
 
 The three clocks are asynchronous to each other. Every reset is active low.
 
+Release 1.2 gates the clocks of register groups that hold their values in most
+cycles, in the top, the partitions and the AHB slave (Valerian-VPT specification,
+section Clock gating). Nothing in this document changes with it: every port, register,
+memory window and response keeps the cycle behaviour of release 1.1, which the same
+testbench checks. A register behind a gate keeps its value until its next load, so the
+SRAM wrappers now hold address and data while their SRAM is idle. Every gate is held
+open while ``scan_en`` is 1.
+
 ================= ================================================================================
 Reset             Effect when asserted alone
 ================= ================================================================================

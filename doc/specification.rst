@@ -320,8 +320,9 @@ stays in one clock domain, so no lock-up latches are needed. Every partition has
 four chains, which the top wires straight to its own ports, and the top adds four of
 its own (two on ``core_clk``, one on ``sample_clk`` and one on ``hclk``). Clock gates
 are ``sg13g2_slgcp_1`` behind a wrapper, held open by ``scan_en`` on their test pin. They stop each
-lane's datapath clock between passes and for disabled slots, and the loop engine's
-clock while it is idle. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach
+lane's datapath clock between passes and for disabled slots, the loop engine's
+clock while it is idle, and the clock of every register group that holds its value
+(Clock gating, below). ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach
 their loads in a partition through buffers only, because a scan flop on any of them
 would be shifted along with the chains.
 
@@ -452,6 +453,21 @@ middle. At S = 2 the partition has 149 pins (Valerian-VPT interface specificatio
 section Partition ports), fewer than one for every 10 um of the 1,489 um edge.
 Signals route on Metal1 to Metal5.
 
+The outline is frozen. Release 1.2's gated netlist is about 1% smaller and would have
+shrunk a die sized from the netlist to 1,512 x 756 um, which moves the whole top, so
+the floorplan keeps 1,519.56 x 759.78 um and reports the utilization that the netlist
+plans (52.2%, within a point of the target). About 300 wires leave the SRAM channel by
+its two ends and turn round the lower SRAM's corners, where every lower metal is
+blocked over the SRAMs. The rows therefore stop 20 um short of the pair's ends, which
+keeps a TopMetal1 strap's via stacks out of the turn, and the rows beside each end
+and 60 um below the corners take cells at 45% density over 80 um. Left free, the
+first placement sometimes split the lanes north and south of the SRAMs, and global
+route then overflowed by 40 to 300 tracks at the pair's ends. Each lane's registers,
+and the logic nearer to them than to anything else, are therefore fenced west and
+east of the SRAMs for the first placement, and the wrappers' flops are fenced into the
+channel. The fences come down before the timing-driven placement, which keeps the
+split, so no later buffer has to join one.
+
 Top
 ~~~
 
@@ -545,6 +561,27 @@ hold at the slow corner and 0.4 ns at the fast one. The early tap also gives tim
 the SRAM read paths. An SRAM input that still lacks hold gets a delay cell. Hold on a
 link into a partition is fixed inside the partition, so that one model holds in all
 four placements.
+
+Clock gates sit at the level of the tree that brings their flops to the others'
+latency. In the partition the tree builder hangs each gate on a leaf like a flop and
+balances the tree below it on placement estimates, but the wrappers' gated flops sit in
+the SRAM channel, whose clock wires run round the SRAMs, and came out up to 0.3 ns
+late. After the tree is built, each gate whose flops are late on the global routes
+moves two repeaters up the tree, as long as the net there stays within the fanout
+limit of 8, and a gate left early takes delay cells ahead of its clock pin. The aim is
+the median over the gated groups and the free flops, since the lanes' two gates hold
+two thirds of the flops and would pull a plain mean towards them. At the top every
+gate of ``core_clk`` hangs on a gate tap of its own side of the channel and feed, at
+most eight to a tap, and is balanced like a tap group. The gated nets of ``hclk`` and
+``sample_clk`` get trees of their own.
+
+The synchronized resets are distributed by trees of their own, built after the first
+placement. The loads of each reset net are grouped by place into eights, a buffer
+sized for its load goes to each group's centre, and so on level by level to the
+root, with repeaters on any branch longer than 500 um. The trees are kept out of every
+later repair. Left to electrical repair, the top's core reset grew into chains of up
+to 47 buffers, and a full build of release 1.1's function missed recovery by 1.41 ns
+(run r20).
 
 The targets are an insertion delay of 4.2 ns at most at the slow corner, against the
 limit of 5.1 ns, and a skew of 0.4 ns at most over all flops of both levels, against
