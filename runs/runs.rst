@@ -32,4 +32,7 @@ r17 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    
 r17 vpt_top  GDS, sign-off +0.123 / 0                 +0.116                    n/a      0                3,589 x 2,393 um      SIGNOFF PASS; 1,296-cell ECO patch; every project check passes
 r18 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   partition mutants 29 of 30; two survivors proved equal
 r19 both     GDS, sign-off +0.123 / 0                 +0.116                    0        0                3,589 x 2,393 um      clean rebuild of 1.0 and 1.1: SIGNOFF PASS at all four, figures as r14/r17
+r20 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    3        0                53.05%                1.1 from RTL: SIGNOFF PASS, figures as r14
+r20 vpt_top  GDS, sign-off -1.413 / -10.97            +0.126                    0        0                3,589 x 2,393 um      1.1 from RTL: FAIL on reset recovery (repair chains); 73.99 mW
+r21 both     power         n/a                        n/a                       n/a      n/a              n/a                   breakdown of 74.31 mW: flops 61% of a partition, 2,254 top flops idle
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
