@@ -1,6 +1,5 @@
 // The lane with its inputs held to the interface rules, and a reset in the first cycle
 module lane_env (
-  input  logic        clk,
   input  logic        reset_request_n,
   input  logic        start,
   input  logic [6:0]  slot,
@@ -21,7 +20,14 @@ module lane_env (
   logic       rst_n;
   logic [1:0] beat_valid;
 
-  // Every flop starts at any value, so rst_n is low in the first cycle and free after it
+  // Core clock, low in the first step and one rising edge every second step
+  logic clk = 1'b0;
+
+  always @($global_clock) begin
+    clk <= !clk;
+  end
+
+  // Every flop starts at any value, so rst_n is low in the first step and free after it
   assign rst_n = reset_request_n && !$initstate;
 
   // The valid mask of a beat is a thermometer code (00, 01 or 11). The control run
@@ -34,6 +40,9 @@ module lane_env (
 
   vpt_lane u_lane (
     .clk               (clk),
+    .free_clk          (clk),
+    .clock_on          (1'b1),
+    .scan_en           (1'b0),
     .rst_n             (rst_n),
     .start             (start),
     .slot              (slot),

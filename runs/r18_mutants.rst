@@ -83,11 +83,25 @@ on, so the two are equal for any length. The controls take beats with the mask 1
 bounded one fails in cycle 18, where a run that ends on such a beat leaves late Q sums
 of 177 and 360, and the induction leaves 90 comparisons unproven.
 
+Release 1.2 puts the lane's slot, rate and offset registers behind latch-based clock
+gates, so the lane proof now models its clocks as logic, as the partition proof does. A
+core cycle takes two steps, with the clock low in the first. Task ``bounded`` runs 80
+steps and ``induction`` uses ``equiv_induct -seq 16``, which are the same 40 and 8 core
+cycles as before. The miter that the proof builds keeps no initial values, so the
+script sets the clock and the flops that sample the clocks to 0, as it does the sums.
+A clock left free can rise in the first step, where each copy loads its own free
+sample of the next state, and the comparison then failed in step 0. On
+the release 1.2 RTL (1aae4ef) both tasks pass, the bounded control fails in step 35
+(cycle 18) with late Q sums of -32 and 155, and the induction control again leaves 90
+comparisons unproven.
+
 Results
 -------
 
 ``make proofs`` and ``make test-proofs`` run the three tasks and the three controls in
-about 8 minutes, and join the checks of ``make signoff``.
+about 8 minutes, and join the checks of ``make signoff``. With the gated lane of release
+1.2 they take 16 minutes one after another (7 minutes with ``make -j3``), 7 of them in
+the induction control.
 
 =============================== ======================== ========================
 Sign-off mutants check          release 1.0 (r14)        this run (022a7c3)
