@@ -336,6 +336,73 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_siz
 join_fences
 set_propagated_clock [all_clocks]
 
+# Gates of the other two clocks
+# The tree builder puts their gates on the leaves among the free flops, so the gated flops came a gate and a
+# subtree later than the free ones (0.49 ns on hclk, against the port skew limit of 0.5 ns). Each gate moves
+# to the clock's port net, and the free flops' root then takes delay cells while they stay earlier than the
+# gated flops by more than half the smallest cell's delay.
+proc port_tree {net} {
+  set flops {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      lappend gates $inst
+    } elseif {[regexp {_(buf|inv|dlygate)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [port_tree [$output getNet]] more_flops more_gates
+          lappend flops {*}$more_flops
+          lappend gates {*}$more_gates
+        }
+      }
+    } else {
+      lappend flops [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [list $flops $gates]
+}
+
+set trim_delay [lindex $pad_cells end]
+foreach port {sample_clk hclk} {
+  set port_net [[$block findBTerm $port] getNet]
+  lassign [port_tree $port_net] free_pins gates
+  if {![llength $gates]} {
+    continue
+  }
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $port_net
+  }
+  estimate_parasitics -placement
+  set gated_pins {}
+  foreach gate $gates {
+    lappend gated_pins {*}[lindex [port_tree [[$gate findITerm GCLK] getNet]] 0]
+  }
+  set root_loads [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} continue
+    sta_pin $iterm
+  }]
+  set pads 0
+  foreach {cell delay} $pad_cells {
+    while {[lindex [arrival_spread $gated_pins $slow] 1] - [lindex [arrival_spread $free_pins $slow] 1] \
+        > $delay + $trim_delay / 2 && $pads < 12} {
+      set pad [insert_buffer -buffer_cell $cell -load_pins $root_loads -buffer_name pad_$port -net_name pad_${port}_out]
+      set root_loads [get_pins -of_objects $pad -filter "direction == input"]
+      lappend clock_cells [get_full_name $pad]
+      estimate_parasitics -placement
+      incr pads
+    }
+  }
+  puts [format "Gates of %s: %d on its port net, %d delay cells ahead of its free flops, gated mean %.3f ns, free %.3f ns" \
+    $port [llength $gates] $pads [lindex [arrival_spread $gated_pins $slow] 1] [lindex [arrival_spread $free_pins $slow] 1]]
+}
+
 # Mean arrival at the partitions' flops in one scene
 proc partition_flop_arrival {scene} {
   set sum 0.0
