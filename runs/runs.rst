@@ -36,4 +36,6 @@ r20 vpt_part GDS, sign-off +1.261 / 0                 +0.090                    
 r20 vpt_top  GDS, sign-off -1.413 / -10.97            +0.126                    0        0                3,589 x 2,393 um      1.1 from RTL: FAIL on reset recovery (repair chains); 73.99 mW
 r21 both     power         n/a                        n/a                       n/a      n/a              n/a                   breakdown of 74.31 mW: flops 61% of a partition, 2,254 top flops idle
 r22 RTL      bench         n/a                        n/a                       n/a      n/a              n/a                   1.2's RTL: 1,200 clean epochs, 0 flags; spoofers in 5-15; as r16
+r23 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    0        0                52.59%                1.2 candidate: SIGNOFF PASS; 10.82 mW (14.07)
+r23 vpt_top  GDS, sign-off +0.214 / 0                 +0.108                    0        0                3,589 x 2,393 um      1.2 candidate: SIGNOFF PASS; block 51.60 mW (74.31); proofs stale
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
