@@ -1,4 +1,4 @@
-# Clock insertion at every partition clock pin and SRAM clock pin, and register latency and skew over both levels
+# Clock insertion at every partition clock pin, SRAM clock pin and clock gate, and register latency and skew over both levels
 
 source [file join [file dirname [info script]] flat_design.tcl]
 set skew_limit $::env(SKEW_LIMIT)
@@ -41,6 +41,17 @@ set sram_pins [lsort -command compare_full_names $sram_pins]
 foreach pin $sram_pins {
   set name [get_full_name $pin]
   lappend pin_rows [list $name [get_property [get_cells -of_objects $pin] ref_name] $name {*}[ns [arrivals $pin]]]
+}
+
+# Clock gates of both levels, at their clock pins
+set gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_cell" *] {
+  lappend gate_pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+}
+set gate_pins [lsort -command compare_full_names $gate_pins]
+foreach pin $gate_pins {
+  set name [get_full_name $pin]
+  lappend pin_rows [list $name $clock_gate_cell $name {*}[ns [arrivals $pin]]]
 }
 
 # Register arrivals by clock and level
