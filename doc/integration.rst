@@ -10,14 +10,17 @@ and 16 SRAMs. The outlines were frozen with the RTL (Valerian-VPT specification,
 section RTL freeze): the top is 3,589.11 x 2,392.74 um and the partition 1,519.56 x
 759.78 um.
 
-This is release 1.1, a functional ECO of the top that changes only the loop engine.
-The partition, the outline and the pins are those of release 1.0, so their figures
-come from the release build of 1.0. That is run r14, a clean ``make signoff`` of commit
-831b39e that gave SIGNOFF PASS at both levels, followed by ``make handoff`` on the same
-build. The top's clock figures and the flat timing and clock tree of both levels
-together come from the ECO build of 1.1, run r17 (commit db4b55b), whose routed top is
-in build/eco/src/build/vpt_top. The top's power and static drop are still those of r14
-(see Power). Each section names the run that its figures come from.
+This is release 1.2. It keeps the function of release 1.1 and adds clock gating of the
+register groups that hold their values, reset trees that the layout flow builds in a
+stage of their own, and placement fences that relieve the partition's floorplan. It is
+a full build of both levels from their RTL, not an ECO. Every figure in these notes
+comes from run r23, a clean ``make signoff`` of commit 72a746e, followed by ``make
+handoff`` and ``make pin-tables`` on the same build. Run r23 gave SIGNOFF PASS for
+``vpt_part`` (29 checks) and for ``vpt_top`` (30 checks), and the project's own checks
+passed on the same build but for one formal proof (the lane's late Q sum), whose
+design failed to elaborate at this commit because the proof's file list lacks the
+clock gate's wrapper. That proof bears on no figure here. Figures of release 1.1 are
+those of its sign-off build, run r17 (commit db4b55b).
 
 Outline and keep-out
 --------------------
@@ -58,11 +61,12 @@ interrupts         ``irq_epoch``, ``irq_spoof``                                 
 
 Every signal pin is a Metal5 shape of 0.72 x 0.20 um on the die edge, and the pins of
 a group stand 2.52 um apart. The table below gives each port's place. It is written
-by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here from the
-release build of 1.0, run r14), together with the keep-out, the macro and partition
-placements and the supply straps. The ECO of 1.1 keeps all of these where they are.
-Positions run along the edge from the south-west corner, so they are y on the west and
-east edges.
+by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here on the build of
+run r23), together with the keep-out, the placement blockages of the channels between
+the partitions, and the macro and partition placements. The outline and the pins are
+frozen, and the table of r23 is identical to that of release 1.0 (run r14). Positions
+run along the edge from the south-west corner, so they are y on the west and east
+edges.
 
 .. include:: vpt_top_pins.rst
 
@@ -71,10 +75,36 @@ inputs and outputs have 8.0 ns on ``hclk``, and the interrupts, which come strai
 from flops, have an output delay of 4.3 ns on ``core_clk``. Each of these counts from
 the mean clock arrival at the block's registers, not from the clock port (see
 Clocks). The driver and load that the block is timed with on every port are those of
-its sign-off limits.
+its sign-off limits. The constraints and sign-off configurations of commit 72a746e
+set the same port delays, drivers and loads as those of releases 1.0 and 1.1.
 
 Power
 -----
+
+Sign-off computes each level's power on the testbench's workload (3.386 ms, which
+uploads all 160 slots, processes two epochs and reads every word back), from the
+activity of a simulation without cell delays, so glitch power is left out. The top's
+run counts each partition at the partition run's power. In run r23 the block draws
+51.60 mW with its four partitions, against 74.31 mW for release 1.1 in run r17, which
+is 30.6% less. A partition draws 10.82 mW against 14.07 mW (23.1% less), and the top's
+own cells and SRAMs 8.31 mW against 18.02 mW (53.9% less). The split by kind is
+sign-off's own:
+
+======================== ================= ====================== ==========
+Kind                     ``vpt_part`` (mW) ``vpt_top``, own (mW)  Block (mW)
+======================== ================= ====================== ==========
+clock network            2.425             3.660                  13.359
+flops                    6.141             3.891                  28.453
+combinational logic      2.253             0.435                  9.449
+SRAMs                    0.004             0.320                  0.336
+total, release 1.2 (r23) 10.823            8.306                  51.598
+total, release 1.1 (r17) 14.072            18.018                 74.306
+======================== ================= ====================== ==========
+
+The block's column adds four partitions to the top's own figures, and the top's own
+SRAM figure is its macro power less the four partitions. By kind of power, a partition
+draws 7.720 mW internal, 3.097 mW switching and 0.006 mW leakage, and the top's own
+cells 6.150, 2.148 and 0.008 mW.
 
 The block's supply pins are its TopMetal2 straps. They run east to west across the
 whole outline, the keep-out included, and reach both the west and the east edge, where
@@ -96,21 +126,19 @@ The static drop inside the block is limited to 3% per rail, and is shared out as
 for the top and 1.5% for the partitions, because the drops of the two levels add.
 Sign-off reads each level's drop with every one of its top straps as an ideal supply
 along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
-24 TopMetal2 straps of each net. On those terms, in run r14, the partition drops
-0.03% on VDD (0.39 mV) and 0.03% on VSS (0.32 mV), and the top 0.13% on VDD (1.55 mV)
-and 0.10% on VSS (1.20 mV). The top's drop and the block's power in this section are
-still those of release 1.0, because the sign-off run of 1.1's top had not finished
-when these notes were brought to 1.1.
+24 TopMetal2 straps of each net. On those terms, in run r23, the partition drops
+0.021% on VDD (0.253 mV) and 0.022% on VSS (0.259 mV), and the top 0.077% on VDD
+(0.923 mV) and 0.071% on VSS (0.852 mV).
 
 A chip that joins the straps only at the block's east and west edges adds the drop
 along each TopMetal2 strap, which sign-off does not see. It is estimated here from the
-block's power in run r14, 75.0 mW with its four partitions, or
-63 mA over 8.59 mm\ :sup:`2` (7.3 nA/um\ :sup:`2`). A strap of
-width w = 10 um and 0.0145 ohm a square that serves a band p = 100 um wide and is fed
-at both ends of its length W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.7 mV
-(0.14%) at the middle, so the top would read about 0.27% on its worse rail, still
-within its 1.5% share. This is an estimate and was not measured. The chip's own drop up to the
-block's edge comes on top.
+block's power in run r23, 51.60 mW with its four partitions, or 43.0 mA over
+8.59 mm\ :sup:`2` (5.0 nA/um\ :sup:`2`). A strap of width w = 10 um and 0.0145 ohm a
+square that serves a band p = 100 um wide and is fed at both ends of its length
+W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.17 mV (0.10%) at the middle, so
+the top would read about 0.17% on its worse rail, well within its 1.5% share. This is
+an estimate and was not measured. The chip's own drop up to the block's edge comes on
+top.
 
 Clocks
 ------
@@ -124,76 +152,122 @@ registers. The chip must therefore balance its own flops that face the block to 
 block's mean latency of that clock: for ``core_clk`` the flops that capture
 ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch flops, and
 for ``hclk`` the AHB-Lite master's. The partition's budgets count from the mean over
-its own registers, from its ``clk`` pin. The top's means below come from the flat clock
-table of run r17 on sign-off's extraction, and the layout flow's own arrival report on
-the ECO's final layout gives the same figures within 0.001 ns. The partition's mean is
-unchanged from run r14, where it is also the figure that the headers of the hand-off
-constraints give.
+its own registers, from its ``clk`` pin. The top's means below come from the flat
+clock table of run r23 on sign-off's extraction, and sign-off's own figures for the
+top and the layout flow's arrival report on the final layout give the same within
+0.001 ns. The partition's mean is sign-off's figure for the partition alone, which is
+also the figure that the headers of the hand-off constraints give.
 
 ================================ ============== ======================= ======================== =====
 Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)  Run
 ================================ ============== ======================= ======================== =====
-``vpt_top``, 2,930 own flops     ``core_clk``   3.068                   1.334                    r17
-``vpt_top``, 179 flops           ``sample_clk`` 0.869                   0.359                    r17
-``vpt_top``, 106 flops           ``hclk``       0.370                   0.156                    r17
-``vpt_part``, 2,595 flops        ``clk``        1.378                   0.579                    r14
+``vpt_top``, 2,936 own flops     ``core_clk``   3.110                   1.342                    r23
+``vpt_top``, 179 flops           ``sample_clk`` 0.801                   0.346                    r23
+``vpt_top``, 106 flops           ``hclk``       0.791                   0.334                    r23
+``vpt_part``, 2,597 flops        ``clk``        1.431                   0.588                    r23
 ================================ ============== ======================= ======================== =====
 
 Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.234 ns
-earlier than the top's own at slow (mean 2.834 against 3.068 ns) and 0.095 ns earlier
-at fast (1.239 against 1.334 ns), although the top's tree was built to the latency that
-the partition's timing view gives. The core skew over the flops of both levels is 0.495
-ns at slow and 0.191 ns at fast. That is within the 0.6 ns limit but above the plan's
-0.4 ns. It was 0.391 ns in r14, and it grew because the latest clock now arrives at
-3.261 ns at slow against 3.158 ns in r14. That register is the pass sequencer's
-``u_pass_seq.pending_offset[1]``, which the ECO does not change. The top's port budgets
-count from the top's own mean, so that is the figure the chip balances to.
+earlier than the top's own at slow (mean 2.876 against 3.110 ns) and 0.092 ns earlier
+at fast (1.250 against 1.342 ns). The core skew over the flops of both levels is 0.423
+ns at slow and 0.164 ns at fast, within the 0.6 ns limit and 0.023 ns above the
+specification's target of 0.4 ns at slow. The latest clock arrives at 3.240 ns at
+slow, at the ring reader's ``u_ring_reader.window_data[10]``, which sits behind that
+unit's window gate. The top's port budgets count from the top's own mean, so that is
+the figure the chip balances to.
+
+The mean latency of ``hclk`` is more than twice that of release 1.1 (0.370 ns at slow
+in run r17), because 94 of its 106 registers now sit behind the AHB-Lite slave's three
+gates, whose trees are built apart from the free clock. Its registers spread from
+0.300 to 0.896 ns at slow in the layout flow's report. Sign-off's port skew on
+``hclk``, the distance of a port register from that mean, is 0.486 ns at slow against
+its limit of 0.5 ns, at ``u_ahb_slave.data_ack`` (0.304 ns). The chip's AHB-Lite
+master should therefore be balanced to the mean of 0.791 ns, not to the earliest
+register.
 
 The table below gives the flat-extracted insertion delay at every partition clock port
 and every SRAM clock pin, at both corners, with the mean latency of each clock's
 registers at each level and the core skew over both levels. It is written by
-``checks/clock_table.tcl`` (``make clock-table``, which ``make eco-checks`` runs in
-the ECO's patched copy) from sign-off's extraction of both levels of run r17, the ECO's
-top with release 1.0's partition, timed as one design. Each ring SRAM has two clock
-pins, so the 16 SRAMs have 22. A partition's clock pin is a hierarchical pin, so it is
-read at the first cell input behind it.
+``checks/clock_table.tcl`` (``make clock-table``, which ``make signoff`` runs among
+the project's own checks) from sign-off's extraction of both levels of run r23, timed
+as one design. Each ring SRAM has two clock pins, so the 16 SRAMs have 22. A
+partition's clock pin is a hierarchical pin, so it is read at the first cell input
+behind it. The table does not list the clock gates, which the
+next section gives.
 
 .. include:: clock_table.rst
+
+Clock gates
+-----------
+
+Release 1.2 gates the clock of every register group that holds its value in most
+cycles (Valerian-VPT specification, section Clock gating). Each gate is a latch-based
+``sg13g2_slgcp_1`` behind the ``vpt_clock_gate`` wrapper. A partition has 26 of them,
+and the top 41: 38 on ``core_clk`` and 3 on ``hclk`` in the AHB-Lite slave. No gate is
+on ``sample_clk``. A gate leads the flops below it, so it sits higher in the tree than
+they do. On the same flat design of run r23 as the clock table, the gates' clock pins
+arrive at:
+
+============================ ============== ===== ====================== ======================
+Gates                        Clock          Gates Insertion, slow (ns)   Insertion, fast (ns)
+============================ ============== ===== ====================== ======================
+``vpt_top``, own             ``core_clk``   38    1.997 to 2.687         0.885 to 1.160
+``vpt_top``, AHB-Lite slave  ``hclk``       3     0.301 to 0.306         0.128 to 0.132
+``vpt_part``, all four       ``core_clk``   104   1.972 to 2.573         0.867 to 1.126
+============================ ============== ===== ====================== ======================
+
+The earliest core gate is the loop engine's and the latest the register file's cycle
+counter gate (``u_regs.u_cycle_gate``). Each partition copy spans the same range within
+5 ps, from its lane gates to its context SRAM wrappers' access gates.
+
+Integration sees nothing of them at the ports. The ports, the pins, the port budgets
+and the partition's pins are those of release 1.1, and every port and register keeps
+the cycle behaviour of 1.1 (Valerian-VPT interface specification, section Clocks and
+resets). The gates' enables are timed inside each level by the library's
+clock-gating check, which sign-off runs in both modes at both corners.
+
+Every gate's test pin is ``scan_en``, reached from the port through buffers only, so
+every gate is open while ``scan_en`` is 1 and each chain shifts through gated flops as
+through free ones. The project's scan check holds every gate's test pin to this. In run
+r23 it found none of the partition's 5,220 or the top's 6,495 scan enable, reset and
+gate control pins reached from a scan flop or left unheld in shift, and all 20 chains
+shifted their patterns with no mismatch. In functional operation
+``scan_en`` must be held at 0, as before, or no gate will stop its clock.
 
 Flat timing
 -----------
 
 ``make flat-timing`` times both levels as one design on sign-off's extraction, with
 the partitions' own netlists and parasitics, at the slow and fast corners, with 260 ps
-of setup and 50 ps of hold uncertainty and 5% derating. In run r17, on the ECO's top
-with release 1.0's partition, it gives:
+of setup and 50 ps of hold uncertainty and 5% derating. In run r23 it gives:
 
 ====== ====== ================= ================ ========
 Mode   Corner Worst setup (ns)  Worst hold (ns)  Verdict
 ====== ====== ================= ================ ========
-func   slow   +0.122            +0.305           pass
-func   fast   +2.779            +0.097           pass
-shift  slow   +0.806            +0.305           pass
-shift  fast   +5.309            +0.097           pass
+func   slow   +0.402            +0.319           pass
+func   fast   +2.700            +0.092           pass
+shift  slow   +3.760            +0.319           pass
+shift  fast   +5.386            +0.092           pass
 ====== ====== ================= ================ ========
 
-In functional mode the worst setup path runs from the loop engine's state register to
-the context write data of the link beside ``u_part0`` (+0.122 ns), and the path from
-that link's result data into the write data of loop bank 0 follows (+0.145 ns). The
-worst hold paths end at SRAM data pins, in the ring buffers at slow (+0.305 ns) and in
-the partitions at fast (+0.097 ns). In scan shift ``test_mode`` bypasses the
-synchronizers, so ``core_rst_n`` runs straight through the top's reset buffers and each
-partition's reset tree. The shift constraints bound the resets like asynchronous inputs
-at 8.70 ns, because the tester holds them still while it shifts, and they meet it with
-+0.806 ns at the sample front end and +1.504 ns or more into every partition. The top's
-sign-off times the partitions by their Liberty views and so leaves out the paths inside
-them, which only this flat check sees.
+In functional mode the worst setup path runs from ``scan_in[14]`` into the scan data
+input of ``u_part3/corr_data[19]`` (+0.402 ns), a path that the functional constraints
+also time. The worst path inside the design runs from the loop engine's state register
+to the context write data of the link beside ``u_part0`` (+0.483 ns). The worst hold
+paths end at SRAM data pins, in the ring buffers at slow (+0.319 ns) and in the
+partitions' context SRAMs at fast (+0.092 ns). In scan shift ``test_mode`` bypasses
+the synchronizers, so ``core_rst_n`` and ``sample_rst_n`` run straight through the
+reset trees of both levels. The shift constraints bound the resets like asynchronous
+inputs at 8.70 ns, because the tester holds them still while it shifts, and they meet
+it with +3.760 ns at the sample FIFO's ready synchronizer and +3.912 ns or more into
+every partition. That is far more margin than release 1.1 had (+0.806 ns in run r17),
+whose resets reached their loads through chains of repair buffers. The top's sign-off
+times the partitions by their Liberty views and so leaves out the paths inside them,
+which only this flat check sees.
 
-The five worst paths of each mode, check and corner are quoted in the run record Flat
-timing of release 1.1, run r17, in both modes, beside release 1.0's figures of r14.
-``make eco-checks`` runs ``make flat-timing`` in the ECO's patched copy, which writes
-the whole reports to build/eco/src/build/checks/flat_timing_func.rpt and
-flat_timing_shift.rpt.
+``make flat-timing`` writes the whole reports to build/checks/flat_timing_func.rpt and
+flat_timing_shift.rpt, and its logs list the five worst paths of each check and corner
+and the worst path across each partition's boundary.
 
 What the chip must do
 ---------------------
@@ -207,11 +281,11 @@ What the chip must do
   alone or together with the others, and each must be held low for at least 400 ns
   with all three clocks running. ``core_rst_n`` and ``sample_rst_n`` may assert and
   release at any time, because the block synchronizes their release. ``hresetn`` must
-  be released synchronously to ``hclk``, as AHB requires. After ``core_rst_n`` rises, AHB-Lite transfers end with ERROR until the
-  core-ready flag has reached ``hclk``, at most two ``core_clk`` and three ``hclk``
-  cycles later, so software waits for that before programming the block. A core reset
-  clears every core register, so software programs the slot enables, gains and
-  thresholds again. SRAM contents are kept.
+  be released synchronously to ``hclk``, as AHB requires. After ``core_rst_n`` rises,
+  AHB-Lite transfers end with ERROR until the core-ready flag has reached ``hclk``, at
+  most two ``core_clk`` and three ``hclk`` cycles later, so software waits for that
+  before programming the block. A core reset clears every core register, so software
+  programs the slot enables, gains and thresholds again. SRAM contents are kept.
 - Keep its own routing out of the keep-out, and its TopMetal2 5 um from the block's
   straps as the Power section gives.
 
@@ -222,7 +296,9 @@ The block has 20 full-scan chains, on ``scan_in`` and ``scan_out``. Chains 0 to 
 belong to the partitions and 16 to 19 to the top, and each chain stays in one clock
 domain, so no lock-up latches are needed. ``scan_en`` and ``test_mode`` are both 1
 in shift. The chain order is given in the Valerian-VPT interface specification,
-section Top-level ports.
+section Top-level ports. In run r23 a partition's four chains hold 649, 649, 649 and
+650 flops, and the top's own chains 1,468 and 1,468 on ``core_clk``, 179 on
+``sample_clk`` and 106 on ``hclk``.
 
 Partition abstract
 ------------------
@@ -243,14 +319,14 @@ mirrored (MX) in the south row. Its abstract has three parts:
 - The port budgets, in the partition's constraints, grouped by interface. Every data
   port gets 4.2 ns (24.8 ns in scan shift), half of the period after setup
   uncertainty, counted from the mean clock arrival at the partition's registers
-  (1.378 ns at slow and 0.579 ns at fast, see Clocks). For hold, an input may change
-  0.1 ns before that mean and an output must hold until 0.2 ns after it.
+  (1.431 ns at slow and 0.588 ns at fast in run r23, see Clocks). For hold, an input
+  may change 0.1 ns before that mean and an output must hold until 0.2 ns after it.
 
 The pins fall into the groups below, and the pin table after it gives each port's
-place (``flow/pin_table.tcl`` from the partition's final DEF of run r14). Each
-port's width is given in the Valerian-VPT interface specification, section Partition
-ports. Only the samples group depends on the sizing parameter, with 5 S pins, and the
-counts are at S = 2.
+place (``flow/pin_table.tcl`` from the partition's final DEF of run r23, identical to
+that of release 1.0). Each port's width is given in the Valerian-VPT interface
+specification, section Partition ports. Only the samples group depends on the sizing
+parameter, with 5 S pins, and the counts are at S = 2.
 
 ==================== ========= ======================================================= ==== ================
 Group                Direction Ports                                                   Pins Budget (ns)
@@ -277,53 +353,54 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff from the routed databases
-of release 1.1. The top's views come from the ECO's routed top in
-build/eco/src/build/vpt_top, and the partition's from release 1.0's partition in
-build/vpt_part, which 1.1 takes unchanged. It builds a level only where no routed
-database exists yet, so views can be written again from an existing layout. The slow
-corner is 1.08 V and 125 C with wire capacitance 12% above nominal, the fast corner
-1.32 V and -40 C with it 12% below, and the typical corner 1.20 V and 25 C at nominal.
-The parasitics are the final stage's own extraction of each level's DEF with the kit's
-rules, written for each corner.
+of both levels, build/vpt_part and build/vpt_top, here those of run r23. It builds a
+level only where no routed database exists yet, so views can be written again from an
+existing layout. The slow corner is 1.08 V and 125 C with wire capacitance 12% above
+nominal, the fast corner 1.32 V and -40 C with it 12% below, and the typical corner
+1.20 V and 25 C at nominal. The parasitics are the final stage's own extraction of
+each level's DEF with the kit's rules, written for each corner. Every view is of
+release 1.2.
 
-======================================== ========== ======= ========================== ==================================================
-File                                     Level      Release Corner or mode             Use
-======================================== ========== ======= ========================== ==================================================
-``vpt_top.gds``                          vpt_top    1.1                                layout of the block, with its four partitions and
-                                                                                       16 SRAMs merged in
-``vpt_part.gds``                         vpt_part   1.0                                the partition's own layout, as the top holds it
-``vpt_top.lef``                          vpt_top    1.1                                abstract for placing and routing the block, with
-                                                                                       its pins, obstructions and TopMetal2 supply pins
-``vpt_part.lef``                         vpt_part   1.0                                abstract of the partition, with TopMetal1 supply
-                                                                                       pins
-``vpt_top_slow.lib``, ``_fast.lib``      vpt_top    1.1     slow, fast                 timing view of the block for chip-level timing
-``vpt_part_slow.lib``, ``_typ.lib``,     vpt_part   1.0     slow, typical, fast        timing view of the partition, as the top reads it
+======================================== ========== =========== ========================== ==================================================
+File                                     Level      Size (MB)   Corner or mode             Use
+======================================== ========== =========== ========================== ==================================================
+``vpt_top.gds``                          vpt_top    86.5                                   layout of the block, with its four partitions and
+                                                                                           16 SRAMs merged in
+``vpt_part.gds``                         vpt_part   38.5                                   the partition's own layout, as the top holds it
+``vpt_top.lef``                          vpt_top    0.065                                  abstract for placing and routing the block, with
+                                                                                           its pins, obstructions and TopMetal2 supply pins
+``vpt_part.lef``                         vpt_part   0.063                                  abstract of the partition, with TopMetal1 supply
+                                                                                           pins
+``vpt_top_slow.lib``, ``_fast.lib``      vpt_top    0.49, 0.51  slow, fast                 timing view of the block for chip-level timing
+``vpt_part_slow.lib``, ``_typ.lib``,     vpt_part   0.49 each   slow, typical, fast        timing view of the partition, as the top reads it
 ``_fast.lib``
-``vpt_top.v``                            vpt_top    1.1                                final netlist, for chip LVS, gate-level simulation
-                                                                                       and flat timing
-``vpt_part.v``                           vpt_part   1.0                                final netlist of the partition, for the same uses
-``vpt_top_slow.spef``, ``_fast.spef``    vpt_top    1.1     slow, fast                 parasitics of the top's own nets
-``vpt_part_slow.spef``, ``_fast.spef``   vpt_part   1.0     slow, fast                 parasitics of one partition, read once for each
-                                                                                       copy (``read_spef -path u_part0`` and so on)
-``vpt_top_func_slow.sdc`` and the other  vpt_top    1.1     func and shift, each at    constraints of the block, standalone
-three                                                       slow and fast
-``vpt_part_func_slow.sdc`` and the other vpt_part   1.0     func and shift, each at    constraints of the partition, standalone
-three                                                       slow and fast
-======================================== ========== ======= ========================== ==================================================
+``vpt_top.v``                            vpt_top    13.4                                   final netlist, for chip LVS, gate-level simulation
+                                                                                           and flat timing
+``vpt_part.v``                           vpt_part   7.9                                    final netlist of the partition, for the same uses
+``vpt_top_slow.spef``, ``_fast.spef``    vpt_top    32.0 each   slow, fast                 parasitics of the top's own nets
+``vpt_part_slow.spef``, ``_fast.spef``   vpt_part   30.9 each   slow, fast                 parasitics of one partition, read once for each
+                                                                                           copy (``read_spef -path u_part0`` and so on)
+``vpt_top_func_slow.sdc`` and the other  vpt_top    0.011 each  func and shift, each at    constraints of the block, standalone
+three                                                           slow and fast
+``vpt_part_func_slow.sdc`` and the other vpt_part   0.009 each  func and shift, each at    constraints of the partition, standalone
+three                                                           slow and fast
+======================================== ========== =========== ========================== ==================================================
 
 The project's constraints count every port budget from the clock arrival at a
 reference register near the mean of the level's registers, which a helper finds on
 the layout. The hand-off constraints carry that arrival as a number inside each port
 delay, so they read in any timer. For example, the partition's link budget of 4.2 ns
 on an input becomes an input delay of 4.2 ns plus the late arrival at the reference
-register, counted from the clock edge at the source (5.647 ns at slow in run
-r14, with the reference register at 1.447 ns late). The first line of each file
-says that it is generated and by what, and its header names the reference register
-of each clock, with its early and late arrival and the mean over the level's
-registers. Because the arrival differs between corners, each mode has a file for each
-corner. ``make check-handoff-sdc`` reads every file on the final netlist with the
-parasitics of its corner and requires that nothing is left unmatched and that every
-port has the slack that the project's constraints give it. On the release build of
-1.0 (run r14) all eight files agreed with the project's constraints within 0.000004
-ns, and a copy with a moved budget and an unknown port failed the check. The check has
-not yet been run on the views of 1.1.
+register, counted from the clock edge at the source (5.703 ns at slow in run r23, with
+the reference register at 1.503 ns late). The first line of each file says
+that it is generated and by what, and its header names the reference register of each
+clock, with its early and late arrival and the mean over the level's registers.
+Because the arrival differs between corners, each mode has a file for each corner.
+``make check-handoff-sdc`` reads every file on the final netlist with the parasitics
+of its corner and requires that nothing is left unmatched and that every port has the
+slack that the project's constraints give it.In run r23 all eight files agreed with the project's
+constraints within 0.000008 ns, with no negative slack. The worst slacks that they give
+match sign-off's: +0.214 ns setup and +0.109 ns hold at the top in functional mode, and
++1.348 and +0.089 ns in the partition. The check's own test, a copy with a moved budget
+and an unknown port that it must refuse, was not run on the views of r23 (it last
+failed that copy, as it should, on the release build of 1.0, run r14).
