@@ -181,9 +181,9 @@ in run r17), because 94 of its 106 registers now sit behind the AHB-Lite slave's
 gates, whose trees are built apart from the free clock. Its registers spread from
 0.300 to 0.896 ns at slow in the layout flow's report. Sign-off's port skew on
 ``hclk``, the distance of a port register from that mean, is 0.486 ns at slow against
-its limit of 0.5 ns, at ``u_ahb_slave.data_ack`` (0.304 ns). The chip's AHB-Lite
-master should therefore be balanced to the mean of 0.791 ns, not to the earliest
-register.
+its limit of 0.5 ns, at ``u_ahb_slave.data_ack`` (0.304 ns). The AHB-Lite budgets
+still count from the mean of 0.791 ns, so that is the figure the chip balances its
+master to.
 
 The table below gives the flat-extracted insertion delay at every partition clock port
 and every SRAM clock pin, at both corners, with the mean latency of each clock's
@@ -192,8 +192,7 @@ registers at each level and the core skew over both levels. It is written by
 the project's own checks) from sign-off's extraction of both levels of run r23, timed
 as one design. Each ring SRAM has two clock pins, so the 16 SRAMs have 22. A
 partition's clock pin is a hierarchical pin, so it is read at the first cell input
-behind it. The table does not list the clock gates, which the
-next section gives.
+behind it. The table does not list the clock gates, which the next section gives.
 
 .. include:: clock_table.rst
 
@@ -204,21 +203,21 @@ Release 1.2 gates the clock of every register group that holds its value in most
 cycles (Valerian-VPT specification, section Clock gating). Each gate is a latch-based
 ``sg13g2_slgcp_1`` behind the ``vpt_clock_gate`` wrapper. A partition has 26 of them,
 and the top 41: 38 on ``core_clk`` and 3 on ``hclk`` in the AHB-Lite slave. No gate is
-on ``sample_clk``. A gate leads the flops below it, so it sits higher in the tree than
-they do. On the same flat design of run r23 as the clock table, the gates' clock pins
-arrive at:
+on ``sample_clk``. A gate's clock pin is reached earlier than its flops, by the gate's
+own delay and the tree that it drives. On the same flat design of run r23 as the clock
+table, the gates' clock pins arrive at:
 
 ============================ ============== ===== ====================== ======================
-Gates                        Clock          Gates Insertion, slow (ns)   Insertion, fast (ns)
+Level                        Clock          Gates Insertion, slow (ns)   Insertion, fast (ns)
 ============================ ============== ===== ====================== ======================
 ``vpt_top``, own             ``core_clk``   38    1.997 to 2.687         0.885 to 1.160
 ``vpt_top``, AHB-Lite slave  ``hclk``       3     0.301 to 0.306         0.128 to 0.132
 ``vpt_part``, all four       ``core_clk``   104   1.972 to 2.573         0.867 to 1.126
 ============================ ============== ===== ====================== ======================
 
-The earliest core gate is the loop engine's and the latest the register file's cycle
-counter gate (``u_regs.u_cycle_gate``). Each partition copy spans the same range within
-5 ps, from its lane gates to its context SRAM wrappers' access gates.
+The earliest core gate is the loop engine's and the latest is the software registers'
+cycle counter gate (``u_regs.u_cycle_gate``). Each partition copy spans the same range
+within 5 ps, from its lane gates to its context SRAM wrappers' access gates.
 
 Integration sees nothing of them at the ports. The ports, the pins, the port budgets
 and the partition's pins are those of release 1.1, and every port and register keeps
@@ -231,8 +230,8 @@ every gate is open while ``scan_en`` is 1 and each chain shifts through gated fl
 through free ones. The project's scan check holds every gate's test pin to this. In run
 r23 it found none of the partition's 5,220 or the top's 6,495 scan enable, reset and
 gate control pins reached from a scan flop or left unheld in shift, and all 20 chains
-shifted their patterns with no mismatch. In functional operation
-``scan_en`` must be held at 0, as before, or no gate will stop its clock.
+shifted their patterns with no mismatch. In functional operation ``scan_en`` must be
+held at 0, as before, or no gate will stop its clock.
 
 Flat timing
 -----------
