@@ -17,6 +17,7 @@ endef
 
 $(eval $(call mutated_copy,late_q_finish,tests/cases/late_q_at_finish/late_q_sum.patch))
 $(eval $(call mutated_copy,load_wait_clear,tests/cases/load_wait_accumulates/clear.patch))
+$(eval $(call mutated_copy,rate_gate_clock,tests/cases/rate_gate_inverted/rate_clock.patch))
 
 # A task that must pass: JOB, TASK
 define proof_task
@@ -37,12 +38,16 @@ endef
 $(eval $(call proof_task,late_q_finish,bounded))
 $(eval $(call proof_task,late_q_finish,induction))
 $(eval $(call proof_task,load_wait_clear,bounded))
+$(eval $(call proof_task,rate_gate_clock,bounded))
 $(eval $(call control_task,late_q_finish,control,failed assertion))
 $(eval $(call control_task,late_q_finish,induction_control,unproven))
 $(eval $(call control_task,load_wait_clear,control,failed assertion))
+$(eval $(call control_task,rate_gate_clock,control,failed assertion))
 
-PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded
-CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control
+PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded \
+  rate_gate_clock/bounded
+CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control \
+  rate_gate_clock/control
 
 proofs: $(addsuffix /PASS,$(addprefix $(FORMAL_BUILD)/,$(PROOF_TASKS)))
 	for task in $(PROOF_TASKS); do grep -h DONE $(FORMAL_BUILD)/$$task/logfile.txt; done

@@ -1,0 +1,133 @@
+r23: surviving mutants of the gated release
+============================================
+
+The sign-off run of release 1.2 (r23) passed its mutants check at both levels, with
+these results:
+
+=============================== ======================== ========================
+Sign-off mutants check          release 1.0 (r18)        release 1.2 (r23)
+=============================== ======================== ========================
+partition, all                  29 of 30                 28 of 30
+partition, control              19 of 20                 19 of 20
+partition survivors             12, 95                   8, 13, 94
+top, all                        28 of 30                 26 of 30
+top, control                    19 of 20                 18 of 20, 2 equivalent
+top survivors                   5, 24, 99                0, 3, 6, 24, 101, 105
+=============================== ======================== ========================
+
+Partition survivors 13 and 94 are the wait and late Q mutants of r18 under new
+numbers, and both proofs still pass. Survivor 8 is new and sits in the clock
+gating:
+
+.. code-block:: text
+
+   survivor 8 (all): rtl/vpt_clock_gate.sv:9: g_lane[0].u_lane.g_rate_gate[0].u_rate_gate.clk
+     inverted at pin CLK of g_lane[1].u_lane.g_rate_gate[1].u_rate_gate.u_gate
+
+The net name comes from lane 0, but the pin belongs to the gate of lane 1's
+primary carrier rate register (``g_rate_gate[1]``).
+
+Primary carrier rate on the falling edge
+----------------------------------------
+
+With the inverted clock the gate's latch is transparent while the core clock is high.
+The gated clock then rises at the falling edge of the cycle in which
+``load_primary_carrier`` is high, so the rate register loads half a cycle early. It
+loads the same word, because the context memory drives the read data from flops on
+the rising edge and the data holds for the whole cycle. The rate reaches nothing but
+the primary carrier NCO's second sample phase, and through it the replica of sample 1.
+For one cycle after the load, that sample phase is computed from the new rate instead
+of the old one. The sample in that position is empty during ``LOAD`` and
+``LOAD_WAIT``, so the residual is zero in both designs. The NCO's base phase is
+reloaded in the same cycle and is the same in both.
+
+A core reset asserts asynchronously. If it falls in the low half of a load cycle, the
+mutant has taken the new rate and the design has not, and the two differ until that
+word loads again. That difference stays inside the replica as well. Every secondary
+pass loads the word before its ``PREPARE``, a primary pass forces its replica to zero
+and holds the primary NCOs still, and the partition resets the lane's start and
+clock-on flops, so the lane clock stops in reset. Samples left in the sample path
+when the clock restarts reach the sums only while ``clear`` is high.
+
+The rate is not a result word (result word 6 is the lane's own carrier rate). In a
+netlist the mutant halves the time from the context memory's output flops to the rate
+register, which static timing would see, but the RTL bench cannot.
+
+Proof
+-----
+
+``formal/rate_gate_clock.sby`` builds the lane as designed and a copy with the patch
+in ``tests/cases/rate_gate_inverted``, which inverts the clock of ``g_rate_gate[1]``.
+The harness (``formal/lane_part_env.sv``) drives the lane as the partition does. The
+lane clock is gated by a clock-on flop that a start sets and ``done`` clears, the
+start and clock-on flops are reset, the read data comes from a flop on the rising
+edge, and a reset may assert in any step but holds for at least four core cycles (the
+interface specification asks 400 ns, 46 cycles). The rate register, its gate and
+sample phases, and the replica path of sample 1 are left out of the merge (32 names,
+``formal/rate_gate_clock.blacklist``). Every other signal of the lane is merged and
+compared in every step, its outputs included. Every flop of both copies starts at 0,
+because flops outside the merge would otherwise start at different values in each
+copy.
+
+====================================== ========================================
+Task                                   Result (abc bmc3)
+====================================== ========================================
+``bounded``, 50 steps (25 cycles)      pass
+``bounded``, 80 steps (40 cycles)      no counterexample through step 46, then
+                                       stopped after 10 minutes
+``control``, read data free in every   fails in step 35 (cycle 18), primary
+step                                   carrier phase bit 0
+``equiv_induct -seq 16``               88 of 3,687 comparisons unproven
+====================================== ========================================
+
+Each step up to 40 solves in under 2 s. From step 41, where the first beat of a
+secondary pass reaches the residual, each step takes minutes and the time grows, so
+the 40 cycles that the other lane proof covers were not reached. In the control the
+memory data changes in the high half of the load cycle, so the mutant takes the
+previous word. The base phase of the primary NCO then advances by a different rate in
+the following ``RUN``. The induction leaves the primary carrier's phase and sample 1's
+residual unproven. It takes the two rate registers as free, since they are outside
+the merge, and so cannot show that they are equal whenever a beat uses them.
+
+The mutant therefore changes no output of the lane within 25 cycles, and by the
+argument above it changes none at all. That argument rests on the partition's
+read-data flops and reset, not on the bench.
+
+Top survivors
+-------------
+
+The top's run lists six survivors. Three are those of r05 (the remainder bit 17 of the
+divider, the sample front end's capture enable and the ready synchronizer's first
+stage). Three are new:
+
+============================================== =============================================
+Survivor                                       What it changes
+============================================== =============================================
+0: ``integral_exponent`` bit 0 stuck at 1     For an even KC the code loop integral is held
+(``reg_kc + 5'd2``)                            within 2^(KC+3) instead of 2^(KC+2). Not in
+                                               the gating. No run of the bench shows the
+                                               difference.
+3: ``group_spoof_flag`` stuck at 1 in          r05 caught it. The spoof flag words now load
+``spoof_clear``                                only through their gates, whose enable is a
+                                               write to the spoof flag group or a set in that
+                                               word. The mutant then shows only when the loop
+                                               engine sets a flag of word w in the same
+                                               cycle as a write to another group at index w
+                                               with a flagged bit set. No run aims at that
+                                               cycle (the set-and-clear race left open in
+                                               r05).
+105: ``state == AID`` inverted for             The step loads in every clocked cycle but
+``integral_step`` (control)                    ``AID``. It loads again in ``CODE_TERM`` from
+                                               the same ``code_integral``, so ``CODE_NEW``
+                                               sees the same value unless KC is written in
+                                               the ``AID`` cycle.
+============================================== =============================================
+
+No proof or test was written for these three.
+
+Left open
+---------
+
+The 40-cycle bound and the induction. The all-zero start, which is narrower than the
+other proofs' free start. The lane harness models one lane, not the partition.
+Survivors 0, 3 and 105 of the top.
