@@ -43,11 +43,12 @@ $(eval $(call control_task,late_q_finish,control,failed assertion))
 $(eval $(call control_task,late_q_finish,induction_control,unproven))
 $(eval $(call control_task,load_wait_clear,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,control,failed assertion))
+$(eval $(call control_task,rate_gate_clock,unbounded,failed assertion))
 
 PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded \
   rate_gate_clock/bounded
 CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control \
-  rate_gate_clock/control
+  rate_gate_clock/control rate_gate_clock/unbounded
 
 proofs: $(addsuffix /PASS,$(addprefix $(FORMAL_BUILD)/,$(PROOF_TASKS)))
 	for task in $(PROOF_TASKS); do grep -h DONE $(FORMAL_BUILD)/$$task/logfile.txt; done

@@ -43,11 +43,15 @@ reloaded in the same cycle and is the same in both.
 
 A core reset asserts asynchronously. If it falls in the low half of a load cycle, the
 mutant has taken the new rate and the design has not, and the two differ until that
-word loads again. That difference stays inside the replica as well. Every secondary
-pass loads the word before its ``PREPARE``, a primary pass forces its replica to zero
-and holds the primary NCOs still, and the partition resets the lane's start and
-clock-on flops, so the lane clock stops in reset. Samples left in the sample path
-when the clock restarts reach the sums only while ``clear`` is high.
+word loads again. Every secondary pass loads the word before its ``PREPARE``, and a
+primary pass forces its replica to zero and holds the primary NCOs still. The
+partition resets the lane's start and clock-on flops, so the lane clock stops in
+reset and samples still in the sample path wait there for the next pass start. Those
+samples meet the differing replica only when that start is a secondary one, and they
+reach the sums only in the first edge of a later start, after further resets, since
+``clear`` holds the sums at 0 from ``LOAD`` to the first beat. The sums then differ for
+the one cycle before ``clear`` takes effect, and no ``RESULT`` stream may overlap a
+pass start (interface specification, section Sample beats).
 
 The rate is not a result word (result word 6 is the lane's own carrier rate). In a
 netlist the mutant halves the time from the context memory's output flops to the rate
@@ -70,13 +74,16 @@ because flops outside the merge would otherwise start at different values in eac
 copy.
 
 ====================================== ========================================
-Task                                   Result (abc bmc3)
+Task                                   Result
 ====================================== ========================================
-``bounded``, 50 steps (25 cycles)      pass
-``bounded``, 80 steps (40 cycles)      no counterexample through step 46, then
+``bounded``, 50 steps (25 cycles),     pass
+abc bmc3
+80 steps (40 cycles), abc bmc3         no counterexample through step 46, then
                                        stopped after 10 minutes
 ``control``, read data free in every   fails in step 35 (cycle 18), primary
 step                                   carrier phase bit 0
+``unbounded``, abc pdr                 fails in step 125 (cycle 62), sample 1's
+                                       ``residual_i_4`` 0xF28 against 0xF6A
 ``equiv_induct -seq 16``               88 of 3,687 comparisons unproven
 ====================================== ========================================
 
@@ -86,12 +93,22 @@ the 40 cycles that the other lane proof covers were not reached. In the control 
 memory data changes in the high half of the load cycle, so the mutant takes the
 previous word. The base phase of the primary NCO then advances by a different rate in
 the following ``RUN``. The induction leaves the primary carrier's phase and sample 1's
-residual unproven. It takes the two rate registers as free, since they are outside
-the merge, and so cannot show that they are equal whenever a beat uses them.
+residual unproven, because it takes the two rate registers as free.
 
-The mutant therefore changes no output of the lane within 25 cycles, and by the
-argument above it changes none at all. That argument rests on the partition's
-read-data flops and reset, not on the bench.
+The unbounded task finds the case of the reset in the previous section. A reset falls
+in the low half of the primary carrier's load cycle (step 68), so the rates differ. A
+primary pass then runs two beats and a reset stops it (step 110), which leaves valid
+samples in the stopped sample path. The next start is a secondary one, the clock runs
+again with the replica enabled, and in ``LOAD`` those samples reach the residual of
+sample 1 with the differing replica (step 125). No output differs in the trace. The
+task is kept as a control that must fail, since it shows the comparison reaching a
+difference that the mutant makes inside the lane.
+
+So the mutant changes no output within 25 cycles of power-up, and the bench cannot
+be expected to catch it. Beyond that bound it changes the lane's sample path after a
+reset in the low half of a load cycle, and by the argument above that change can only
+reach a result word in the cycle before ``clear``, which no ``RESULT`` stream may
+read. That last step is argued, not proved.
 
 Top survivors
 -------------
@@ -128,6 +145,8 @@ No proof or test was written for these three.
 Left open
 ---------
 
-The 40-cycle bound and the induction. The all-zero start, which is narrower than the
-other proofs' free start. The lane harness models one lane, not the partition.
-Survivors 0, 3 and 105 of the top.
+The 40-cycle bound, the induction, and a proof that the difference found by the
+unbounded task never reaches a port of the partition. The all-zero start, which is
+narrower than the other proofs' free start. The lane harness models one lane, not the
+partition. Survivors 0, 3 and 105 of the top. ``make proofs`` now spends most of its
+time in the new bounded task (about 20 minutes).
