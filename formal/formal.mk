@@ -1,23 +1,25 @@
-# Proofs for mutants of the sign-off's draw that change no output of the design. Each job compares the RTL
-# with a copy that carries a test case's patch, and its controls must fail.
+# Proofs for mutants of the sign-off's draw that change no output of the design, and property checks that
+# catch those the bench misses. Each job also builds a copy of the RTL that carries a test case's patch, and
+# its controls must fail.
 
 FORMAL_BUILD := $(BUILD)/formal
 SBY ?= sby
 
 .PHONY: proofs test-proofs
 
-# Copy of the RTL with a patch: JOB, patch
+# Copy of the RTL with a patch: JOB, patch, sources of its level
 define mutated_copy
-$(FORMAL_BUILD)/$(1)/rtl/patched: $(PART_RTL) $(2)
+$(FORMAL_BUILD)/$(1)/rtl/patched: $(3) $(2)
 	rm -rf $(FORMAL_BUILD)/$(1)/rtl && mkdir -p $(FORMAL_BUILD)/$(1)
 	cp -r rtl $(FORMAL_BUILD)/$(1)/rtl
 	patch -p1 -d $(FORMAL_BUILD)/$(1) < $(2)
 	touch $$@
 endef
 
-$(eval $(call mutated_copy,late_q_finish,tests/cases/late_q_at_finish/late_q_sum.patch))
-$(eval $(call mutated_copy,load_wait_clear,tests/cases/load_wait_accumulates/clear.patch))
-$(eval $(call mutated_copy,rate_gate_clock,tests/cases/rate_gate_inverted/rate_clock.patch))
+$(eval $(call mutated_copy,late_q_finish,tests/cases/late_q_at_finish/late_q_sum.patch,$(PART_RTL)))
+$(eval $(call mutated_copy,load_wait_clear,tests/cases/load_wait_accumulates/clear.patch,$(PART_RTL)))
+$(eval $(call mutated_copy,rate_gate_clock,tests/cases/rate_gate_inverted/rate_clock.patch,$(PART_RTL)))
+$(eval $(call mutated_copy,spoof_flags,tests/cases/spoof_clear_any_group/spoof_clear.patch,$(TOP_RTL)))
 
 # A task that must pass: JOB, TASK
 define proof_task
@@ -39,16 +41,20 @@ $(eval $(call proof_task,late_q_finish,bounded))
 $(eval $(call proof_task,late_q_finish,induction))
 $(eval $(call proof_task,load_wait_clear,bounded))
 $(eval $(call proof_task,rate_gate_clock,bounded))
+$(eval $(call proof_task,spoof_flags,bounded))
+$(eval $(call proof_task,spoof_flags,unbounded))
 $(eval $(call control_task,late_q_finish,control,failed assertion))
 $(eval $(call control_task,late_q_finish,induction_control,unproven))
 $(eval $(call control_task,load_wait_clear,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,unbounded,failed assertion))
+$(eval $(call control_task,spoof_flags,control,failed assertion spoof_flag_env.clear_only_own_write))
+$(eval $(call control_task,spoof_flags,unbounded_control,failed assertion spoof_flag_env.clear_only_own_write))
 
 PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded \
-  rate_gate_clock/bounded
+  rate_gate_clock/bounded spoof_flags/bounded spoof_flags/unbounded
 CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control \
-  rate_gate_clock/control rate_gate_clock/unbounded
+  rate_gate_clock/control rate_gate_clock/unbounded spoof_flags/control spoof_flags/unbounded_control
 
 proofs: $(addsuffix /PASS,$(addprefix $(FORMAL_BUILD)/,$(PROOF_TASKS)))
 	for task in $(PROOF_TASKS); do grep -h DONE $(FORMAL_BUILD)/$$task/logfile.txt; done

@@ -140,7 +140,79 @@ Survivor                                       What it changes
                                                the ``AID`` cycle.
 ============================================== =============================================
 
-No proof or test was written for these three.
+No proof or test was written for survivors 0 and 105. Survivor 3 is caught by the
+property check of the next section.
+
+Spoof flag rules
+----------------
+
+Survivor 3 changes an output. Take a cycle in which the loop engine sets a flag of
+word w while software writes a register of another group whose index ends in w (the
+low four bits of ``reg_index``), with some bits set in the write data. The set opens
+word w's gate, and the mutant's clear, which no longer looks at the group, takes the
+written ones as a write-one-to-clear. Those flags of word w are lost. The bench never
+lines up that cycle, and it is locked, so we added a property check of the registers
+that states the flag rules of the interface specification (sections Registers, and
+Ordering where requests meet).
+
+``formal/spoof_flags.sby`` checks ``vpt_regs`` with 160 slots, as the top has it. The
+harness (``formal/spoof_flag_env.sv``) drives the register bus and the engine's set
+from core-clock flops, as the top does, and lets the reset assert and end in any
+step. Every flop of the registers starts at any value, the flags among them. A core
+cycle takes two steps, with the clock low in the first, and the gates' latches come
+from ``formal/kit_models.sv`` through ``clk2fflogic``. ``formal/spoof_flag_probe.sv``
+brings the flags out to a port. The assertions are:
+
+========================= =====================================================================
+Assertion                 Rule
+========================= =====================================================================
+``set_loads``             a set of slot s leaves flag s at 1 after the next rising edge, also
+                          when a clear of that bit comes in the same cycle
+``clear_only_own_write``  a flag falls only at the edge that takes a write to its own
+                          ``SPOOF_FLAG`` word with its bit set
+``clear_takes``           such a write clears the flag, unless the slot is set in that cycle
+``rise_only_set``         a flag rises only for a set of its slot
+``hold_between_edges``    the flags change only at a rising edge of the core clock
+``reset_clears``          the flags are 0 while the reset is asserted
+(read, 16 assertions)     a read of ``SPOOF_FLAG[n]`` returns flags 32n to 32n + 31, and the
+                          other eleven indexes of the group read 0
+========================= =====================================================================
+
+The control tasks take a copy with the patch in ``tests/cases/spoof_clear_any_group``,
+which is the survivor's change (``group_spoof_flag`` stuck at 1 in ``spoof_clear``).
+
+====================================== ========================================
+Task                                   Result
+====================================== ========================================
+``bounded``, 20 steps (10 cycles),     pass, 6 s
+smtbmc yices
+``unbounded``, abc pdr                 pass, 8 s
+``control``, smtbmc yices              fails in step 1 (the first rising edge),
+                                       ``clear_only_own_write``
+``unbounded_control``, abc pdr         fails in step 1, ``clear_only_own_write``
+====================================== ========================================
+
+.. code-block:: text
+
+   SBY  8:24:21 [build/formal/spoof_flags/bounded] DONE (PASS, rc=0)
+   SBY  8:24:30 [build/formal/spoof_flags/unbounded] DONE (PASS, rc=0)
+   SBY  8:24:31 [build/formal/spoof_flags/control] summary:   failed assertion spoof_flag_env.clear_only_own_write at spoof_flag_env.sv:97.7-97.83 step 1
+   SBY  8:24:31 [build/formal/spoof_flags/control] DONE (FAIL, rc=2)
+   SBY  8:24:33 [build/formal/spoof_flags/unbounded_control] DONE (FAIL, rc=2)
+
+In the control's trace the bus writes 0x6C0000BF to index 0x480 (group 0x48, word 0)
+while the engine sets slot 7. Flag 5 falls, and word 0 goes from 0x13FEFF60 to
+0x13FEFFC0. Because the flags start at any value and each rule spans one cycle, one
+edge is enough for a counterexample, so the bounded task covers the one-cycle latency
+from a write to its flags. The unbounded task proves the rules in every reachable
+state.
+
+The check stops at the ports of ``vpt_regs``. The path from the AHB-Lite slave, with
+its handshake and its decoding of ``haddr`` into ``reg_index``, rests on the bench.
+The engine's set is free, so the check says nothing about when the engine flags a
+slot. ``IRQ_STATUS.SPOOF`` is not checked here, and ``scan_en`` is held low. Only
+``clear_only_own_write`` has a committed control. The sign-off's mutants check runs
+the bench alone, so it will still list survivor 3 as surviving.
 
 Left open
 ---------
@@ -148,5 +220,5 @@ Left open
 The 40-cycle bound, the induction, and a proof that the difference found by the
 unbounded task never reaches a port of the partition. The all-zero start, which is
 narrower than the other proofs' free start. The lane harness models one lane, not the
-partition. Survivors 0, 3 and 105 of the top. ``make proofs`` now spends most of its
+partition. Survivors 0 and 105 of the top. ``make proofs`` now spends most of its
 time in the new bounded task (about 20 minutes).
