@@ -120,7 +120,7 @@ stage). Three are new:
 ============================================== =============================================
 Survivor                                       What it changes
 ============================================== =============================================
-0: ``integral_exponent`` bit 0 stuck at 1     For an even KC the code loop integral is held
+0: ``integral_exponent`` bit 0 stuck at 1      For an even KC the code loop integral is held
 (``reg_kc + 5'd2``)                            within 2^(KC+3) instead of 2^(KC+2). Not in
                                                the gating. No run of the bench shows the
                                                difference.
