@@ -606,6 +606,14 @@ there, so the top spaces its straps on them out to twice the partition's pitches
 TopMetal1 every 151.2 um and Metal5 over the SRAMs every 40 um. The top's static drop
 then reads 0.20% (run r10).
 
+The block's power is that of sign-off's workload run at 115 MHz on the final netlists,
+with the top counting each partition at its own run's figure. Release 1.1 drew 74.31 mW,
+61% of a partition's power in its flops, most of them clocked in every cycle while holding
+(run r21). With the clock gates of release 1.2 the block draws 51.60 mW,
+10.82 mW in each partition and 8.31 mW in the top's own cells and SRAMs (run r24).
+The target is 59.4 mW, 20% below release 1.1. The SRAMs themselves draw under 0.4 mW
+in all, so the power is in the clock pins, the clock trees and the lanes' datapaths.
+
 TopMetal2 shapes keep 5 um apart wherever one of them is wider than 5 um and they run
 side by side for more than 50 um, in stripes and rings too. This is the kit's TM2.bR
 rule, and it is measured on the final layout.
