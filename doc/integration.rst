@@ -14,12 +14,10 @@ This is release 1.2. It keeps the function of release 1.1 and adds clock gating 
 register groups that hold their values, reset trees that the layout flow builds in a
 stage of their own, and placement fences that relieve the partition's floorplan. It is
 a full build of both levels from their RTL, not an ECO. Every figure in these notes
-comes from run r23, a clean ``make signoff`` of commit 72a746e, followed by ``make
-handoff`` and ``make pin-tables`` on the same build. Run r23 gave SIGNOFF PASS for
+comes from run r24, a clean ``make signoff`` of commit fca52ef, followed by ``make
+handoff`` and ``make pin-tables`` on the same build. Run r24 gave SIGNOFF PASS for
 ``vpt_part`` (29 checks) and for ``vpt_top`` (30 checks), and the project's own checks
-passed on the same build but for one formal proof (the lane's late Q sum), whose
-design failed to elaborate at this commit because the proof's file list lacks the
-clock gate's wrapper. That proof bears on no figure here. Figures of release 1.1 are
+passed on the same build. Figures of release 1.1 are
 those of its sign-off build, run r17 (commit db4b55b).
 
 Outline and keep-out
@@ -62,9 +60,9 @@ interrupts         ``irq_epoch``, ``irq_spoof``                                 
 Every signal pin is a Metal5 shape of 0.72 x 0.20 um on the die edge, and the pins of
 a group stand 2.52 um apart. The table below gives each port's place. It is written
 by ``flow/pin_table.tcl`` from the final DEF (``make pin-tables``, here on the build of
-run r23), together with the keep-out, the placement blockages of the channels between
+run r24), together with the keep-out, the placement blockages of the channels between
 the partitions, and the macro and partition placements. The outline and the pins are
-frozen, and the table of r23 is identical to that of release 1.0 (run r14). Positions
+frozen, and the table of r24 is identical to that of release 1.0 (run r14). Positions
 run along the edge from the south-west corner, so they are y on the west and east
 edges.
 
@@ -75,7 +73,7 @@ inputs and outputs have 8.0 ns on ``hclk``, and the interrupts, which come strai
 from flops, have an output delay of 4.3 ns on ``core_clk``. Each of these counts from
 the mean clock arrival at the block's registers, not from the clock port (see
 Clocks). The driver and load that the block is timed with on every port are those of
-its sign-off limits. The constraints and sign-off configurations of commit 72a746e
+its sign-off limits. The constraints and sign-off configurations of commit fca52ef
 set the same port delays, drivers and loads as those of releases 1.0 and 1.1.
 
 Power
@@ -84,7 +82,7 @@ Power
 Sign-off computes each level's power on the testbench's workload (3.386 ms, which
 uploads all 160 slots, processes two epochs and reads every word back), from the
 activity of a simulation without cell delays, so glitch power is left out. The top's
-run counts each partition at the partition run's power. In run r23 the block draws
+run counts each partition at the partition run's power. In run r24 the block draws
 51.60 mW with its four partitions, against 74.31 mW for release 1.1 in run r17, which
 is 30.6% less. A partition draws 10.82 mW against 14.07 mW (23.1% less), and the top's
 own cells and SRAMs 8.31 mW against 18.02 mW (53.9% less). The split by kind is
@@ -93,18 +91,18 @@ sign-off's own:
 ======================== ================= ====================== ==========
 Kind                     ``vpt_part`` (mW) ``vpt_top``, own (mW)  Block (mW)
 ======================== ================= ====================== ==========
-clock network            2.425             3.660                  13.359
-flops                    6.141             3.891                  28.453
-combinational logic      2.253             0.435                  9.449
+clock network            2.425             3.655                  13.355
+flops                    6.141             3.893                  28.457
+combinational logic      2.253             0.438                  9.450
 SRAMs                    0.004             0.320                  0.336
-total, release 1.2 (r23) 10.823            8.306                  51.598
+total, release 1.2 (r24) 10.823            8.305                  51.597
 total, release 1.1 (r17) 14.072            18.018                 74.306
 ======================== ================= ====================== ==========
 
 The block's column adds four partitions to the top's own figures, and the top's own
 SRAM figure is its macro power less the four partitions. By kind of power, a partition
 draws 7.720 mW internal, 3.097 mW switching and 0.006 mW leakage, and the top's own
-cells 6.150, 2.148 and 0.008 mW.
+cells 6.153, 2.144 and 0.008 mW.
 
 The block's supply pins are its TopMetal2 straps. They run east to west across the
 whole outline, the keep-out included, and reach both the west and the east edge, where
@@ -126,13 +124,13 @@ The static drop inside the block is limited to 3% per rail, and is shared out as
 for the top and 1.5% for the partitions, because the drops of the two levels add.
 Sign-off reads each level's drop with every one of its top straps as an ideal supply
 along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
-24 TopMetal2 straps of each net. On those terms, in run r23, the partition drops
+24 TopMetal2 straps of each net. On those terms, in run r24, the partition drops
 0.021% on VDD (0.253 mV) and 0.022% on VSS (0.259 mV), and the top 0.077% on VDD
-(0.923 mV) and 0.071% on VSS (0.852 mV).
+(0.918 mV) and 0.070% on VSS (0.841 mV).
 
 A chip that joins the straps only at the block's east and west edges adds the drop
 along each TopMetal2 strap, which sign-off does not see. It is estimated here from the
-block's power in run r23, 51.60 mW with its four partitions, or 43.0 mA over
+block's power in run r24, 51.60 mW with its four partitions, or 43.0 mA over
 8.59 mm\ :sup:`2` (5.0 nA/um\ :sup:`2`). A strap of width w = 10 um and 0.0145 ohm a
 square that serves a band p = 100 um wide and is fed at both ends of its length
 W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.17 mV (0.10%) at the middle, so
@@ -153,7 +151,7 @@ block's mean latency of that clock: for ``core_clk`` the flops that capture
 ``irq_epoch`` and ``irq_spoof``, for ``sample_clk`` the front end's launch flops, and
 for ``hclk`` the AHB-Lite master's. The partition's budgets count from the mean over
 its own registers, from its ``clk`` pin. The top's means below come from the flat
-clock table of run r23 on sign-off's extraction, and sign-off's own figures for the
+clock table of run r24 on sign-off's extraction, and sign-off's own figures for the
 top and the layout flow's arrival report on the final layout give the same within
 0.001 ns. The partition's mean is sign-off's figure for the partition alone, which is
 also the figure that the headers of the hand-off constraints give.
@@ -161,38 +159,37 @@ also the figure that the headers of the hand-off constraints give.
 ================================ ============== ======================= ======================== =====
 Level and registers              Clock          Mean latency, slow (ns) Mean latency, fast (ns)  Run
 ================================ ============== ======================= ======================== =====
-``vpt_top``, 2,936 own flops     ``core_clk``   3.110                   1.342                    r23
-``vpt_top``, 179 flops           ``sample_clk`` 0.801                   0.346                    r23
-``vpt_top``, 106 flops           ``hclk``       0.791                   0.334                    r23
-``vpt_part``, 2,597 flops        ``clk``        1.431                   0.588                    r23
+``vpt_top``, 2,936 own flops     ``core_clk``   3.108                   1.343                    r24
+``vpt_top``, 179 flops           ``sample_clk`` 0.797                   0.342                    r24
+``vpt_top``, 106 flops           ``hclk``       0.608                   0.253                    r24
+``vpt_part``, 2,597 flops        ``clk``        1.431                   0.588                    r24
 ================================ ============== ======================= ======================== =====
 
-Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.234 ns
-earlier than the top's own at slow (mean 2.876 against 3.110 ns) and 0.092 ns earlier
-at fast (1.250 against 1.342 ns). The core skew over the flops of both levels is 0.423
-ns at slow and 0.164 ns at fast, within the 0.6 ns limit and 0.023 ns above the
-specification's target of 0.4 ns at slow. The latest clock arrives at 3.240 ns at
+Taken flat, from the top's ``core_clk`` port, the partitions' flops arrive 0.242 ns
+earlier than the top's own at slow (mean 2.866 against 3.108 ns) and 0.097 ns earlier
+at fast (1.246 against 1.343 ns). The core skew over the flops of both levels is 0.440
+ns at slow and 0.170 ns at fast, within the 0.6 ns limit and 0.040 ns above the
+specification's target of 0.4 ns at slow. The latest clock arrives at 3.245 ns at
 slow, at the ring reader's ``u_ring_reader.window_data[10]``, which sits behind that
 unit's window gate. The top's port budgets count from the top's own mean, so that is
 the figure the chip balances to.
 
-The mean latency of ``hclk`` is more than twice that of release 1.1 (0.370 ns at slow
-in run r17), because 94 of its 106 registers now sit behind the AHB-Lite slave's three
-gates, whose trees are built apart from the free clock. Its registers spread from
-0.300 to 0.896 ns at slow in the layout flow's report. Sign-off's port skew on
-``hclk``, the distance of a port register from that mean, is 0.486 ns at slow against
-its limit of 0.5 ns, at ``u_ahb_slave.data_ack`` (0.304 ns). The AHB-Lite budgets
-still count from the mean of 0.791 ns, so that is the figure the chip balances its
-master to.
+Of the 106 ``hclk`` registers, 94 sit behind the AHB-Lite slave's three gates. The tree
+builder had put those gates on leaves among the free registers, so the gated ones came
+about 0.49 ns later and the port skew stood at 0.486 ns against sign-off's 0.5 ns (run
+r23). The gates now hang on the ``hclk`` port net and the free registers' root takes
+one delay cell, so the registers spread 0.112 ns at slow in the layout flow's report and
+sign-off's port skew on ``hclk`` is 0.043 ns. The mean latency is 0.608 ns at slow,
+against 0.370 ns in release 1.1 (run r17), and the AHB-Lite budgets count from it.
 
 The table below gives the flat-extracted insertion delay at every partition clock port
 and every SRAM clock pin, at both corners, with the mean latency of each clock's
 registers at each level and the core skew over both levels. It is written by
 ``checks/clock_table.tcl`` (``make clock-table``, which ``make signoff`` runs among
-the project's own checks) from sign-off's extraction of both levels of run r23, timed
+the project's own checks) from sign-off's extraction of both levels of run r24, timed
 as one design. Each ring SRAM has two clock pins, so the 16 SRAMs have 22. A
 partition's clock pin is a hierarchical pin, so it is read at the first cell input
-behind it. The table does not list the clock gates, which the next section gives.
+behind it. Every clock gate of both levels is listed at its clock pin, 145 in all.
 
 .. include:: clock_table.rst
 
@@ -204,15 +201,15 @@ cycles (Valerian-VPT specification, section Clock gating). Each gate is a latch-
 ``sg13g2_slgcp_1`` behind the ``vpt_clock_gate`` wrapper. A partition has 26 of them,
 and the top 41: 38 on ``core_clk`` and 3 on ``hclk`` in the AHB-Lite slave. No gate is
 on ``sample_clk``. A gate's clock pin is reached earlier than its flops, by the gate's
-own delay and the tree that it drives. On the same flat design of run r23 as the clock
-table, the gates' clock pins arrive at:
+own delay and the tree that it drives. The clock table above lists each one; by level
+they span:
 
 ============================ ============== ===== ====================== ======================
 Level                        Clock          Gates Insertion, slow (ns)   Insertion, fast (ns)
 ============================ ============== ===== ====================== ======================
-``vpt_top``, own             ``core_clk``   38    1.997 to 2.687         0.885 to 1.160
-``vpt_top``, AHB-Lite slave  ``hclk``       3     0.301 to 0.306         0.128 to 0.132
-``vpt_part``, all four       ``core_clk``   104   1.972 to 2.573         0.867 to 1.126
+``vpt_top``, own             ``core_clk``   38    1.996 to 2.686         0.887 to 1.163
+``vpt_top``, AHB-Lite slave  ``hclk``       3     0.052 to 0.053         0.022 to 0.023
+``vpt_part``, all four       ``core_clk``   104   1.960 to 2.566         0.864 to 1.120
 ============================ ============== ===== ====================== ======================
 
 The earliest core gate is the loop engine's and the latest is the software registers'
@@ -228,7 +225,7 @@ clock-gating check, which sign-off runs in both modes at both corners.
 Every gate's test pin is ``scan_en``, reached from the port through buffers only, so
 every gate is open while ``scan_en`` is 1 and each chain shifts through gated flops as
 through free ones. The project's scan check holds every gate's test pin to this. In run
-r23 it found none of the partition's 5,220 or the top's 6,495 scan enable, reset and
+r24 it found none of the partition's 5,220 or the top's 6,495 scan enable, reset and
 gate control pins reached from a scan flop or left unheld in shift, and all 20 chains
 shifted their patterns with no mismatch. In functional operation ``scan_en`` must be
 held at 0, as before, or no gate will stop its clock.
@@ -238,28 +235,26 @@ Flat timing
 
 ``make flat-timing`` times both levels as one design on sign-off's extraction, with
 the partitions' own netlists and parasitics, at the slow and fast corners, with 260 ps
-of setup and 50 ps of hold uncertainty and 5% derating. In run r23 it gives:
+of setup and 50 ps of hold uncertainty and 5% derating. In run r24 it gives:
 
 ====== ====== ================= ================ ========
 Mode   Corner Worst setup (ns)  Worst hold (ns)  Verdict
 ====== ====== ================= ================ ========
-func   slow   +0.402            +0.319           pass
-func   fast   +2.700            +0.092           pass
-shift  slow   +3.760            +0.319           pass
-shift  fast   +5.386            +0.092           pass
+func   slow   +0.111            +0.316           pass
+func   fast   +2.816            +0.092           pass
+shift  slow   +3.887            +0.316           pass
+shift  fast   +5.396            +0.092           pass
 ====== ====== ================= ================ ========
 
-In functional mode the worst setup path runs from ``scan_in[14]`` into the scan data
-input of ``u_part3/corr_data[19]`` (+0.402 ns), a path that the functional constraints
-also time. The worst path inside the design runs from the loop engine's state register
-to the context write data of the link beside ``u_part0`` (+0.483 ns). The worst hold
-paths end at SRAM data pins, in the ring buffers at slow (+0.319 ns) and in the
-partitions' context SRAMs at fast (+0.092 ns). In scan shift ``test_mode`` bypasses
-the synchronizers, so ``core_rst_n`` and ``sample_rst_n`` run straight through the
-reset trees of both levels. The shift constraints bound the resets like asynchronous
-inputs at 8.70 ns, because the tester holds them still while it shifts, and they meet
-it with +3.760 ns at the sample FIFO's ready synchronizer and +3.912 ns or more into
-every partition. That is far more margin than release 1.1 had (+0.806 ns in run r17),
+In functional mode the worst setup path is the crossing of the spine from the loop
+engine at the east end to the context write data of the link beside ``u_part0``
+(+0.111 ns), as in release 1.1 (+0.122 ns, run r17). The worst hold paths end at a scan
+data input in a loop bank wrapper at slow (+0.316 ns) and at the partitions' context
+SRAM data pins at fast (+0.092 ns). In scan shift ``test_mode`` bypasses the
+synchronizers, so ``core_rst_n`` and ``sample_rst_n`` run straight through the reset
+trees of both levels. The shift constraints bound the resets like asynchronous inputs
+at 8.70 ns, because the tester holds them still while it shifts, and they meet it with
++3.887 ns or more, into ``u_part2`` and at the sample FIFO's ready synchronizer. That is far more margin than release 1.1 had (+0.806 ns in run r17),
 whose resets reached their loads through chains of repair buffers. The top's sign-off
 times the partitions by their Liberty views and so leaves out the paths inside them,
 which only this flat check sees.
@@ -295,7 +290,7 @@ The block has 20 full-scan chains, on ``scan_in`` and ``scan_out``. Chains 0 to 
 belong to the partitions and 16 to 19 to the top, and each chain stays in one clock
 domain, so no lock-up latches are needed. ``scan_en`` and ``test_mode`` are both 1
 in shift. The chain order is given in the Valerian-VPT interface specification,
-section Top-level ports. In run r23 a partition's four chains hold 649, 649, 649 and
+section Top-level ports. In run r24 a partition's four chains hold 649, 649, 649 and
 650 flops, and the top's own chains 1,468 and 1,468 on ``core_clk``, 179 on
 ``sample_clk`` and 106 on ``hclk``.
 
@@ -318,11 +313,11 @@ mirrored (MX) in the south row. Its abstract has three parts:
 - The port budgets, in the partition's constraints, grouped by interface. Every data
   port gets 4.2 ns (24.8 ns in scan shift), half of the period after setup
   uncertainty, counted from the mean clock arrival at the partition's registers
-  (1.431 ns at slow and 0.588 ns at fast in run r23, see Clocks). For hold, an input
+  (1.431 ns at slow and 0.588 ns at fast in run r24, see Clocks). For hold, an input
   may change 0.1 ns before that mean and an output must hold until 0.2 ns after it.
 
 The pins fall into the groups below, and the pin table after it gives each port's
-place (``flow/pin_table.tcl`` from the partition's final DEF of run r23, identical to
+place (``flow/pin_table.tcl`` from the partition's final DEF of run r24, identical to
 that of release 1.0). Each port's width is given in the Valerian-VPT interface
 specification, section Partition ports. Only the samples group depends on the sizing
 parameter, with 5 S pins, and the counts are at S = 2.
@@ -352,7 +347,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into build/handoff from the routed databases
-of both levels, build/vpt_part and build/vpt_top, here those of run r23. It builds a
+of both levels, build/vpt_part and build/vpt_top, here those of run r24. It builds a
 level only where no routed database exists yet, so views can be written again from an
 existing layout. The slow corner is 1.08 V and 125 C with wire capacitance 12% above
 nominal, the fast corner 1.32 V and -40 C with it 12% below, and the typical corner
@@ -363,7 +358,7 @@ release 1.2.
 ======================================== ========== =========== ========================== ==================================================
 File                                     Level      Size (MB)   Corner or mode             Use
 ======================================== ========== =========== ========================== ==================================================
-``vpt_top.gds``                          vpt_top    86.5                                   layout of the block, with its four partitions and
+``vpt_top.gds``                          vpt_top    86.4                                   layout of the block, with its four partitions and
                                                                                            16 SRAMs merged in
 ``vpt_part.gds``                         vpt_part   38.5                                   the partition's own layout, as the top holds it
 ``vpt_top.lef``                          vpt_top    0.065                                  abstract for placing and routing the block, with
@@ -390,16 +385,16 @@ reference register near the mean of the level's registers, which a helper finds 
 the layout. The hand-off constraints carry that arrival as a number inside each port
 delay, so they read in any timer. For example, the partition's link budget of 4.2 ns
 on an input becomes an input delay of 4.2 ns plus the late arrival at the reference
-register, counted from the clock edge at the source (5.703 ns at slow in run r23, with
+register, counted from the clock edge at the source (5.703 ns at slow in run r24, with
 the reference register at 1.503 ns late). The first line of each file says
 that it is generated and by what, and its header names the reference register of each
 clock, with its early and late arrival and the mean over the level's registers.
 Because the arrival differs between corners, each mode has a file for each corner.
 ``make check-handoff-sdc`` reads every file on the final netlist with the parasitics
 of its corner and requires that nothing is left unmatched and that every port has the
-slack that the project's constraints give it.In run r23 all eight files agreed with the project's
-constraints within 0.000008 ns, with no negative slack. The worst slacks that they give
-match sign-off's: +0.214 ns setup and +0.109 ns hold at the top in functional mode, and
+slack that the project's constraints give it. In run r24 all eight files agreed with the
+project's constraints within 0.000007 ns, with no negative slack. The worst slacks that they
+give match sign-off's: +0.113 ns setup and +0.112 ns hold at the top in functional mode, and
 +1.348 and +0.089 ns in the partition. The check's own test, a copy with a moved budget
-and an unknown port that it must refuse, was not run on the views of r23 (it last
+and an unknown port that it must refuse, was not run on the views of r24 (it last
 failed that copy, as it should, on the release build of 1.0, run r14).
