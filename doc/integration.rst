@@ -381,7 +381,7 @@ three                                                           slow and fast
 ======================================== ========== =========== ========================== ==================================================
 
 The project's constraints count every port budget from the clock arrival at a
-reference register near the mean of the level's registers, which a helper finds on
+reference register near the mean of the level's registers, which a procedure of the flow finds on
 the layout. The hand-off constraints carry that arrival as a number inside each port
 delay, so they read in any timer. For example, the partition's link budget of 4.2 ns
 on an input becomes an input delay of 4.2 ns plus the late arrival at the reference
