@@ -65,3 +65,14 @@ head (doc/clock_table.rst).
 eight standalone constraint files, each of which agreed with the project's constraints
 within 0.000007 ns). The machine was shared throughout, so the time is longer than r19's
 75 minutes. Not run here: the density rules.
+
+The top's DRC with the deck's extra rules (``make drc-extra``) ran beside it on the same
+GDS. Its off-grid table reports 8,192 markers, the report's cap, all in the rule
+``metal1_pin_Offgrid``, and every one of them lies inside an SRAM macro: the kit's own
+layouts of the three SRAMs hold 667, 518 and 795 Metal1 pin shapes off the 5 nm grid
+(256x64, 2P 512x32 and 512x64). No marker lies in the design's own shapes. The other
+parts of the deck that had ended (front end, wells and four of the six extra-rule parts)
+report none. Two extra-rule parts were still running after more than two hours when the
+release was landed, so this run gives no verdict on them. Release 1.1's top had passed
+862 extra rules with no marker (r17); why that run did not flag the same macros was not
+found.
