@@ -67,12 +67,18 @@ within 0.000007 ns). The machine was shared throughout, so the time is longer th
 75 minutes. Not run here: the density rules.
 
 The top's DRC with the deck's extra rules (``make drc-extra``) ran beside it on the same
-GDS. Its off-grid table reports 8,192 markers, the report's cap, all in the rule
-``metal1_pin_Offgrid``, and every one of them lies inside an SRAM macro: the kit's own
-layouts of the three SRAMs hold 667, 518 and 795 Metal1 pin shapes off the 5 nm grid
-(256x64, 2P 512x32 and 512x64). No marker lies in the design's own shapes. The other
-parts of the deck that had ended (front end, wells and four of the six extra-rule parts)
-report none. Two extra-rule parts were still running after more than two hours when the
-release was landed, so this run gives no verdict on them. Release 1.1's top had passed
-862 extra rules with no marker (r17); why that run did not flag the same macros was not
-found.
+GDS and failed one rule in 7,652 s::
+
+    FAIL  drc          3 of 4 items passed, 7652 s
+            fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: metal1_pin layer is
+              Offgrid (All features are on a drawing grid of 5 nm)' at (3192.76, 2283.78) in vpt_top, ...
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+              RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
+Every one of the 8,192 markers (the report's cap) lies inside a context SRAM of a
+partition. The kit's own layouts of the three SRAMs hold 667, 518 and 795 Metal1 pin
+shapes off the 5 nm grid (256x64, 2P 512x32 and 512x64). Sign-off treats the top's own
+SRAMs as the kit's black boxes, but it checks the context SRAMs inside the partition's
+layout. Every other part of the deck, the extra rules included, reported no marker.
+Release 1.1's top had passed all 862 extra rules (r17), although its partition held the
+same SRAM with the same cell names; why that run did not flag it was not found.

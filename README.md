@@ -125,11 +125,12 @@ it. Release 1.0's RTL fails the long clean run on a false spoof flag (r12), whic
   strings about 450 buffers in each level on the tie-high nets of unused reset pins (area
   only, they never switch).
 - The deck's extra rules on release 1.2's top (`make drc-extra`, which the whole run leaves
-  out) fail their off-grid table: 8,192 markers, the report's cap, all of them Metal1 pin
-  shapes inside the kit's own SRAM macros, whose layouts hold 518 to 795 Metal1 pin shapes off
-  the 5 nm grid each. No marker lies in the design's own shapes. Release 1.1's top had passed
-  862 extra rules with none (r17); why that run did not flag the same macros was not found.
-  Two of the run's parts had not ended when this release was landed (r24).
+  out) fail one rule: `metal1_pin_Offgrid`, 8,192 markers (the report's cap), every one
+  inside a context SRAM. The kit's own layout of that SRAM holds 667 Metal1 pin shapes off
+  the 5 nm grid. Sign-off treats the top's own SRAMs as the kit's black boxes but checks
+  the context SRAMs inside the partition's layout. Every other rule of the deck passed
+  (r24, 7,652 s). Release 1.1's top had passed all 862 extra rules (r17), although its
+  partition held the same SRAM; why was not found.
 - Density rules were not run. Static IR drop is read with every top strap as an ideal feed
   (edge-fed estimate in the integration notes).
 
@@ -149,7 +150,7 @@ and routed layouts of both levels with the bad inputs it must fail on, in about 
 | `make signoff` | builds release 1.2 from a clean checkout to GDS, signs off both levels and runs the project's own checks (flat timing both modes, clock table, hold area, floorplan and scan, scan shift, four-state reset, bench from random starts, the proofs for surviving mutants) | 100 minutes (r24, beside the top's extra DRC rules and other runs); the two proof jobs added after it take about 20 minutes more |
 | `make handoff` | writes the hand-off views into `build/handoff` | a few minutes after the layout |
 | `make power-breakdown` | the power of each level by kind, unit and register group, from sign-off's tables (run r21) | a minute after sign-off |
-| `make drc-extra` | the top's DRC with the deck's extra rules, which the whole run leaves out | 36 minutes (r17) to over two hours on a busy machine (r24) |
+| `make drc-extra` | the top's DRC with the deck's extra rules, which the whole run leaves out | 36 minutes (r17) to 128 minutes on a busy machine (r24) |
 | `make long-clean` | 1,200 epochs of the clean workload on the RTL | 42 (r16) to 65 minutes (r22) |
 | `make model-clean` | 10,000 epochs of the clean workload on the model, three signal sets | 8 minutes (r22) |
 | `make spoofer-offsets` | spoofers at ±0.5 and ±1 chip, each to be flagged within 20 epochs | 2 minutes (r16) |
