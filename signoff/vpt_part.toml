@@ -37,8 +37,8 @@ sdc = ["constraints/vpt_part_shift.sdc"]
 # register 0.2 ns from the mean clock arrival.
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.1, 4.2]
-output_ns = [-0.2, 4.2]
+input_ns = [-0.1, 3.87]
+output_ns = [-0.2, 3.87]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

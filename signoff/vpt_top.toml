@@ -49,8 +49,8 @@ sdc = ["constraints/vpt_top_shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns = [0.0, 3.87]
+output_ns = [0.0, 3.87]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "core_rst_n", "sample_rst_n"]
