@@ -54,7 +54,7 @@ synth-top: $(NETLIST_vpt_top)
 # LEVEL, SRAMS, BLACK_BOXES, RTL
 # The top takes the partition as a black box, since each copy is the partition's own hardened layout.
 define synthesis
-$$(NETLIST_$(1)): $(4) $$(wildcard constraints/$(1)_*.sdc) tools/synth.tcl
+$$(NETLIST_$(1)): $(4) $$(wildcard constraints/$(1)_*.sdc) constraints/vpt_period.sdc tools/synth.tcl
 	mkdir -p $$(@D)
 	$$(SYNTHESIZE) $(1) $$(@D) $$(SDC_$(1)) "$$(CELL_LIB_SLOW) $$(call sram_lib_slow,$(2))" \
 	  "$$(CELL_LEFS) $$(call sram_lef,$(2))" "$(3)" $(4) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)

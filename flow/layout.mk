@@ -25,7 +25,7 @@ build/$(1)/$(2).odb: $(4) flow/$(3).tcl flow/common.tcl flow/$(1).cfg.tcl
 	  || (tail -30 build/$(1)/$(2).log; exit 1)
 endef
 
-$(eval $(call layout_stage,vpt_part,1_floorplan,floorplan_part,$(NETLIST_vpt_part) $(SDC_vpt_part)))
+$(eval $(call layout_stage,vpt_part,1_floorplan,floorplan_part,$(NETLIST_vpt_part) $(SDC_vpt_part) constraints/vpt_period.sdc))
 $(eval $(call layout_stage,vpt_part,2_pdn,pdn,build/vpt_part/1_floorplan.odb flow/scan_swap.tcl))
 $(eval $(call layout_stage,vpt_part,3_scan,scan,build/vpt_part/2_pdn.odb flow/scan_stitch.tcl))
 $(eval $(call layout_stage,vpt_part,4_gpl,global_place,build/vpt_part/3_scan.odb))
@@ -71,7 +71,7 @@ build/vpt_part/vpt_part_%.lib: build/vpt_part/final.odb flow/abstract.tcl
 	$(call layout_env,vpt_part) CORNER=$* $(PLACE_AND_ROUTE) flow/abstract.tcl > build/vpt_part/abstract_$*.log 2>&1 \
 	  || (tail -30 build/vpt_part/abstract_$*.log; exit 1)
 
-TOP_FLOORPLAN_INPUTS := $(NETLIST_vpt_top) $(SDC_vpt_top) build/vpt_part/vpt_part.lef
+TOP_FLOORPLAN_INPUTS := $(NETLIST_vpt_top) $(SDC_vpt_top) constraints/vpt_period.sdc build/vpt_part/vpt_part.lef
 $(eval $(call layout_stage,vpt_top,1_floorplan,floorplan_top,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,vpt_top,2_pdn,pdn,build/vpt_top/1_floorplan.odb flow/scan_swap.tcl))
 $(eval $(call layout_stage,vpt_top,3_scan,scan,build/vpt_top/2_pdn.odb flow/scan_stitch.tcl))
