@@ -116,3 +116,13 @@ test-power-breakdown: checks/power_breakdown.py $(wildcard $(TRUNCATED_POWER)/*)
 	  > $(CHECKS_BUILD)/power_breakdown_bad.log 2>&1; then \
 	  echo "power breakdown passed a truncated power table"; exit 1; fi
 	$(call expect_lines,$(TRUNCATED_POWER)/expected.txt,$(CHECKS_BUILD)/power_breakdown_bad.log)
+
+# Setup end points of the functional mode within SLACK_MAX of failing at slow, flat, classed by start and end
+# unit, logic and repeater delay and the clock's launch-to-capture difference
+SLACK_MAX ?= 0.7
+.PHONY: path-classes
+path-classes: $(FLAT_INPUTS) checks/failing_paths.tcl checks/path_classes.py
+	$(flat_env) MODE=func SDC_FILE=constraints/vpt_top_func.sdc PATH_COUNT=1000 SLACK_MAX=$(SLACK_MAX) \
+	  REPORT=$(CHECKS_BUILD)/path_classes.rpt $(PLACE_AND_ROUTE) checks/failing_paths.tcl > $(CHECKS_BUILD)/path_classes.log 2>&1 \
+	  || (tail -20 $(CHECKS_BUILD)/path_classes.log; exit 1)
+	$(PYTHON) checks/path_classes.py $(CHECKS_BUILD)/path_classes.rpt | tee $(CHECKS_BUILD)/path_classes.txt

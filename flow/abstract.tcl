@@ -14,3 +14,13 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
+
+# Mean and latest clock arrival at the flops behind the clock pin
+# The view's clock tree delay is that of the latest flop, and the level above balances its own flops to
+# the mean, so it takes the difference from here.
+if {![llength $block_views]} {
+  lassign [arrival_spread [flop_clock_pins] default] least mean most
+  set file [open $results/${design}_${corner}_clock.txt w]
+  puts $file [format "mean %.4f latest %.4f" $mean $most]
+  close $file
+}

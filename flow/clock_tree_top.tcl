@@ -404,13 +404,23 @@ foreach port {sample_clk hclk} {
 }
 
 # Mean arrival at the partitions' flops in one scene
+# The view gives the clock tree delay to the partition's latest flop. Its flops' mean lies earlier by the
+# difference that the partition's abstract session measured, 0.14 ns at slow, and aiming the top's flops at
+# the latest flop had put them that much after the partitions' flops in flat timing.
+set file [open $::env(BUILD_DIR)/$partition_master/${partition_master}_slow_clock.txt]
+regexp {mean ([-0-9.]+) latest ([-0-9.]+)} [read $file] -> partition_mean partition_latest
+close $file
+set partition_mean_lead [expr {$partition_latest - $partition_mean}]
+puts [format "Partition flops: mean %.3f ns ahead of the latest at slow" $partition_mean_lead]
+
 proc partition_flop_arrival {scene} {
+  global partition_mean_lead
   set sum 0.0
   set pins [block_clock_pins]
   foreach pin $pins {
     set sum [expr {$sum + [block_flop_arrival $pin $scene]}]
   }
-  return [expr {$sum / [llength $pins]}]
+  return [expr {$sum / [llength $pins] - $partition_mean_lead}]
 }
 
 proc group_mean {group} {

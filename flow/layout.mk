@@ -78,7 +78,10 @@ $(eval $(call layout_stage,vpt_top,3_scan,scan,build/vpt_top/2_pdn.odb flow/scan
 $(eval $(call layout_stage,vpt_top,4_gpl,global_place,build/vpt_top/3_scan.odb))
 $(eval $(call layout_stage,vpt_top,4_reset,reset_tree,build/vpt_top/4_gpl.odb))
 $(eval $(call layout_stage,vpt_top,5_dpl,detail_place,build/vpt_top/4_reset.odb))
-TOP_CLOCK_INPUTS := build/vpt_top/5_dpl.odb $(foreach corner,slow fast,build/vpt_part/vpt_part_$(corner).lib)
+build/vpt_part/vpt_part_slow_clock.txt: build/vpt_part/vpt_part_slow.lib
+	test -f $@
+TOP_CLOCK_INPUTS := build/vpt_top/5_dpl.odb $(foreach corner,slow fast,build/vpt_part/vpt_part_$(corner).lib) \
+  build/vpt_part/vpt_part_slow_clock.txt
 $(eval $(call layout_stage,vpt_top,6_cts,clock_tree_top,$(TOP_CLOCK_INPUTS)))
 $(eval $(call layout_stage,vpt_top,7_grt,global_route,build/vpt_top/6_cts.odb))
 $(eval $(call layout_stage,vpt_top,8_route,detail_route,build/vpt_top/7_grt.odb flow/extract.tcl))
