@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.7,
-      "target_ns": 8.7
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "sample_clk",

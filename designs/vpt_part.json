@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.7,
-      "target_ns": 8.7
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {
