@@ -178,10 +178,12 @@ if {$design eq "vpt_part"} {
     }
     set wanted [list RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
       RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist]
+    # The engine block stands between the last ring SRAM and the loop SRAM, which ends near the east edge.
     set clearance [expr {$die_width - [lindex $row end 1]}]
-    check sram_row_$side [expr {$masters eq $wanted && $faces && abs($clearance - 500.0) <= 50.0}] \
-      "three ring SRAMs then a loop SRAM from the west, facing $facing_wanted,\
- ending [format %.1f $clearance] um from the east edge"
+    set engine_room [expr {[lindex $row end 0] - [lindex $row end-1 1]}]
+    check sram_row_$side [expr {$masters eq $wanted && $faces && $clearance <= 100.0 && $engine_room >= 450.0}] \
+      "three ring SRAMs then a loop SRAM from the west, facing $facing_wanted, [format %.1f $engine_room] um\
+ apart for the engine block (at least 450), ending [format %.1f $clearance] um from the east edge (at most 100)"
   }
 
   # Partitions: two columns, pins toward the spine

@@ -117,28 +117,33 @@ foreach inst [instances_of $partition_master] pattern $partition_links {
 }
 
 # SRAM rows in the spine
-# Each row holds ring SRAMs then a loop SRAM from the west, ending short of the east edge, which the
-# host interface takes. The upper row faces south and the lower row is mirrored to face north.
+# Each row holds the ring SRAMs from the west and its loop SRAM near the east edge. Between them lies the
+# engine block: the loop engine, the registers, the host interface and the pass sequencer, at the middle of
+# the spine. The links of the west partitions then reach the loop engine in half the distance of an east
+# end beyond the loop SRAMs, and its clock taps stand one feed from the centre of the H. The upper row faces
+# south and the lower row is mirrored to face north.
 set rings [instances_of $ring_master]
 set loops [instances_of $loop_master]
 set ring_width [microns [[[lindex $rings 0] getMaster] getWidth]]
 set loop_width [microns [[[lindex $loops 0] getMaster] getWidth]]
-# Signals cross a row on TopMetal1 or through the gaps; the gaps narrow where the outline is short.
-set row_room [expr {$die_width - $sram_east_clearance - $margin_x - $macro_halo}]
-set sram_gap [expr {min($sram_gap, ($row_room - $rings_per_row * $ring_width - $loop_width) / $rings_per_row)}]
-set row_length [expr {$rings_per_row * ($ring_width + $sram_gap) + $loop_width}]
-set row_start [expr {$die_width - $sram_east_clearance - $row_length}]
-if {$sram_gap < 0} {
-  error "SRAM rows of [expr {$row_length - $rings_per_row * $sram_gap}] um do not fit the outline"
+set row_start [expr {$margin_x + $macro_halo}]
+set rings_east [expr {$row_start + $rings_per_row * $ring_width + ($rings_per_row - 1) * $sram_gap}]
+set loop_x [expr {floor(($die_width - $sram_east_clearance - $loop_width) / $site_width) * $site_width}]
+set engine_x1 [expr {$rings_east + $engine_mouth}]
+set engine_x2 [expr {$loop_x - $engine_gap}]
+if {$engine_x2 - $engine_x1 < $engine_width} {
+  error "the engine block between the SRAMs is [expr {$engine_x2 - $engine_x1}] um wide, short of $engine_width um"
 }
-puts "SRAM rows from $row_start um, $sram_gap um apart"
+puts "SRAM rows: rings from $row_start um, $sram_gap um apart; engine block $engine_x1 to $engine_x2 um; loop SRAMs from $loop_x um"
 set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
 foreach row {0 1} orientation {R0 MX} {
-  set members [concat [lrange $rings [expr {$row * $rings_per_row}] [expr {($row + 1) * $rings_per_row - 1}]] \
-    [lindex $loops $row]]
+  set members [lrange $rings [expr {$row * $rings_per_row}] [expr {($row + 1) * $rings_per_row - 1}]]
   set x $row_start
-  foreach inst $members {
+  foreach inst [concat $members [lindex $loops $row]] {
     set master [$inst getMaster]
+    if {$inst eq [lindex $loops $row]} {
+      set x $loop_x
+    }
     if {$orientation eq "R0"} {
       set y [expr {round(($spine_centre + $sram_channel / 2) / $row_height) * $row_height}]
     } else {
@@ -153,29 +158,35 @@ foreach row {0 1} orientation {R0 MX} {
 }
 
 # Corridors between the SRAM rows and the partitions
-# Outside the interface bands they take cells only thinly, so that the logic between the links, the loop
-# engine and the host interface settles in the channel and the east end rather than across a row.
+# Outside the interface bands and the engine block they take cells only thinly, so that the logic between
+# the links, the loop engine and the host interface settles in the engine block rather than across a row.
 set spine_srams [concat $rings $loops]
 set rows_bottom [tcl::mathfunc::min {*}[lmap inst $spine_srams {lindex [box_of $inst] 1}]]
 set rows_top [tcl::mathfunc::max {*}[lmap inst $spine_srams {lindex [box_of $inst] 3}]]
 set rows_east [tcl::mathfunc::max {*}[lmap inst $spine_srams {lindex [box_of $inst] 2}]]
+proc corridor {x1 y1 x2 y2} {
+  global engine_x1 engine_x2 corridor_density
+  foreach {from to} [list $x1 [expr {min($x2, $engine_x1)}] [expr {max($x1, $engine_x2)}] $x2] {
+    if {$to > $from} {
+      create_blockage -region [list $from $y1 $to $y2] -max_density $corridor_density
+    }
+  }
+}
 foreach {y1 y2} [list $spine_bottom [expr {$rows_bottom - $macro_halo}] [expr {$rows_top + $macro_halo}] $spine_top] {
   set x1 $margin_x
   foreach band [lsort -real -index 0 $band_boxes] {
     lassign $band band_x1 band_y1 band_x2 band_y2
     if {$band_y1 >= $y1 && $band_y2 <= $y2} {
-      create_blockage -region [list $x1 $y1 $band_x1 $y2] -max_density $corridor_density
+      corridor $x1 $y1 $band_x1 $y2
       set x1 $band_x2
     }
   }
-  if {$x1 < $rows_east + $macro_halo} {
-    create_blockage -region [list $x1 $y1 [expr {$rows_east + $macro_halo}] $y2] -max_density $corridor_density
-  }
+  corridor $x1 $y1 [expr {$rows_east + $macro_halo}] $y2
 }
 
-# East end
+# Engine block
 # The loop engine, the registers, the host interface and the pass sequencer, which samples its slot enables
-# from the registers, fill the east end, where the links along the interface bands reach them without
+# from the registers, fill the engine block, where the links along the interface bands reach them without
 # crossing a row. Synthesis keeps module names on registers only, and
 # a fence takes no cells but its own, so the fence also takes every gate on the paths into and out of
 # these registers' data pins. A gate left outside would settle in the spine across a row from them.
@@ -203,15 +214,15 @@ foreach cell [concat [get_fanin -to $data_pins -only_cells -flat] \
     dict set cone [$inst getName] $inst
   }
 }
-fence east_end [list [expr {$rows_east + $east_end_gap}] [expr {$spine_bottom + $macro_halo}] \
-  [expr {$margin_x + $sites * $site_width}] [expr {$spine_top - $macro_halo}]] $east_end_units [dict values $cone]
+fence east_end [list $engine_x1 [expr {$spine_bottom + $macro_halo}] $engine_x2 [expr {$spine_top - $macro_halo}]] \
+  $east_end_units [dict values $cone]
 
 # Mouth of the channel
-# The nets between the channel and the east end enter the fence beside the SRAM rows, past the via
+# The nets between the channel and the engine block enter the fence beside the ring SRAMs, past the via
 # stacks of the TopMetal1 straps. Timing-driven placement packed the fence's west edge there well above
 # the fence's mean, so that strip takes cells more thinly.
-create_blockage -region [list [expr {$rows_east + $east_end_gap}] $rows_bottom \
-  [expr {$rows_east + $east_end_gap + $mouth_depth}] $rows_top] -max_density $mouth_density
+create_blockage -region [list $engine_x1 $rows_bottom [expr {$engine_x1 + $mouth_depth}] $rows_top] \
+  -max_density $mouth_density
 
 # Sample front end and core reset in the corner above the keep-out, next to their pins
 # In scan the test-mode mux passes core_rst_n straight to every register of both levels. Left to the

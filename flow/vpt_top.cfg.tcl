@@ -41,18 +41,22 @@ set reset_release_net u_core_reset.u_release.q
 set reset_bypass_master sg13g2_mux2_*
 set corridor_density 25
 set east_end_units {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave.* u_pass_seq.*}
-# The east end's fence stands this far from the rows, so that the nets turning out of the channel's mouth
-# have room to climb past the loop SRAMs' corners.
-set east_end_gap 20.0
+# The engine block between the ring and loop SRAMs stands this far from the loop SRAMs, and further from the
+# ring SRAMs, whose channel brings it most of its nets: at 20 um there, Metal3 and Metal5 overflowed 20 edges
+# at the channel's mouth in global route. It needs this much width for its 9,800 cells.
+set engine_gap 20.0
+set engine_mouth 40.0
+set engine_width 450.0
 set mouth_depth 100.0
 set mouth_density 45
 # SRAM rows from the west, facing each other across the spine's centre channel
 set ring_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set loop_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set rings_per_row 3
-set sram_gap 80.0
+set sram_gap 70.0
 set sram_channel 110.0
-set sram_east_clearance 500.0
+# The loop SRAMs end this far from the east edge, which leaves the host pins a strip of rows to enter the channel.
+set sram_east_clearance 60.0
 
 # Pins
 set pin_layer Metal5
@@ -171,9 +175,11 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set route_seed 1
 
 # Repair and ECO on the routed layout
-# Both time the layout on its extracted parasitics, which read within about 0.02 ns of sign-off's, so
-# they keep only that much in hand.
-set routed_setup_margin 0.03
+# Both time the layout on its extracted parasitics, which read within about 0.02 ns of sign-off's. Hold
+# keeps only that much in hand. Setup keeps 0.2 ns, because the estimates of the earlier stages give the
+# long nets of the spine a third to a half less capacitance than extraction does, so their repair leaves
+# weak drivers there, and this stage resizes them on the extracted wires.
+set routed_setup_margin 0.2
 set routed_hold_margin 0.03
 set eco_rounds 3
 set eco_delay_cell sg13g2_dlygate4sd1_1
