@@ -148,11 +148,15 @@ $(BUILD)/signoff/vpt_top_extra.toml: signoff/vpt_top.toml
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
 	grep -q '^extra_rules = true$$' $@
 
+# It waits for the partition's passing sign-off run, which lets the deck take the partitions as checked
+# blocks; run alongside that run, it found none and checked the kit's SRAM layouts inside them (run r26).
 drc-extra: $(BUILD)/vpt_top/final.gds $(BUILD)/signoff/vpt_top_extra.toml
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/vpt_part/report.json \
+	  || (echo "drc-extra needs the partition's passing sign-off run: make signoff first"; exit 1)
 	$(SIGNOFF_VALIDATE) $(BUILD)/signoff/vpt_top_extra.toml
 	$(SIGNOFF_RUN) $(BUILD)/signoff/vpt_top_extra.toml --only drc --out $(BUILD)/signoff/vpt_top.extra
 
-own-checks: sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area \
+own-checks: sim-checks flat-timing flat-timing-115mhz test-flat-timing clock-table test-clock-table hold-area test-hold-area \
   check-floorplan test-check-floorplan proofs test-proofs
 
 clean:

@@ -48,6 +48,12 @@ flat-timing: $(FLAT_INPUTS) checks/flat_timing.tcl
 	  grep -hE '^(Parasitics|Slack at|Worst|Boundary|PASS|FAIL)|Error' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
 	done; exit $$status
 
+# The 115 MHz grade on the same layout: functional flat timing with the core clock at 8.70 ns
+.PHONY: flat-timing-115mhz
+flat-timing-115mhz: $(FLAT_INPUTS) checks/flat_timing.tcl
+	CORE_PERIOD=8.70 $(call flat_timing,func,constraints/vpt_top_func.sdc,$(CHECKS_BUILD)/flat_timing_func_115mhz); \
+	  status=$$?; grep -hE '^(Slack at|Worst|PASS|FAIL)|Error' $(CHECKS_BUILD)/flat_timing_func_115mhz.log; exit $$status
+
 SHORT_PERIOD := tests/cases/flat_timing_short_period
 test-flat-timing: $(FLAT_INPUTS) checks/flat_timing.tcl $(wildcard $(SHORT_PERIOD)/*)
 	if $(call flat_timing,func,$(SHORT_PERIOD)/vpt_top_func.sdc,$(CHECKS_BUILD)/short_period); then \
