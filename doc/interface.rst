@@ -28,12 +28,13 @@ Clocks and resets
 =============== ========= ========== =================================================
 Clock           Period    Shift mode Logic
 =============== ========= ========== =================================================
-``core_clk``    8.70 ns   50 ns      ring, sequencer, loop engine, registers, partitions
+``core_clk``    8.00 ns   50 ns      ring, sequencer, loop engine, registers, partitions
 ``sample_clk``  97.75 ns  50 ns      sample front end, write side of the sample FIFO
 ``hclk``        16.67 ns  50 ns      AHB-Lite slave
 =============== ========= ========== =================================================
 
-The three clocks are asynchronous to each other. Every reset is active low.
+The three clocks are asynchronous to each other. Every reset is active low. ``core_clk``
+may also run at the 115 MHz grade (8.70 ns), which the same layout meets.
 
 Release 1.2 gates the clocks of register groups that hold their values in most
 cycles, in the top, the partitions and the AHB slave (Valerian-VPT specification,
@@ -83,7 +84,7 @@ Top-level ports
 ================== ===== ====== ============ ====================================================
 Port               Dir   Width  Clock        Function
 ================== ===== ====== ============ ====================================================
-``core_clk``       in    1                   core clock, 115 MHz
+``core_clk``       in    1                   core clock, 125 MHz (115 MHz grade: 8.70 ns)
 ``core_rst_n``     in    1      async        core reset
 ``sample_clk``     in    1                   sample clock, 10.23 MHz
 ``sample_rst_n``   in    1      async        sample reset

@@ -285,7 +285,7 @@ lane context RM_IHPSG13_1P_256x64_c2_bm_bist   8     ``vpt_part`` 784.48 x 118.7
 Clocks, resets and modes
 ------------------------
 
-The block has three clocks, ``core_clk`` (115 MHz), ``sample_clk`` (10.23 MHz) and
+The block has three clocks, ``core_clk`` (125 MHz), ``sample_clk`` (10.23 MHz) and
 ``hclk`` (60 MHz), all asynchronous to each other. There is no divided or generated
 clock. A partition sees ``core_clk`` on its ``clk`` port. The sample FIFO, the
 AHB-Lite request and acknowledge handshake and the reset and ready levels that go
@@ -325,6 +325,32 @@ clock while it is idle, and the clock of every register group that holds its val
 (Clock gating, below). ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach
 their loads in a partition through buffers only, because a scan flop on any of them
 would be shifted along with the chains.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two core clock plans. It is closed and signed off at 125 MHz (8.00 ns)
+at the slow corner, and the 115 MHz grade (8.70 ns, the longest period allowed) is the
+same layout timed flat at the longer period, with 0.7 ns more on every internal path.
+The constraints take the period from ``constraints/vpt_period.sdc``, 8.00 ns unless
+``CORE_PERIOD`` gives another, and every figure that follows from it is derived there:
+
+============================================= ================================= =================
+Figure                                        Rule                              8.00 ns / 8.70 ns
+============================================= ================================= =================
+partition link budget, each side              (period − 0.26) / 2, to 10 ps     3.87 / 4.22 ns
+scan port budget in ``func``                  the link budget                   3.87 / 4.22 ns
+crossing and reset input bound                one core period                   8.00 / 8.70 ns
+interrupt outputs, time left inside           period − 0.26 − 4.3               3.44 / 4.14 ns
+ring SRAM read, after 6.6 ns at slow          period − 0.26 − 6.6               1.14 / 1.84 ns
+context SRAM read, after 5.2 ns at slow       period − 0.26 − 5.2               2.54 / 3.24 ns
+epoch work of 106,410 cycles                  against 1 ms                      0.851 / 0.926 ms
+============================================= ================================= =================
+
+The sample (44 ns), AHB-Lite (8.0 ns on ``hclk``) and scan shift budgets (24.8 ns at
+20 MHz) do not depend on the core period. The hold sides of the link budgets allow the
+other level's register 0.2 ns from the mean clock arrival at either grade, since hold
+does not depend on the period.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -493,42 +519,41 @@ east of the keep-out, at 489.60 um, and the east column at the last site that ke
 the channel within 30 um, at 2,008.80 um, so the channel is
 2,008.80 − 489.60 − 1,489.32 = 29.88 um. These are the figures of run r02.
 
-The spine holds two rows of top SRAMs, each with three ring SRAMs and then one loop
-SRAM from the west, facing each other across a centre channel. A row is
-3 x 685.49 + 784.48 = 2,841 um long and 219.77 um tall, so the two rows take 440 um
-of the spine's height and leave 378 um for the centre channel and the two interface
-bands. The rows end 500 um short of the east edge. A row starts 16.24 um inside the
-west edge (the core margin and the SRAM halo), so it has
-3,521.07 − 500 − 16.24 − 2,840.95 = 163.88 um to share out as three gaps of about
-55 um between its SRAMs.
+The spine holds two rows of top SRAMs facing each other across a centre channel. Each
+row has three ring SRAMs from the west, 70 um apart, and one loop SRAM that ends 60 um
+short of the east edge, which leaves the host pins a strip of rows to reach the channel.
+The SRAMs are 219.77 um (ring) and 191.34 um (loop) tall, so the two rows take 440 um of
+the spine's height and leave 378 um for the centre channel and the two interface bands.
+Between the third ring SRAM and the loop SRAM lies the engine block, 471 um wide: the loop
+engine, the control and status registers, the host interface and the pass sequencer.
+They exchange most of their wires with one another, with the loop SRAMs' wrappers and
+with the interface bands, and the pass sequencer samples its slot enables from the
+registers. Release 1.2 kept them at the east end of the spine, beyond the loop SRAMs, and
+at 8.00 ns its worst path ran 1.9 mm from the loop engine to ``u_part0``'s link (run r25).
+In the middle of the spine the western links are 0.8 mm away, and the block's clock taps
+hang one feed east of the H's centre instead of four (run r31).
 
 The centre channel holds the ring writer and reader, the sample FIFO and the SRAM
-wrappers' flops beside the pins. The loop engine, the control and status registers,
-the host interface and the pass sequencer fill the east end of the spine, which has
-no SRAMs and lies next to the loop SRAMs. They exchange most of their wires with one
-another, with the loop SRAMs' wrappers and with the interface bands, and the pass
-sequencer samples its slot enables from the registers. The spine's edges are the
-interface bands, which hold each partition's launch and capture registers opposite
-its pin group. Context and correlation links run along the bands to the east end, so
-only the replay stream, the clock branches, ``rst_n`` and the scan signals cross an
-SRAM row, besides the samples from the front end to the FIFO, which cross the lower
-row at its west end. At S = 2 the replay stream is 20 bits a partition (10 bits of
-samples and valid bits, 10 bits of pass control). Metal5 runs east to west, so these
-crossings use TopMetal1 or the gaps between SRAMs. The sample front end sits in the
-corner above the keep-out, next to its pins, and so do the core reset synchronizer and
-its test-mode mux. In scan shift that mux passes ``core_rst_n`` to every register of
-both levels, so it must stand by the reset pin: left to the placer it went to the east
-end, and the reset crossed the die and came back to the western partitions (run r14).
-The mouth of the channel, where the east end's nets enter its fence, takes cells at 45%
-density over its first 100 um (run r13).
+wrappers' flops beside the pins. The spine's edges are the interface bands, which hold
+each partition's launch and capture registers opposite its pin group. Context and
+correlation links run along the bands to the engine block, so only the replay stream, the
+clock branches, ``rst_n`` and the scan signals cross an SRAM row, besides the samples from
+the front end to the FIFO, which cross the lower row at its west end. At S = 2 the replay
+stream is 20 bits a partition (10 bits of samples and valid bits, 10 bits of pass
+control). Metal5 runs east to west, so these crossings use TopMetal1 or the gaps between
+SRAMs. The sample front end sits in the corner above the keep-out, next to its pins, and
+so do the core reset synchronizer and its test-mode mux. In scan shift that mux passes
+``core_rst_n`` to every register of both levels, so it must stand by the reset pin: left
+to the placer it went to the east end, and the reset crossed the die and came back to the
+western partitions (run r14).
 
-Every wire between the channel and the east end passes the channel's mouth, so the
-channel is 110 um wide, and the east end's cells keep 20 um from the rows' east end.
-Synthesis keeps module names on registers only, so the east end's fence takes its
-units' registers and every gate on their register paths. In run r10 this left 150
-nets across the upper row and 193 across the lower one at the routing stage, against
-367 and 448 before, most of the rest being the replay stream and scan, and global
-route had no overflow.
+Most wires between the channel and the engine block pass the channel's mouth at the third
+ring SRAM, so the block keeps 40 um from the ring SRAMs (20 um from the loop SRAMs), and
+its first 100 um take cells at 45% density (run r13). With 20 um there, global route
+overflowed 20 edges at the mouth (run r31). The corridors between the SRAM rows and the
+partitions take cells at 25% density outside the interface bands and the block.
+Synthesis keeps module names on registers only, so the block's fence takes its units'
+registers and every gate on their register paths.
 
 The top's own logic synthesized to 13,670 cells (run r01). At the partition's
 13.5 um\ :sup:`2` a cell that is about 184,000 um\ :sup:`2`, an estimate that
@@ -551,7 +576,10 @@ into the spine's centre channel and east to the point midway between the partiti
 columns, where an H splits it to the four partition clock pins with equal wire.
 Every branch is built to the latency of the farthest copy. Each partition's own
 tree starts at its south-edge clock pin, and the top's flops are balanced to the
-same latency as the partitions' flops. The top's launch and capture registers of a
+partitions' mean flop arrival. The partition's timing view gives only the delay to its
+latest flop, so its abstract session also writes the mean, 0.138 ns earlier at slow;
+aimed at the latest flop, the top's flops came out 0.23 ns after the partitions' and flat
+skew was 0.488 ns at 8.00 ns (run r31). The top's launch and capture registers of a
 link sit on the branch next to their partition's clock pin, so the skew on a link
 stays small.
 
@@ -624,8 +652,9 @@ Budgets
 ============================== ================================================= ===========================
 Budget                         How it is spent                                   Margin
 ============================== ================================================= ===========================
-ring SRAM read at slow         6.6 ns read, DOUT captured beside the pins        1.84 ns of 8.70 − 0.26
-context SRAM read at slow      5.2 ns read, DOUT captured beside the pins        3.24 ns of 8.70 − 0.26
+ring SRAM read at slow         6.6 ns read, DOUT captured beside the pins        1.14 ns of 8.00 − 0.26
+context SRAM read at slow      5.2 ns read, DOUT captured beside the pins        2.54 ns of 8.00 − 0.26
+partition link, each side      (8.00 − 0.26) / 2                                 3.87 ns
 ring read to lane input        4 cycles in every partition                       none, fixed
 insertion delay                4.2 ns target                                     0.9 ns of 5.1
 flop skew, flat                0.4 ns target                                     0.2 ns of 0.6
@@ -643,10 +672,10 @@ Targets
 All of these hold flat, on extracted parasitics across both levels, with one
 partition model in all four placements.
 
-=================================================== ============================================
+=================================================== ================================================================
 Target                                              Limit
-=================================================== ============================================
-core clock at slow, 1.08 V, 125 C                   115 MHz (8.70 ns)
+=================================================== ================================================================
+core clock at slow, 1.08 V, 125 C                   125 MHz (8.00 ns); 115 MHz (8.70 ns) on the same layout
 setup uncertainty, hold uncertainty                 260 ps, 50 ps
 hold                                                met at the fast corner as well
 sample clock, fabric clock (``hclk``)               10.23 MHz and 60 MHz, each asynchronous
@@ -662,7 +691,7 @@ static IR drop                                      3% per rail
 ring read to every lane input                       4 core cycles at most, equal in all partitions
 epoch work                                          115,000 core cycles
 scan shift                                          20 MHz on every clock
-=================================================== ============================================
+=================================================== ================================================================
 
 RTL freeze
 ----------

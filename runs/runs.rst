@@ -40,5 +40,7 @@ r23 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    
 r23 vpt_top  GDS, sign-off +0.214 / 0                 +0.108                    0        0                3,589 x 2,393 um      1.2 candidate: SIGNOFF PASS; block 51.60 mW (74.31); proofs stale
 r24 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    0        0                52.59%                release 1.2: SIGNOFF PASS, as r23; 10.82 mW
 r24 vpt_top  GDS, sign-off +0.113 / 0                 +0.112                    0        0                3,589 x 2,393 um      release 1.2: SIGNOFF PASS; 51.60 mW; hclk port skew 0.043 ns
+r25 vpt_top  GDS, slack    -0.587 / -7.383 (8.00 ns)  +0.112                    0        n/a              3,589 x 2,393 um      1.2's layout at 8.00 ns: 40 top end points fail
 r26 vpt_top  GDS, DRC cut  n/a                        n/a                       n/a      8,192 (kit SRAM) 3,589 x 2,393 um      same SRAM in 1.1; r24's extra run opened partitions
+r31 vpt_top  GDS, slack    +0.239 / 0 (8.00 ns)       +0.118                    0        n/a              3,589 x 2,393 um      engine block mid-spine; skew 0.329 ns
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
