@@ -344,7 +344,7 @@ crossing and reset input bound                one core period                   
 interrupt outputs, time left inside           period − 0.26 − 4.3               3.44 / 4.14 ns
 ring SRAM read, after 6.6 ns at slow          period − 0.26 − 6.6               1.14 / 1.84 ns
 context SRAM read, after 5.2 ns at slow       period − 0.26 − 5.2               2.54 / 3.24 ns
-epoch work of 106,410 cycles                  against 1 ms                      0.851 / 0.926 ms
+epoch work of 106,406 cycles                  against 1 ms                      0.851 / 0.926 ms
 ============================================= ================================= =================
 
 The sample (44 ns), AHB-Lite (8.0 ns on ``hclk``) and scan shift budgets (24.8 ns at
