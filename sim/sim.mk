@@ -161,7 +161,9 @@ sim-checks: scan control-x test-scan test-control-x bench-starts test-bench-star
 LONG_EPOCHS ?= 1200
 LONG_THREADS ?= 4
 LOCK_THRESHOLD ?=
-LONG_PLUSARGS := $(if $(LOCK_THRESHOLD),+lock_threshold=$(LOCK_THRESHOLD))
+# The runs outside the bench take the core clock at the signed-off grade's period, as sign-off's bench runs do.
+CORE_PERIOD_NS ?= 8.0
+LONG_PLUSARGS := +period_ns=$(CORE_PERIOD_NS) $(if $(LOCK_THRESHOLD),+lock_threshold=$(LOCK_THRESHOLD))
 LONG_CLEAN := $(SIM_BUILD)/long_clean$(if $(LOCK_THRESHOLD),_lock$(LOCK_THRESHOLD))
 LONG_SPOOFER := $(SIM_BUILD)/long_spoofer$(if $(LOCK_THRESHOLD),_lock$(LOCK_THRESHOLD))
 
@@ -261,7 +263,7 @@ case_chips = $(word 2,$(subst :, ,$(1)))
 define spoofer_case
 $(SPOOFER_DIR)/$(1).log: $(SIM_BUILD)/bench/bench.f
 	mkdir -p $$(@D)
-	nice -n 10 $$(call simulate_list,$$<,vpt_tb) +test=spoofer_offsets +spoofer_chips=$(2) +spoofer_hz=$(SPOOFER_HZ) \
+	nice -n 10 $$(call simulate_list,$$<,vpt_tb) +test=spoofer_offsets +period_ns=$(CORE_PERIOD_NS) +spoofer_chips=$(2) +spoofer_hz=$(SPOOFER_HZ) \
 	  +watchdog_ns=30000000 > $$@.part 2>&1 || true
 	grep -qx 'BENCH PASS' $$@.part || (grep -E '^(CHECK FAIL|FIGURE spoofer_flag_epoch|BENCH)' $$@.part | head -5; exit 1)
 	mv $$@.part $$@
