@@ -191,6 +191,56 @@ puts "Fence channel: $members wrapper flops"
 # The kit's cells tie their own wells, so the rows take no tap or end cap cells.
 cut_rows -halo_width_x $sram_end_halo -halo_width_y $macro_halo
 
+# Rows at the mouths
+# A TopMetal1 strap takes a via stack down to every rail that it crosses, and the stacks cost three of a
+# routing tile's 22 horizontal tracks. One strap crosses the west mouth at the pair's end, one runs 7 um
+# beyond the east end, and the next lie 30 to 40 um inside the channel, so every wire that left the
+# channel crossed two railed straps. The rows are therefore cut at each end, from the strip beside the
+# pair to well inside the channel and down to the foot of the mouth, so that no rail meets a strap where
+# the channel's wires run out and turn.
+set cuts [list [list [expr {$sram_x - $sram_end_halo}] [expr {$sram_x + $channel_row_inset}]] \
+  [list [expr {$sram_x + $sram_width - $channel_row_inset}] [expr {$sram_x + $sram_width + $sram_end_halo}]]]
+set site_step [$site getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $mouth_bottom || [microns [$box yMax]] > $upper_y} {
+    continue
+  }
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach cut $cuts {
+    lassign [lmap value $cut {expr {round($value * $dbu)}}] cut_left cut_right
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$cut_right <= $left || $cut_left >= $right} {
+        lappend kept $piece
+        continue
+      }
+      if {$cut_left > $left} {
+        lappend kept [list $left $cut_left]
+      }
+      if {$cut_right < $right} {
+        lappend kept [list $cut_right $right]
+      }
+    }
+    set pieces $kept
+  }
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set left [expr {$left + ($site_step - ($left - [$core xMin]) % $site_step) % $site_step}]
+    set count [expr {($right - $left) / $site_step}]
+    if {$count > 0} {
+      odb::dbRow_create $block ${name}_$index $site $left $y $orient HORIZONTAL $count $site_step
+      incr index
+    }
+  }
+}
+
 # Pins on the south edge, clock at the middle
 set pins [expand_ports $pin_order]
 set middle [expr {([microns [[$block getDieArea] xMin]] + [microns [[$block getDieArea] xMax]]) / 2}]

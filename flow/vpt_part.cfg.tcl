@@ -23,6 +23,8 @@ set macro_halo 10.0
 # TopMetal1 strap by 0.5 um, whose via stacks at every rail then left 6.5 um of vertical tracks
 # beside the pair, where the channel's wires turn.
 set sram_end_halo 20.0
+# The channel's rows stop 80 um inside each end, which clears the two TopMetal1 straps nearest each mouth.
+set channel_row_inset 80.0
 # About 300 wires leave the channel by its two ends. At about 2.5 free tracks a micron after the route
 # adjustments, each end needs some 60 um of thinly placed rows beside the pair and below its corners.
 # With the lanes held west and east, each lane's wires turn out of its own end, and the rows just beyond
