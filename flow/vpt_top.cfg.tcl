@@ -102,6 +102,10 @@ set port_buffer_cell sg13g2_buf_2
 # Placement
 set place_density 0.62
 set place_seed 1
+# Each tie cell takes a group of nearby loads, at most the kit's fanout limit and within a box of this
+# half perimeter in um.
+set tie_fanout 8
+set tie_max_span 200.0
 
 # Reset tree
 # Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
