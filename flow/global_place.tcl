@@ -17,8 +17,6 @@ if {[info exists placement_fences]} {
   puts "Placement fences taken down: $placement_fences"
 }
 
-source $flow_dir/tie_cells.tcl
-
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement

@@ -218,6 +218,8 @@ set_dont_touch [concat [lmap inst $tree_cells {get_cells [$inst getName]}] \
 # The buffers stay where they were put, as global placement left the rest. Detailed placement
 # legalizes them with everything else once electrical repair has run.
 
+source $flow_dir/tie_cells.tcl
+
 # Reports
 estimate_parasitics -placement
 foreach driver $tree_roots {

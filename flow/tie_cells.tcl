@@ -1,7 +1,8 @@
-# Tie cells by location, ahead of timing-driven placement
-# Synthesis leaves one tie cell of each kind for the whole level, and the placement's repair then strung
-# several hundred buffers on their nets, which never switch. Each group of nearby loads gets a
-# tie cell of its own instead, so that no repair has a tie net to buffer.
+# Tie cells by location, after timing-driven placement
+# Synthesis leaves one tie cell of each kind for the whole level, and the placement's repair strings
+# several hundred buffers and inverters on their nets, which never switch. These come out here, and each
+# group of nearby loads gets a tie cell of its own at the level that reached it, so that no later repair
+# has a tie net to buffer. Doing it after placement leaves the placement as it was.
 
 # Halves the pins, each {iterm x y}, across the longer side of their box until every group is within the
 # fanout limit and the span limit (half the perimeter of its box). Above the fanout limit each cut falls
@@ -39,52 +40,80 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One tie cell a group, at the group's centre; the placement takes it from there
+# Loads of each tie cell through the buffers and inverters behind it, by the level that reaches them
 set tie_nets 0
 set tie_loads 0
 set tie_added 0
+set tie_removed 0
 set widest 0.0
 foreach tie $ties {
-  set output [$tie getFirstOutput]
-  set net [$output getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  set high [expr {[[$tie getMaster] getName] eq $tie_high_cell}]
+  set loads [dict create 1 {} 0 {}]
+  set tree {}
+  set nets {}
+  set pending [list [[$tie getFirstOutput] getNet] $high]
+  while {[llength $pending]} {
+    set pending [lassign $pending net level]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set view [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$view ne "" && ([$view is_buffer] || [$view is_inverter])} {
+        lappend tree $inst
+        lappend pending [[$inst getFirstOutput] getNet] [expr {[$view is_inverter] ? !$level : $level}]
+      } else {
+        dict lappend loads $level [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
     }
   }
-  if {[llength $pins] <= $tie_fanout} {
+  if {[llength [concat {*}[lmap net $nets {$net getBTerms}]]]
+      || [llength [dict get $loads 0]] + [llength [dict get $loads 1]] <= $tie_fanout} {
     continue
   }
-  set master [$tie getMaster]
-  set kind [regsub {^sg13g2_} [$master getName] {}]
-  foreach group [tie_groups $pins] {
-    set xs [lmap pin $group {lindex $pin 1}]
-    set ys [lmap pin $group {lindex $pin 2}]
-    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    set widest [expr {max($widest, $span)}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
-    set cell [odb::dbInst_create $block $master ${kind}_$tie_added]
-    set group_net [odb::dbNet_create $block ${kind}_net_$tie_added]
-    [$cell findITerm [[$output getMTerm] getName]] connect $group_net
-    foreach pin $group {
-      set iterm [lindex $pin 0]
-      $iterm disconnect
-      $iterm connect $group_net
+
+  # The tree comes out, and one tie cell a group goes in at the group's centre
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  foreach inst [concat $tree [list $tie]] {
+    odb::dbInst_destroy $inst
+  }
+  incr tie_removed [llength $tree]
+  foreach level {1 0} {
+    if {![llength [dict get $loads $level]]} {
+      continue
     }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr tie_added
+    set master [[ord::get_db] findMaster [expr {$level ? $tie_high_cell : $tie_low_cell}]]
+    set kind [regsub {^sg13g2_} [$master getName] {}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        set output [$mterm getName]
+      }
+    }
+    foreach group [tie_groups [dict get $loads $level]] {
+      set xs [lmap pin $group {lindex $pin 1}]
+      set ys [lmap pin $group {lindex $pin 2}]
+      set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      set widest [expr {max($widest, $span)}]
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+      set cell [odb::dbInst_create $block $master ${kind}_$tie_added]
+      set group_net [odb::dbNet_create $block ${kind}_net_$tie_added]
+      [$cell findITerm $output] connect $group_net
+      foreach pin $group {
+        [lindex $pin 0] connect $group_net
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr tie_added
+    }
+    incr tie_loads [llength [dict get $loads $level]]
   }
   incr tie_nets
-  incr tie_loads [llength $pins]
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $net
 }
-puts [format "Tie cells: %d loads of %d tie nets on %d tie cells, widest group %.0f um" \
-  $tie_loads $tie_nets $tie_added $widest]
+puts [format "Tie cells: %d buffers and inverters removed, %d loads of %d tie nets on %d tie cells, widest group %.0f um" \
+  $tie_removed $tie_loads $tie_nets $tie_added $widest]

@@ -81,10 +81,6 @@ set port_buffer_cell sg13g2_buf_2
 set placement_fences {lane_0 lane_1 channel}
 set place_density 0.62
 set place_seed 1
-# Each tie cell takes a group of nearby loads, at most the kit's fanout limit and within a box of this
-# half perimeter in um.
-set tie_fanout 8
-set tie_max_span 200.0
 
 # Reset tree
 # Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
@@ -96,6 +92,12 @@ set reset_max_wire 500.0
 set reset_repeater sg13g2_buf_8
 set reset_extra_nets {}
 set tie_cells sg13g2_tie*
+# Each tie cell takes a group of nearby loads, at most the kit's fanout limit and within a box of this
+# half perimeter in um.
+set tie_fanout 8
+set tie_max_span 200.0
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
 
 # Clock tree
 # Leaves drive at most 8 pins, the kit's fanout limit, which binds clock nets too. The tree builder

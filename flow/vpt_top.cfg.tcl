@@ -102,10 +102,6 @@ set port_buffer_cell sg13g2_buf_2
 # Placement
 set place_density 0.62
 set place_seed 1
-# Each tie cell takes a group of nearby loads, at most the kit's fanout limit and within a box of this
-# half perimeter in um.
-set tie_fanout 8
-set tie_max_span 200.0
 
 # Reset tree
 # Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
@@ -119,6 +115,12 @@ set reset_repeater sg13g2_buf_8
 # no reset pin and is named here.
 set reset_extra_nets {u_sample_fifo.u_sample_reset_sync.q}
 set tie_cells sg13g2_tie*
+# Each tie cell takes a group of nearby loads, at most the kit's fanout limit and within a box of this
+# half perimeter in um.
+set tie_fanout 8
+set tie_max_span 200.0
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
 
 # Clock tree
 # The core clock's trunk and H are placed by the clock tree stage itself; the tree builder builds only
