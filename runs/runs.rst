@@ -40,6 +40,6 @@ r23 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    
 r23 vpt_top  GDS, sign-off +0.214 / 0                 +0.108                    0        0                3,589 x 2,393 um      1.2 candidate: SIGNOFF PASS; block 51.60 mW (74.31); proofs stale
 r24 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    0        0                52.59%                release 1.2: SIGNOFF PASS, as r23; 10.82 mW
 r24 vpt_top  GDS, sign-off +0.113 / 0                 +0.112                    0        0                3,589 x 2,393 um      release 1.2: SIGNOFF PASS; 51.60 mW; hclk port skew 0.043 ns
-r27 vpt_part routed, slack +1.153 / 0                 +0.100                    3        0                52.5%                 no tie buffers (513); clock slew fails at seed 2
-r27 vpt_top  routed, slack +0.054 / 0                 +0.104                    0        7 (router)       3,589 x 2,393 um      no tie buffers (539); flat skew 0.829 ns at seed 1
+r27 vpt_part routed, slack +0.968 / 0                 +0.082                    1        0                52.4%                 no tie buffers (513); 1,254 um2 back on tie nets
+r27 vpt_top  routed, slack +0.035 / 0                 +0.116                    0        7 (router)       3,589 x 2,393 um      no tie buffers (539); flat skew 0.635 ns at seed 3
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
