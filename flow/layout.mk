@@ -29,7 +29,7 @@ $(eval $(call layout_stage,vpt_part,1_floorplan,floorplan_part,$(NETLIST_vpt_par
 $(eval $(call layout_stage,vpt_part,2_pdn,pdn,build/vpt_part/1_floorplan.odb flow/scan_swap.tcl))
 $(eval $(call layout_stage,vpt_part,3_scan,scan,build/vpt_part/2_pdn.odb flow/scan_stitch.tcl))
 $(eval $(call layout_stage,vpt_part,4_gpl,global_place,build/vpt_part/3_scan.odb))
-$(eval $(call layout_stage,vpt_part,4_reset,reset_tree,build/vpt_part/4_gpl.odb))
+$(eval $(call layout_stage,vpt_part,4_reset,reset_tree,build/vpt_part/4_gpl.odb flow/tie_cells.tcl))
 $(eval $(call layout_stage,vpt_part,5_dpl,detail_place,build/vpt_part/4_reset.odb))
 $(eval $(call layout_stage,vpt_part,6_cts,clock_tree,build/vpt_part/5_dpl.odb))
 $(eval $(call layout_stage,vpt_part,7_grt,global_route,build/vpt_part/6_cts.odb))
@@ -76,7 +76,7 @@ $(eval $(call layout_stage,vpt_top,1_floorplan,floorplan_top,$(TOP_FLOORPLAN_INP
 $(eval $(call layout_stage,vpt_top,2_pdn,pdn,build/vpt_top/1_floorplan.odb flow/scan_swap.tcl))
 $(eval $(call layout_stage,vpt_top,3_scan,scan,build/vpt_top/2_pdn.odb flow/scan_stitch.tcl))
 $(eval $(call layout_stage,vpt_top,4_gpl,global_place,build/vpt_top/3_scan.odb))
-$(eval $(call layout_stage,vpt_top,4_reset,reset_tree,build/vpt_top/4_gpl.odb))
+$(eval $(call layout_stage,vpt_top,4_reset,reset_tree,build/vpt_top/4_gpl.odb flow/tie_cells.tcl))
 $(eval $(call layout_stage,vpt_top,5_dpl,detail_place,build/vpt_top/4_reset.odb))
 build/vpt_part/vpt_part_slow_clock.txt: build/vpt_part/vpt_part_slow.lib
 	test -f $@

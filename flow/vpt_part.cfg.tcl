@@ -94,6 +94,12 @@ set reset_max_wire 500.0
 set reset_repeater sg13g2_buf_8
 set reset_extra_nets {}
 set tie_cells sg13g2_tie*
+# Each tie cell takes a group of nearby loads, at most the kit's fanout limit and within a box of this
+# half perimeter in um.
+set tie_fanout 8
+set tie_max_span 200.0
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
 
 # Clock tree
 # Leaves drive at most 8 pins, the kit's fanout limit, which binds clock nets too. The tree builder
