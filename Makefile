@@ -4,8 +4,6 @@ include tools/tools.mk
 
 PYTHON ?= python3
 BUILD := build
-comma := ,
-space := $(subst ,, )
 LEVELS := vpt_part vpt_top
 
 # Kit views
@@ -34,7 +32,7 @@ SDC_vpt_top := constraints/vpt_top_func.sdc
 PLACED_STAGE := 5_dpl
 PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 
-.PHONY: all synth synth-part synth-top bench eqcheck test-eqcheck check-placed test-check-placed signoff-early ci \
+.PHONY: all synth synth-part synth-top bench equivalence test-equivalence check-placed test-check-placed signoff-early ci \
   signoff own-checks validate drc-extra clean
 .DELETE_ON_ERROR:
 
@@ -71,29 +69,18 @@ bench:
 	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vpt_top.bench
 
 # Equivalence of the placed partition with its RTL
-# The checker refuses linked paths and inputs in its working folder, so the job runs in the real build
-# folder with its inputs one level below. Scan is added in the layout: the job holds scan_en at 0, and
-# scan_out, which the RTL ties low, comes off both designs.
-EQ_DIR = $(realpath $(BUILD))/vpt_part/eqcheck
-eqcheck: $(PLACED_PART).v $(NETLIST_vpt_part) tools/eqcheck_part.yaml tools/drop_outputs.py
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(EQUIV_REFERENCE) --top vpt_part $(addprefix --lib ,$(PART_LIBERTY)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(PART_RTL)
-	$(PYTHON) tools/drop_outputs.py vpt_part scan_out < $< > $(EQ_DIR)/in/netlist.v
-	cp -r $(BUILD)/vpt_part/synth/stages $(EQ_DIR)/in/stages
-	cp tools/eqcheck_part.yaml $(EQ_DIR)/job.yaml
-	echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(PART_LIBERTY)))]" >> $(EQ_DIR)/job.yaml
-	echo "threads: $(EQ_THREADS)" >> $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV_CHECK) job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
-	grep Verdict $(EQ_DIR)/eqcheck.log
+# Scan is added in the layout: the job holds scan_en at 0, and scan_out, which the RTL ties low, comes off
+# both designs.
+EQUIVALENCE_DIR := $(BUILD)/vpt_part/equivalence
+equivalence: $(PLACED_PART).v $(NETLIST_vpt_part) $(call equivalence_inputs,vpt_part)
+	$(call equivalence,$(EQUIVALENCE_DIR),vpt_part,$<,$(BUILD)/vpt_part/synth,$(PART_LIBERTY),$(PART_RTL),scan_out)
 
 # The same job on a copy of the netlist with one gate swapped, which it must refuse
-test-eqcheck: eqcheck
-	rm -rf $(EQ_DIR)_fault && cp -r $(EQ_DIR) $(EQ_DIR)_fault
-	sed -i '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(EQ_DIR)_fault/in/netlist.v
-	cd $(EQ_DIR)_fault && $(EQUIV_CHECK) job.yaml > eqcheck.log 2>&1; test $$? -eq 1 \
-	  || (echo "the job did not refuse a netlist with a swapped gate"; tail -5 eqcheck.log; exit 1)
-	grep Verdict $(EQ_DIR)_fault/eqcheck.log
+SWAPPED_GATE := $(BUILD)/vpt_part/swapped_gate.v
+test-equivalence: equivalence
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(PLACED_PART).v > $(SWAPPED_GATE)
+	! cmp -s $(PLACED_PART).v $(SWAPPED_GATE)
+	$(call equivalence_refused,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)_fault,vpt_part,$(SWAPPED_GATE),scan_out)
 
 # Placed partition, in each mode: constraints that match nothing or leave endpoints unconstrained,
 # illegal macros, unconnected supplies
@@ -126,7 +113,7 @@ validate:
 	$(SIGNOFF_VALIDATE) signoff/vpt_top.toml
 
 # Continuous integration
-ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
+ci: validate bench synth layout-vpt_part check-placed test-check-placed equivalence test-equivalence signoff-early \
   check-floorplan test-check-floorplan
 
 # Sign-off of both levels from a clean build, the partition first
