@@ -32,8 +32,9 @@ SDC_vpt_top := constraints/vpt_top_func.sdc
 PLACED_STAGE := 5_dpl
 PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 
-.PHONY: all synth synth-part synth-top bench equivalence test-equivalence check-placed test-check-placed signoff-early ci \
-  signoff own-checks validate drc-extra clean
+.PHONY: all synth synth-part synth-top bench bench-vpt_part bench-vpt_top coverage mutants equivalence test-equivalence \
+  check-placed test-check-placed signoff-early signoff-early-vpt_part signoff-early-vpt_top ci signoff own-checks \
+  validate drc-extra clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -63,10 +64,21 @@ $(eval $(call synthesis,vpt_part,$(CONTEXT_SRAM),,$(PART_RTL)))
 $(eval $(call synthesis,vpt_top,$(RING_SRAM) $(LOOP_SRAM),vpt_part,$(TOP_RTL)))
 
 # Testbench on the RTL, as sign-off runs it
-# The top's design holds every RTL module, so its coverage and mutants cover the partition's RTL too.
-bench:
+# The top's design holds every RTL module, so its coverage and mutants cover the partition's RTL too. Each
+# group runs in a sign-off session and folder of its own, so that make -j can run them side by side.
+bench: bench-vpt_part bench-vpt_top coverage mutants
+
+bench-vpt_part:
 	$(SIGNOFF_RUN) signoff/vpt_part.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_part.bench
-	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vpt_top.bench
+
+bench-vpt_top:
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_top.bench
+
+coverage:
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only coverage --out $(BUILD)/signoff/vpt_top.coverage
+
+mutants:
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only mutants --out $(BUILD)/signoff/vpt_top.mutants
 
 # Equivalence of the placed partition with its RTL
 # Scan is added in the layout: the job holds scan_en at 0, and scan_out, which the RTL ties low, comes off
@@ -104,17 +116,23 @@ test-check-placed: $(PLACED_PART).odb flow/check_placed.tcl $(wildcard $(PLACED_
 	grep -c FINDING $(BUILD)/vpt_part/placed_faults_check.log
 
 # Constraints of both levels before routing: the partition on its placed layout, the top on its netlist
-signoff-early: $(PLACED_PART).def $(NETLIST_vpt_top)
-	$(SIGNOFF_RUN) signoff/vpt_part.toml --early $(PLACED_PART).def
-	$(SIGNOFF_RUN) signoff/vpt_top.toml --early $(NETLIST_vpt_top)
+signoff-early: signoff-early-vpt_part signoff-early-vpt_top
+
+signoff-early-vpt_part: $(PLACED_PART).def
+	$(SIGNOFF_RUN) signoff/vpt_part.toml --early $<
+
+signoff-early-vpt_top: $(NETLIST_vpt_top)
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --early $<
 
 validate:
 	$(SIGNOFF_VALIDATE) signoff/vpt_part.toml
 	$(SIGNOFF_VALIDATE) signoff/vpt_top.toml
 
 # Continuous integration
-ci: validate bench synth layout-vpt_part check-placed test-check-placed equivalence test-equivalence signoff-early \
-  check-floorplan test-check-floorplan
+# Every step that one needs before it is a prerequisite, so the list runs under make -j. It starts with the
+# longest sign-off sessions, which need only the sources, then the layout and its checks.
+ci: mutants coverage bench-vpt_top validate synth layout-vpt_part check-placed test-check-placed equivalence \
+  test-equivalence signoff-early check-floorplan test-check-floorplan bench-vpt_part
 
 # Sign-off of both levels from a clean build, the partition first
 # Both levels run whole even when the first fails, then the project's own checks of what sign-off does
