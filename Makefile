@@ -32,6 +32,9 @@ SDC_vpt_top := constraints/vpt_top_func.sdc
 PLACED_STAGE := 5_dpl
 PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 
+# Abstract and timing views of the routed partition, which the top reads
+PART_VIEWS := $(BUILD)/vpt_part/vpt_part.lef $(foreach corner,slow typ fast,$(BUILD)/vpt_part/vpt_part_$(corner).lib)
+
 .PHONY: all synth synth-part synth-top bench bench-vpt_part bench-vpt_top coverage mutants equivalence test-equivalence \
   check-placed test-check-placed signoff-early signoff-early-vpt_part signoff-early-vpt_top ci signoff own-checks \
   validate drc-extra clean
@@ -116,12 +119,14 @@ test-check-placed: $(PLACED_PART).odb flow/check_placed.tcl $(wildcard $(PLACED_
 	grep -c FINDING $(BUILD)/vpt_part/placed_faults_check.log
 
 # Constraints of both levels before routing: the partition on its placed layout, the top on its netlist
+# Sign-off reads the partition's views for the top wherever they exist, and stops at a missing corner, so the
+# top's check waits for all of them. It then also judges the paths into and out of each partition.
 signoff-early: signoff-early-vpt_part signoff-early-vpt_top
 
 signoff-early-vpt_part: $(PLACED_PART).def
 	$(SIGNOFF_RUN) signoff/vpt_part.toml --early $<
 
-signoff-early-vpt_top: $(NETLIST_vpt_top)
+signoff-early-vpt_top: $(NETLIST_vpt_top) $(PART_VIEWS)
 	$(SIGNOFF_RUN) signoff/vpt_top.toml --early $<
 
 validate:
@@ -138,7 +143,6 @@ ci: mutants coverage bench-vpt_top validate synth layout-vpt_part check-placed t
 # Both levels run whole even when the first fails, then the project's own checks of what sign-off does
 # not judge; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-PART_VIEWS := $(BUILD)/vpt_part/vpt_part.lef $(foreach corner,slow typ fast,$(BUILD)/vpt_part/vpt_part_$(corner).lib)
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds) $(PART_VIEWS)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vpt_part.toml $(SIGNOFF_FLAGS) || status=1; \
