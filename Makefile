@@ -4,8 +4,6 @@ include tools/tools.mk
 
 PYTHON ?= python3
 BUILD := build
-comma := ,
-space := $(subst ,, )
 LEVELS := vpt_part vpt_top
 
 # Kit views
@@ -34,8 +32,12 @@ SDC_vpt_top := constraints/vpt_top_func.sdc
 PLACED_STAGE := 5_dpl
 PLACED_PART := $(BUILD)/vpt_part/$(PLACED_STAGE)
 
-.PHONY: all synth synth-part synth-top bench eqcheck test-eqcheck check-placed test-check-placed signoff-early ci \
-  signoff own-checks validate drc-extra clean
+# Abstract and timing views of the routed partition, which the top reads
+PART_VIEWS := $(BUILD)/vpt_part/vpt_part.lef $(foreach corner,slow typ fast,$(BUILD)/vpt_part/vpt_part_$(corner).lib)
+
+.PHONY: all synth synth-part synth-top bench bench-vpt_part bench-vpt_top coverage mutants equivalence test-equivalence \
+  check-placed test-check-placed signoff-early signoff-early-vpt_part signoff-early-vpt_top ci signoff own-checks \
+  validate drc-extra clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -65,35 +67,35 @@ $(eval $(call synthesis,vpt_part,$(CONTEXT_SRAM),,$(PART_RTL)))
 $(eval $(call synthesis,vpt_top,$(RING_SRAM) $(LOOP_SRAM),vpt_part,$(TOP_RTL)))
 
 # Testbench on the RTL, as sign-off runs it
-# The top's design holds every RTL module, so its coverage and mutants cover the partition's RTL too.
-bench:
+# The top's design holds every RTL module, so its coverage and mutants cover the partition's RTL too. Each
+# group runs in a sign-off session and folder of its own, so that make -j can run them side by side.
+bench: bench-vpt_part bench-vpt_top coverage mutants
+
+bench-vpt_part:
 	$(SIGNOFF_RUN) signoff/vpt_part.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_part.bench
-	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/vpt_top.bench
+
+bench-vpt_top:
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_top.bench
+
+coverage:
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only coverage --out $(BUILD)/signoff/vpt_top.coverage
+
+mutants:
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --only mutants --out $(BUILD)/signoff/vpt_top.mutants
 
 # Equivalence of the placed partition with its RTL
-# The checker refuses linked paths and inputs in its working folder, so the job runs in the real build
-# folder with its inputs one level below. Scan is added in the layout: the job holds scan_en at 0, and
-# scan_out, which the RTL ties low, comes off both designs.
-EQ_DIR = $(realpath $(BUILD))/vpt_part/eqcheck
-eqcheck: $(PLACED_PART).v $(NETLIST_vpt_part) tools/eqcheck_part.yaml tools/drop_outputs.py
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(EQUIV_REFERENCE) --top vpt_part $(addprefix --lib ,$(PART_LIBERTY)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(PART_RTL)
-	$(PYTHON) tools/drop_outputs.py vpt_part scan_out < $< > $(EQ_DIR)/in/netlist.v
-	cp -r $(BUILD)/vpt_part/synth/stages $(EQ_DIR)/in/stages
-	cp tools/eqcheck_part.yaml $(EQ_DIR)/job.yaml
-	echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(PART_LIBERTY)))]" >> $(EQ_DIR)/job.yaml
-	echo "threads: $(EQ_THREADS)" >> $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV_CHECK) job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
-	grep Verdict $(EQ_DIR)/eqcheck.log
+# Scan is added in the layout: the job holds scan_en at 0, and scan_out, which the RTL ties low, comes off
+# both designs.
+EQUIVALENCE_DIR := $(BUILD)/vpt_part/equivalence
+equivalence: $(PLACED_PART).v $(NETLIST_vpt_part) $(call equivalence_inputs,vpt_part)
+	$(call equivalence,$(EQUIVALENCE_DIR),vpt_part,$<,$(BUILD)/vpt_part/synth,$(PART_LIBERTY),$(PART_RTL),scan_out)
 
 # The same job on a copy of the netlist with one gate swapped, which it must refuse
-test-eqcheck: eqcheck
-	rm -rf $(EQ_DIR)_fault && cp -r $(EQ_DIR) $(EQ_DIR)_fault
-	sed -i '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(EQ_DIR)_fault/in/netlist.v
-	cd $(EQ_DIR)_fault && $(EQUIV_CHECK) job.yaml > eqcheck.log 2>&1; test $$? -eq 1 \
-	  || (echo "the job did not refuse a netlist with a swapped gate"; tail -5 eqcheck.log; exit 1)
-	grep Verdict $(EQ_DIR)_fault/eqcheck.log
+SWAPPED_GATE := $(BUILD)/vpt_part/swapped_gate.v
+test-equivalence: equivalence
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(PLACED_PART).v > $(SWAPPED_GATE)
+	! cmp -s $(PLACED_PART).v $(SWAPPED_GATE)
+	$(call equivalence_refused,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)_fault,vpt_part,$(SWAPPED_GATE),scan_out)
 
 # Placed partition, in each mode: constraints that match nothing or leave endpoints unconstrained,
 # illegal macros, unconnected supplies
@@ -117,23 +119,30 @@ test-check-placed: $(PLACED_PART).odb flow/check_placed.tcl $(wildcard $(PLACED_
 	grep -c FINDING $(BUILD)/vpt_part/placed_faults_check.log
 
 # Constraints of both levels before routing: the partition on its placed layout, the top on its netlist
-signoff-early: $(PLACED_PART).def $(NETLIST_vpt_top)
-	$(SIGNOFF_RUN) signoff/vpt_part.toml --early $(PLACED_PART).def
-	$(SIGNOFF_RUN) signoff/vpt_top.toml --early $(NETLIST_vpt_top)
+# Sign-off reads the partition's views for the top wherever they exist, and stops at a missing corner, so the
+# top's check waits for all of them. It then also judges the paths into and out of each partition.
+signoff-early: signoff-early-vpt_part signoff-early-vpt_top
+
+signoff-early-vpt_part: $(PLACED_PART).def
+	$(SIGNOFF_RUN) signoff/vpt_part.toml --early $<
+
+signoff-early-vpt_top: $(NETLIST_vpt_top) $(PART_VIEWS)
+	$(SIGNOFF_RUN) signoff/vpt_top.toml --early $<
 
 validate:
 	$(SIGNOFF_VALIDATE) signoff/vpt_part.toml
 	$(SIGNOFF_VALIDATE) signoff/vpt_top.toml
 
 # Continuous integration
-ci: validate bench synth layout-vpt_part check-placed test-check-placed eqcheck test-eqcheck signoff-early \
-  check-floorplan test-check-floorplan
+# Every step that one needs before it is a prerequisite, so the list runs under make -j. It starts with the
+# longest sign-off sessions, which need only the sources, then the layout and its checks.
+ci: mutants coverage bench-vpt_top validate synth layout-vpt_part check-placed test-check-placed equivalence \
+  test-equivalence signoff-early check-floorplan test-check-floorplan bench-vpt_part
 
 # Sign-off of both levels from a clean build, the partition first
 # Both levels run whole even when the first fails, then the project's own checks of what sign-off does
 # not judge; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-PART_VIEWS := $(BUILD)/vpt_part/vpt_part.lef $(foreach corner,slow typ fast,$(BUILD)/vpt_part/vpt_part_$(corner).lib)
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds) $(PART_VIEWS)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vpt_part.toml $(SIGNOFF_FLAGS) || status=1; \
