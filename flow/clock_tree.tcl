@@ -57,8 +57,10 @@ proc clock_sinks {net} {
 }
 
 # Net two repeaters up the tree from a net, or the net itself at the root
+# A buffer and an inverter between the two would invert the gate's clock, so the gate then stays.
 proc tree_parent {net} {
   set parent $net
+  set inversions 0
   for {set level 0} {$level < 2} {incr level} {
     set driver ""
     foreach iterm [$parent getITerms] {
@@ -69,7 +71,13 @@ proc tree_parent {net} {
     if {$driver eq "" || ![regexp {_(buf|inv)_} [[$driver getMaster] getName]]} {
       return $net
     }
+    if {[string match *_inv_* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
     set parent [[$driver findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    return $net
   }
   return $parent
 }
