@@ -64,11 +64,13 @@ foreach y [dict values $row_y] {
 
 # Keeps the cells whose unescaped names match one of the patterns inside a box, and any further instances
 # given that belong to no other fence
-proc fence {name box patterns {instances {}}} {
+proc fence {name boxes patterns {instances {}}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -87,7 +89,7 @@ proc fence {name box patterns {instances {}}} {
       incr members
     }
   }
-  puts "Fence $name: $members cells in $box"
+  puts "Fence $name: $members cells in $boxes"
 }
 
 # Interface bands
@@ -112,7 +114,7 @@ foreach inst [instances_of $partition_master] pattern $partition_links {
     set band [list [expr {$x1 + $pin_west - $band_margin}] [expr {$y2 + $macro_halo}] \
       [expr {$x1 + $pin_east + $band_margin}] [expr {$y2 + $macro_halo + $band_depth}]]
   }
-  fence "band_[$inst getName]" $band [list $pattern]
+  fence "band_[$inst getName]" [list $band] [list $pattern]
   lappend band_boxes $band
 }
 
@@ -214,8 +216,23 @@ foreach cell [concat [get_fanin -to $data_pins -only_cells -flat] \
     dict set cone [$inst getName] $inst
   }
 }
-fence east_end [list $engine_x1 [expr {$spine_bottom + $macro_halo}] $engine_x2 [expr {$spine_top - $macro_halo}]] \
-  $east_end_units [dict values $cone]
+# The east partitions' interface bands reach into the block's east side, and regions must not overlap, or
+# sign-off finds the cells in the overlap placed in a region not their own. The block keeps the spine's
+# whole height west of the bands and the height between them east of that.
+set engine_y1 [expr {$spine_bottom + $macro_halo}]
+set engine_y2 [expr {$spine_top - $macro_halo}]
+set engine_boxes [list [list $engine_x1 $engine_y1 $engine_x2 $engine_y2]]
+set band_x1 [tcl::mathfunc::min {*}[lmap band $band_boxes {
+  expr {[lindex $band 0] < $engine_x2 && [lindex $band 2] > $engine_x1 ? [lindex $band 0] : $engine_x2}}]]
+if {$band_x1 < $engine_x2} {
+  set inner_y1 [tcl::mathfunc::max {*}[lmap band $band_boxes {
+    expr {[lindex $band 3] < $spine_centre ? [lindex $band 3] : $engine_y1}}]]
+  set inner_y2 [tcl::mathfunc::min {*}[lmap band $band_boxes {
+    expr {[lindex $band 1] > $spine_centre ? [lindex $band 1] : $engine_y2}}]]
+  set engine_boxes [list [list $engine_x1 $engine_y1 $band_x1 $engine_y2] \
+    [list $band_x1 $inner_y1 $engine_x2 $inner_y2]]
+}
+fence east_end $engine_boxes $east_end_units [dict values $cone]
 
 # Mouth of the channel
 # The nets between the channel and the engine block enter the fence beside the ring SRAMs, past the via
@@ -237,8 +254,8 @@ foreach iterm [[$block findNet $reset_release_net] getITerms] {
   }
 }
 puts "Reset bypass muxes: [lmap inst $reset_bypass {$inst getName}]"
-fence front_corner [list $margin_x [expr {$keepout + $keepout_gap}] \
-  [expr {$west_x - $macro_halo}] [expr {$spine_bottom - $macro_halo}]] $front_end_units $reset_bypass
+fence front_corner [list [list $margin_x [expr {$keepout + $keepout_gap}] \
+  [expr {$west_x - $macro_halo}] [expr {$spine_bottom - $macro_halo}]]] $front_end_units $reset_bypass
 
 # The kit's cells tie their own wells, so the rows take no tap or end cap cells.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
