@@ -92,6 +92,33 @@ power, partition / top's own       11.34 / 8.61 mW  sign-off's power check at 8.
 With four partitions the block would draw about 8.61 + 4 x 11.34 = 53.97 mW at 125 MHz,
 against the target of 59.4 mW; release 1.3's own figure is r32's.
 
+Candidate run, and the last three steps
+---------------------------------------
+
+A whole ``make signoff`` of E from a clean clone of commit 67406c2 gave SIGNOFF PASS for
+``vpt_part`` (29 checks, 11.34 mW), but the top failed one check: ``placement``, ``legal``,
+957 cells in a region not their own. The engine block's fence overlapped the interface bands
+of ``u_part1`` and ``u_part3``, which reach 150 um into the block's east side, and a cell of
+either region placed in the overlap lies in the other region too. The flow's own placement
+check does not look at regions. Every other top check that ran passed, the block drew
+53.96 mW, and the run was stopped once the rest below had changed the layout.
+
+F takes the partition's route margin of r28 (the rows stop short of the TopMetal1 straps at
+the SRAM channel's ends), G adds the local tie cells of r27, and H gives the engine block's
+fence two boxes, the spine's whole height west of the bands and the height between them east
+of that. Sign-off's placement check then passes (20 s on its own).
+
+================================================ ============ ============ ========== ==========================================
+Step                                             flat setup   flat hold    flat skew  note
+================================================ ============ ============ ========== ==========================================
+F: partition of r28 under E's top                +0.312 (1)   +0.119 (1)   n/a        top global route 1 edge over (Metal2)
+G: F with the tie cells of r27                   +0.341       +0.092       0.310      no overflow at either level; 8.70 ns +1.041
+H: G with the fence round the bands              +0.471 (1)   +0.114 (1)   n/a        sign-off placement passes
+================================================ ============ ============ ========== ==========================================
+
+(1) the flow's own timing of the routed top on extracted parasitics, which agreed with the
+flat script within 0.03 ns in A to G. Release 1.3 is H, and its figures are r32's.
+
 The floorplan check's SRAM row rule now wants the engine block between the last ring
 SRAM and the loop SRAM (at least 450 um) and the loop SRAM within 100 um of the east
 edge; release 1.2's floorplan fails it (77.2 um and 500.2 um).
