@@ -20,6 +20,8 @@ $(eval $(call mutated_copy,late_q_finish,tests/cases/late_q_at_finish/late_q_sum
 $(eval $(call mutated_copy,load_wait_clear,tests/cases/load_wait_accumulates/clear.patch,$(PART_RTL)))
 $(eval $(call mutated_copy,rate_gate_clock,tests/cases/rate_gate_inverted/rate_clock.patch,$(PART_RTL)))
 $(eval $(call mutated_copy,spoof_flags,tests/cases/spoof_clear_any_group/spoof_clear.patch,$(TOP_RTL)))
+$(eval $(call mutated_copy,loop_integral,tests/cases/integral_exponent_odd/exponent.patch,$(TOP_RTL)))
+$(eval $(call mutated_copy,integral_step,tests/cases/integral_step_every_cycle/step.patch,$(TOP_RTL)))
 
 # A task that must pass: JOB, TASK
 define proof_task
@@ -43,6 +45,10 @@ $(eval $(call proof_task,load_wait_clear,bounded))
 $(eval $(call proof_task,rate_gate_clock,bounded))
 $(eval $(call proof_task,spoof_flags,bounded))
 $(eval $(call proof_task,spoof_flags,unbounded))
+$(eval $(call proof_task,loop_integral,bounded))
+$(eval $(call proof_task,loop_integral,unbounded))
+$(eval $(call proof_task,integral_step,bounded))
+$(eval $(call proof_task,integral_step,induction))
 $(eval $(call control_task,late_q_finish,control,failed assertion))
 $(eval $(call control_task,late_q_finish,induction_control,unproven))
 $(eval $(call control_task,load_wait_clear,control,failed assertion))
@@ -50,11 +56,17 @@ $(eval $(call control_task,rate_gate_clock,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,unbounded,failed assertion))
 $(eval $(call control_task,spoof_flags,control,failed assertion spoof_flag_env.clear_only_own_write))
 $(eval $(call control_task,spoof_flags,unbounded_control,failed assertion spoof_flag_env.clear_only_own_write))
+$(eval $(call control_task,loop_integral,control,failed assertion loop_engine_env.integral_))
+$(eval $(call control_task,loop_integral,unbounded_control,failed assertion loop_engine_env.integral_))
+$(eval $(call control_task,integral_step,control,failed assertion miter.))
+$(eval $(call control_task,integral_step,induction_control,Found 20 unproven))
 
 PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded \
-  rate_gate_clock/bounded spoof_flags/bounded spoof_flags/unbounded
+  rate_gate_clock/bounded spoof_flags/bounded spoof_flags/unbounded loop_integral/bounded \
+  loop_integral/unbounded integral_step/bounded integral_step/induction
 CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control \
-  rate_gate_clock/control rate_gate_clock/unbounded spoof_flags/control spoof_flags/unbounded_control
+  rate_gate_clock/control rate_gate_clock/unbounded spoof_flags/control spoof_flags/unbounded_control \
+  loop_integral/control loop_integral/unbounded_control integral_step/control integral_step/induction_control
 
 proofs: $(addsuffix /PASS,$(addprefix $(FORMAL_BUILD)/,$(PROOF_TASKS)))
 	for task in $(PROOF_TASKS); do grep -h DONE $(FORMAL_BUILD)/$$task/logfile.txt; done
