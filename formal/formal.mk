@@ -43,6 +43,8 @@ $(eval $(call proof_task,late_q_finish,bounded))
 $(eval $(call proof_task,late_q_finish,induction))
 $(eval $(call proof_task,load_wait_clear,bounded))
 $(eval $(call proof_task,rate_gate_clock,bounded))
+$(foreach stage,1 2 3 4 5 6 7,$(eval $(call proof_task,rate_gate_clock,rules_$(stage))))
+$(eval $(call proof_task,rate_gate_clock,rules_cover))
 $(eval $(call proof_task,spoof_flags,bounded))
 $(eval $(call proof_task,spoof_flags,unbounded))
 $(eval $(call proof_task,loop_integral,bounded))
@@ -54,6 +56,7 @@ $(eval $(call control_task,late_q_finish,induction_control,unproven))
 $(eval $(call control_task,load_wait_clear,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,unbounded,failed assertion))
+$(eval $(call control_task,rate_gate_clock,rules_control,failed assertion rate_gate_rules.copy_rate_loaded))
 $(eval $(call control_task,spoof_flags,control,failed assertion spoof_flag_env.clear_only_own_write))
 $(eval $(call control_task,spoof_flags,unbounded_control,failed assertion spoof_flag_env.clear_only_own_write))
 $(eval $(call control_task,loop_integral,control,failed assertion loop_engine_env.integral_))
@@ -62,10 +65,12 @@ $(eval $(call control_task,integral_step,control,failed assertion miter.))
 $(eval $(call control_task,integral_step,induction_control,Found 20 unproven))
 
 PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded \
-  rate_gate_clock/bounded spoof_flags/bounded spoof_flags/unbounded loop_integral/bounded \
-  loop_integral/unbounded integral_step/bounded integral_step/induction
+  rate_gate_clock/bounded $(foreach stage,1 2 3 4 5 6 7,rate_gate_clock/rules_$(stage)) rate_gate_clock/rules_cover \
+  spoof_flags/bounded spoof_flags/unbounded loop_integral/bounded loop_integral/unbounded integral_step/bounded \
+  integral_step/induction
 CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control \
-  rate_gate_clock/control rate_gate_clock/unbounded spoof_flags/control spoof_flags/unbounded_control \
+  rate_gate_clock/control rate_gate_clock/unbounded rate_gate_clock/rules_control spoof_flags/control \
+  spoof_flags/unbounded_control \
   loop_integral/control loop_integral/unbounded_control integral_step/control integral_step/induction_control
 
 proofs: $(addsuffix /PASS,$(addprefix $(FORMAL_BUILD)/,$(PROOF_TASKS)))

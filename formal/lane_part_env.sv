@@ -3,6 +3,7 @@
 module lane_part_env (
   input  logic        reset_request_n,
   input  logic        start_choice,
+  input  logic        disable_choice,
   input  logic [6:0]  slot,
   input  logic [1:0]  valid_choice,
   input  logic [3:0]  beat_i,
@@ -15,7 +16,8 @@ module lane_part_env (
   output logic [7:0]  memory_address,
   output logic [63:0] memory_write_data,
   output logic        done,
-  output logic [31:0] result_word
+  output logic [31:0] result_word,
+  output logic [31:0] visible_result
 );
 
   // Core clock, low in the first step and one rising edge every second step
@@ -42,21 +44,44 @@ module lane_part_env (
     end
   end
 
-  // Pass start and lane clock enable, as the partition makes them
+  // Pass start, lane clock enable and result flags, as the partition makes them
+  logic pass_start;
+  logic pass_enable;
   logic start;
   logic clock_on;
   logic lane_clk;
+  logic lane_enabled;
+  logic results_ready;
+
+  // RESULT_GATING starts a pass only once the results of the last one are ready,
+  // since the sequencer sends no pass start before they are read, and also lets a
+  // pass start leave the lane disabled
+`ifdef RESULT_GATING
+  assign pass_start = (start_choice || disable_choice) && results_ready;
+  assign pass_enable = start_choice;
+`else
+  assign pass_start = start_choice;
+  assign pass_enable = 1'b1;
+`endif
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= 1'b0;
       clock_on <= 1'b0;
+      lane_enabled <= 1'b0;
+      results_ready <= 1'b1;
     end else begin
-      start <= start_choice;
-      if (start_choice) begin
+      start <= pass_start && pass_enable;
+      if (pass_start && pass_enable) begin
         clock_on <= 1'b1;
       end else if (done) begin
         clock_on <= 1'b0;
+      end
+      if (pass_start) begin
+        lane_enabled <= pass_enable;
+        results_ready <= !pass_enable;
+      end else if (done) begin
+        results_ready <= 1'b1;
       end
     end
   end
@@ -111,5 +136,9 @@ module lane_part_env (
     .result_index      (result_index),
     .result_word       (result_word)
   );
+
+  // A RESULT streams the lane's words only while its results are ready, and a disabled
+  // lane's words are 0
+  assign visible_result = (results_ready && lane_enabled) ? result_word : 32'd0;
 
 endmodule
