@@ -40,4 +40,5 @@ r23 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    
 r23 vpt_top  GDS, sign-off +0.214 / 0                 +0.108                    0        0                3,589 x 2,393 um      1.2 candidate: SIGNOFF PASS; block 51.60 mW (74.31); proofs stale
 r24 vpt_part GDS, sign-off +1.348 / 0                 +0.089                    0        0                52.59%                release 1.2: SIGNOFF PASS, as r23; 10.82 mW
 r24 vpt_top  GDS, sign-off +0.113 / 0                 +0.112                    0        0                3,589 x 2,393 um      release 1.2: SIGNOFF PASS; 51.60 mW; hclk port skew 0.043 ns
+r29 RTL      proofs        n/a                        n/a                       n/a      n/a              n/a                   top 0 caught; 105 equal while KC holds; 8 proved
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
