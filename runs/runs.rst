@@ -45,6 +45,7 @@ r26 vpt_top  GDS, DRC cut  n/a                        n/a                       
 r27 vpt_part routed, slack +0.968 / 0                 +0.082                    1        0                52.4%                 no tie buffers (513); 1,254 um2 back on tie nets
 r27 vpt_top  routed, slack +0.035 / 0                 +0.116                    0        7 (router)       3,589 x 2,393 um      no tie buffers (539); flat skew 0.635 ns at seed 3
 r28 vpt_part GDS, timing   +0.995 / 0                 +0.093                    0        0                52.69%                8.00 ns: mouth rows cut; seeds 1 to 8 at 0 overflow
+r29 RTL      proofs        n/a                        n/a                       n/a      n/a              n/a                   top 0 caught; 105 equal while KC holds; 8 proved
 r30 both     CI            n/a                        n/a                       n/a      n/a              n/a                   CI from a fresh clone 1,632 s to 817 s, same items
 r31 vpt_top  GDS, slack    +0.239 / 0 (8.00 ns)       +0.118                    0        n/a              3,589 x 2,393 um      engine block mid-spine; skew 0.329 ns
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
