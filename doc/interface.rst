@@ -197,6 +197,11 @@ a write-one-to-clear meet on a bit of ``IRQ_STATUS`` or ``SPOOF_FLAG`` in the sa
 cycle, the set wins. ``IRQ_STATUS.SPOOF`` is set whenever a spoof flag goes from 0
 to 1.
 
+Software changes ``LOOP_GAINS`` only while ``STATUS.BUSY`` is 0. The loop engine takes
+the integral clamp and the two terms of one slot's update from KC in three different
+cycles, so a write during an epoch's work gives that epoch's updates a mix of the old and
+new gains that no rule here defines (run r29).
+
 Memory windows
 --------------
 
