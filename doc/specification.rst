@@ -494,6 +494,13 @@ east of the SRAMs for the first placement, and the wrappers' flops are fenced in
 channel. The fences come down before the timing-driven placement, which keeps the
 split, so no later buffer has to join one.
 
+Between 407 and 450 nets leave the channel by its ends, and a TopMetal1 strap crosses
+each end. Where the channel's rows ran through, each strap dropped a via stack onto every
+rail of its net and took two or three of the 22 horizontal tracks of a global-route tile,
+and seven of eight place seeds overflowed there by 1 to 10 tracks at 8.00 ns. The rows
+are therefore cut at both ends of the pair, from 20 um beside it to 80 um inside the
+channel, and global route ends with no overflow at place seeds 1 to 8 (run r28).
+
 Top
 ~~~
 
@@ -634,12 +641,14 @@ there, so the top spaces its straps on them out to twice the partition's pitches
 TopMetal1 every 151.2 um and Metal5 over the SRAMs every 40 um. The top's static drop
 then reads 0.20% (run r10).
 
-The block's power is that of sign-off's workload run at 115 MHz on the final netlists,
-with the top counting each partition at its own run's figure. Release 1.1 drew 74.31 mW,
-61% of a partition's power in its flops, most of them clocked in every cycle while holding
-(run r21). With the clock gates of release 1.2 the block draws 51.60 mW,
-10.82 mW in each partition and 8.31 mW in the top's own cells and SRAMs (run r24).
-The target is 59.4 mW, 20% below release 1.1. The SRAMs themselves draw under 0.4 mW
+The block's power is that of sign-off's workload run at the signed-off core period on the
+final netlists, with the top counting each partition at its own run's figure. Release 1.1
+drew 74.31 mW at 115 MHz, 61% of a partition's power in its flops, most of them clocked in
+every cycle while holding (run r21). With the clock gates of release 1.2 the block drew
+51.60 mW at 115 MHz (run r24). Release 1.3 draws 54.09 mW at 125 MHz, 11.28 mW in each
+partition and 8.96 mW in the top's own cells and SRAMs (run r32), 4.8% more for 8.7% more
+clock, since the tie cells' buffers and some hold cells are gone. The target is 59.4 mW,
+20% below release 1.1, at either grade. The SRAMs themselves draw under 0.4 mW
 in all, so the power is in the clock pins, the clock trees and the lanes' datapaths.
 
 TopMetal2 shapes keep 5 um apart wherever one of them is wider than 5 um and they run
