@@ -646,7 +646,7 @@ final netlists, with the top counting each partition at its own run's figure. Re
 drew 74.31 mW at 115 MHz, 61% of a partition's power in its flops, most of them clocked in
 every cycle while holding (run r21). With the clock gates of release 1.2 the block drew
 51.60 mW at 115 MHz (run r24). Release 1.3 draws 54.09 mW at 125 MHz, 11.28 mW in each
-partition and 8.96 mW in the top's own cells and SRAMs (run r32), 4.8% more for 8.7% more
+partition and 8.95 mW in the top's own cells and SRAMs (run r32), 4.8% more for 8.7% more
 clock, since the tie cells' buffers and some hold cells are gone. The target is 59.4 mW,
 20% below release 1.1, at either grade. The SRAMs themselves draw under 0.4 mW
 in all, so the power is in the clock pins, the clock trees and the lanes' datapaths.

@@ -48,4 +48,6 @@ r28 vpt_part GDS, timing   +0.995 / 0                 +0.093                    
 r29 RTL      proofs        n/a                        n/a                       n/a      n/a              n/a                   top 0 caught; 105 equal while KC holds; 8 proved
 r30 both     CI            n/a                        n/a                       n/a      n/a              n/a                   CI from a fresh clone 1,632 s to 817 s, same items
 r31 vpt_top  GDS, slack    +0.239 / 0 (8.00 ns)       +0.118                    0        n/a              3,589 x 2,393 um      engine block mid-spine; skew 0.329 ns
+r32 vpt_part GDS, sign-off +1.098 / 0 (8.00 ns)       +0.083                    0        0                52.44%                release 1.3: SIGNOFF PASS; 11.28 mW
+r32 vpt_top  GDS, sign-off +0.471 / 0 (8.00 ns)       +0.114                    0        0                3,589 x 2,393 um      release 1.3: SIGNOFF PASS; 54.09 mW; 8.70 ns +0.990
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
