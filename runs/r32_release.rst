@@ -13,7 +13,7 @@ lock check included, with the core clock signed off at 8.00 ns::
 The whole run, sign-off of both levels and the project's own checks, took 124 minutes and
 ended with no failed step. ``--record`` wrote the figures of this run into runs/signoff.csv,
 which the head carries.
-Later commits change only the project's proofs, documents and records, so the head builds
+Later commits change only the project's proofs, a test case, documents and records, so the head builds
 this layout.
 
 ============================================ ================= ================= =====================

@@ -85,7 +85,7 @@ column times the same layout at the 115 MHz grade with the project's flat timing
 
 | Release | Commit | Rebuild there | Signed off | Time on a 15-core machine |
 |---|---|---|---|---|
-| 1.3 | the head of main; its layout is that of 35bd4f6, since later commits change only the project's proofs, documents and records | `make signoff`, then `make handoff` | r32 | 124 minutes (r32, beside CI and other runs), then 5 |
+| 1.3 | the head of main; its layout is that of 35bd4f6, since later commits change only the project's proofs, a test case, documents and records | `make signoff`, then `make handoff` | r32 | 124 minutes (r32, beside CI and other runs), then 5 |
 | 1.2 | 63e44ed; its layout is that of fca52ef | `make signoff`, then `make handoff` | r24 | 100 minutes (r24), then 4 |
 | 1.1 | f5c175a | `make signoff` (builds 1.0), then `make eco-signoff` (the ECO of 1.1 on 1.0's routed top) and `make handoff` | r17, repeated in r19 | 75 to 79 minutes, then 77 to 90 minutes (r19 and a later clean checkout) |
 | 1.0 | 831b39e | `make signoff` | r14, repeated in r19 | 75 to 79 minutes (r19 and a later clean checkout), 77 (r14) |
