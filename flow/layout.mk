@@ -27,7 +27,7 @@ endef
 
 $(eval $(call layout_stage,vpt_part,1_floorplan,floorplan_part,$(NETLIST_vpt_part) $(SDC_vpt_part) constraints/vpt_period.sdc))
 $(eval $(call layout_stage,vpt_part,2_pdn,pdn,build/vpt_part/1_floorplan.odb flow/scan_swap.tcl))
-$(eval $(call layout_stage,vpt_part,3_scan,scan,build/vpt_part/2_pdn.odb flow/scan_stitch.tcl))
+$(eval $(call layout_stage,vpt_part,3_scan,scan,build/vpt_part/2_pdn.odb flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call layout_stage,vpt_part,4_gpl,global_place,build/vpt_part/3_scan.odb))
 $(eval $(call layout_stage,vpt_part,4_reset,reset_tree,build/vpt_part/4_gpl.odb flow/tie_cells.tcl))
 $(eval $(call layout_stage,vpt_part,5_dpl,detail_place,build/vpt_part/4_reset.odb))
@@ -74,7 +74,7 @@ build/vpt_part/vpt_part_%.lib: build/vpt_part/final.odb flow/abstract.tcl
 TOP_FLOORPLAN_INPUTS := $(NETLIST_vpt_top) $(SDC_vpt_top) constraints/vpt_period.sdc build/vpt_part/vpt_part.lef
 $(eval $(call layout_stage,vpt_top,1_floorplan,floorplan_top,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call layout_stage,vpt_top,2_pdn,pdn,build/vpt_top/1_floorplan.odb flow/scan_swap.tcl))
-$(eval $(call layout_stage,vpt_top,3_scan,scan,build/vpt_top/2_pdn.odb flow/scan_stitch.tcl))
+$(eval $(call layout_stage,vpt_top,3_scan,scan,build/vpt_top/2_pdn.odb flow/scan_stitch.tcl flow/spares.tcl))
 $(eval $(call layout_stage,vpt_top,4_gpl,global_place,build/vpt_top/3_scan.odb))
 $(eval $(call layout_stage,vpt_top,4_reset,reset_tree,build/vpt_top/4_gpl.odb flow/tie_cells.tcl))
 $(eval $(call layout_stage,vpt_top,5_dpl,detail_place,build/vpt_top/4_reset.odb))

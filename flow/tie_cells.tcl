@@ -35,7 +35,7 @@ proc tie_groups {pins} {
 set block [ord::get_db_block]
 set ties {}
 foreach inst [$block getInsts] {
-  if {[string match $tie_cells [[$inst getMaster] getName]]} {
+  if {[string match $tie_cells [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend ties $inst
   }
 }

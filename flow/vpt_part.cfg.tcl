@@ -84,6 +84,19 @@ set placement_fences {lane_0 lane_1 channel}
 set place_density 0.62
 set place_seed 1
 
+# Spare cells
+# Control logic is each lane's state, tags, request and drain counters and SRAM bases, and the port logic of
+# the context unit, the result path and the pass inputs.
+set spare_control_patterns {
+  *.u_lane.state* *.u_lane.tag_* *.u_lane.own_base* *.u_lane.other_base* *.u_lane.request_index*
+  *.u_lane.drain_count* *.u_lane.seen_beat* *.u_lane.primary$* *.u_lane.primary\[*
+  u_ctx_unit.* ctx_* corr_* pass_* lane_* slot* smp_valid*
+}
+set spare_bin 50.0
+set spare_share_control 0.03
+set spare_share_other 0.0025
+set spare_control_distance 250.0
+
 # Reset tree
 # Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
 # its pins and a wire to each at the platform's 0.173 fF/um, is within the figure beside it in pF.
@@ -105,7 +118,7 @@ set tie_low_cell sg13g2_tielo
 # Leaves drive at most 8 pins, the kit's fanout limit, which binds clock nets too. The tree builder
 # spaces its own buffers on this kit, so no buffer distance is set.
 set cts_cluster_size 8
-set cts_max_skew 0.15
+set cts_max_skew 0
 # The SRAM clock pins take the clock this much ahead of the flops' mean at the slow corner, which covers
 # most of the 1.0 ns of hold that the SRAM inputs need there.
 set sram_clock_pin A_CLK

@@ -107,6 +107,15 @@ set port_buffer_cell sg13g2_buf_2
 set place_density 0.62
 set place_seed 1
 
+# Spare cells
+# Control logic is the engine block's units and the partitions' context links; the rule and its figures are
+# in the specification's floorplan section.
+set spare_control_patterns {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave.* u_pass_seq.* g_partition*.u_ctx_link.*}
+set spare_bin 50.0
+set spare_share_control 0.03
+set spare_share_other 0.0025
+set spare_control_distance 150.0
+
 # Reset tree
 # Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
 # its pins and a wire to each at the platform's 0.173 fF/um, is within the figure beside it in pF.
