@@ -166,7 +166,7 @@ drc-extra: $(BUILD)/vpt_top/final.gds $(BUILD)/signoff/vpt_top_extra.toml
 	$(SIGNOFF_RUN) $(BUILD)/signoff/vpt_top_extra.toml --only drc --out $(BUILD)/signoff/vpt_top.extra
 
 own-checks: sim-checks flat-timing flat-timing-115mhz test-flat-timing clock-table test-clock-table hold-area test-hold-area \
-  check-floorplan test-check-floorplan proofs test-proofs
+  check-floorplan test-check-floorplan proofs test-proofs spares test-spares
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff)

@@ -6,7 +6,7 @@ SDC_vpt_part ?= constraints/vpt_part_func.sdc
 SDC_vpt_top ?= constraints/vpt_top_func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: layout-vpt_part layout-vpt_top abstract-vpt_part pictures congestion-vpt_part congestion-vpt_top \
+.PHONY: layout-vpt_part layout-vpt_top abstract-vpt_part spares spares-vpt_part spares-vpt_top test-spares pictures congestion-vpt_part congestion-vpt_top \
   check-floorplan check-floorplan-vpt_part check-floorplan-vpt_top check-floorplan-routed-vpt_part \
   check-floorplan-routed-vpt_top test-check-floorplan route-vpt_part \
   route-vpt_top abstract-vpt_top pin-tables
@@ -203,3 +203,25 @@ $(eval $(call failing_check,vpt_part,chain_broken,$(CHAIN_BROKEN)/break_chains.t
 PIN_TABLE_BUILD ?= build
 pin-tables: $(foreach level,$(LEVELS),$(PIN_TABLE_BUILD)/$(level)/final.def) flow/pin_table.tcl
 	$(foreach level,$(LEVELS),tclsh flow/pin_table.tcl $(PIN_TABLE_BUILD)/$(level)/final.def doc/$(level)_pins.rst &&) true
+
+# Spare cells of each routed level: counts by kind, the distance rule, fixed places, ties and open outputs,
+# and a picture of where they sit
+define spares
+spares-$(1): build/$(1)/final.odb flow/spare_report.tcl flow/spare_picture.py
+	$$(call layout_env,$(1)) SPARE_DB=build/$(1)/final.odb SPARE_SHAPES=build/$(1)/spares.txt \
+	  $$(PLACE_AND_ROUTE) flow/spare_report.tcl > build/$(1)/spares.log 2>&1 \
+	  || (grep -E '^(PASS|FAIL)|Error' build/$(1)/spares.log; exit 1)
+	grep -E '^(PASS|FAIL|Spare)' build/$(1)/spares.log
+	$$(PYTHON) flow/spare_picture.py build/$(1)/spares.txt runs/$(1)_spares.png
+endef
+
+$(eval $(call spares,vpt_part))
+$(eval $(call spares,vpt_top))
+spares: spares-vpt_part spares-vpt_top
+
+# The report must fail where a control register lies farther from a spare than the limit it is given
+test-spares: build/vpt_part/final.odb flow/spare_report.tcl
+	if $(call layout_env,vpt_part) SPARE_DB=build/vpt_part/final.odb SPARE_DISTANCE=20 \
+	  $(PLACE_AND_ROUTE) flow/spare_report.tcl > build/vpt_part/spares_short.log 2>&1; then \
+	  echo "the spare report passed a 20 um limit"; exit 1; fi
+	grep '^FAIL spare_distance' build/vpt_part/spares_short.log

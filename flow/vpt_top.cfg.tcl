@@ -114,7 +114,10 @@ set spare_control_patterns {u_loop_engine.* u_regs.* u_host_bridge.* u_ahb_slave
 set spare_bin 50.0
 set spare_share_control 0.03
 set spare_share_other 0.0025
+# Clusters cover every control register within spare_control_distance at the first placement. Timing-driven
+# placement then moves registers by up to 80 um, and the routed level must keep them within the limit.
 set spare_control_distance 150.0
+set spare_distance_limit 250.0
 
 # Reset tree
 # Loads go in groups of at most eight, the kit's fanout limit. Each buffer is the smallest whose load,
