@@ -150,22 +150,25 @@ more than 50 um (the kit's TM2.bR rule).
 
 The static drop inside the block is limited to 3% per rail, and is shared out as 1.5%
 for the top and 1.5% for the partitions, because the drops of the two levels add.
-Sign-off reads each level's drop with every one of its top straps as an ideal supply
-along its whole length: the partition's 20 TopMetal1 straps of each net, and the top's
-24 TopMetal2 straps of each net. On those terms, in run r32, the partition drops
-0.038% on VDD (0.454 mV) and 0.042% on VSS (0.502 mV), and the top 0.091% on VDD
-(1.09 mV) and 0.086% on VSS (1.03 mV). Release 1.2 gave 0.022% and 0.077% on the worse
-rail of each level (run r24).
+Sign-off feeds each level as it is joined in the chip. The top is fed only at both ends
+of each of its 24 TopMetal2 straps of each net, over the last 10 um of the strap at the
+west and at the east edge, so the drop along the straps counts in the top's figure. The
+partition is fed over its 20 TopMetal1 straps of each net, which the top's TopMetal2
+straps cross and join every 100 um.
 
-A chip that joins the straps only at the block's east and west edges adds the drop
-along each TopMetal2 strap, which sign-off does not see. It is estimated here from the
-block's power in run r32, 54.09 mW with its four partitions, or 45.1 mA at 1.2 V over
-8.59 mm\ :sup:`2` (5.2 nA/um\ :sup:`2`). A strap of width w = 10 um and 0.0145 ohm a
-square that serves a band p = 100 um wide and is fed at both ends of its length
-W = 3,589 um drops J R p W\ :sup:`2` / 8w, which is 1.23 mV (0.10%) at the middle, so
-the top would read about 0.19% on its worse rail, well within its 1.5% share. This is
-an estimate and was not measured. The chip's own drop up to the block's edge comes on
-top.
+==================================== ================= ================= ===========
+Static drop, release 1.3's layout    VDD               VSS               Run
+==================================== ================= ================= ===========
+top, fed at the straps' ends         0.132% (1.58 mV)  0.126% (1.51 mV)  r34
+top, every strap an ideal supply     0.091% (1.09 mV)  0.086% (1.03 mV)  r32
+partition, fed over its straps       0.038% (0.45 mV)  0.042% (0.50 mV)  r32
+==================================== ================= ================= ===========
+
+The block therefore drops at most 0.17% on either rail (2.0 mV), against 3%. The top's
+worst drop lies in the spine's centre channel, by the ring SRAMs and the ring reader,
+where it was with the ideal feed as well. The feed at the edges adds about 0.5 mV there
+and up to 0.9 mV at the two western partitions, which stand farthest from an edge. The
+chip's own drop up to the block's edge comes on top.
 
 Clocks
 ------

@@ -638,8 +638,14 @@ The drops of the two levels add, so the 3% static limit per rail is shared out a
 1.5% for the top and 1.5% for the partition. Over the SRAM rows TopMetal1 is the only
 layer that runs upright and Metal5 the only one that runs along, and signals need both
 there, so the top spaces its straps on them out to twice the partition's pitches:
-TopMetal1 every 151.2 um and Metal5 over the SRAMs every 40 um. The top's static drop
-then reads 0.20% (run r10).
+TopMetal1 every 151.2 um and Metal5 over the SRAMs every 40 um.
+
+Each level's drop is read on the feed that the level above gives it. The partition is
+fed over its TopMetal1 pins, which the top's TopMetal2 straps cross every 100 um. The top
+is fed only at both ends of its TopMetal2 straps, on the west and east edges where the
+chip's grid joins them, so the drop along each 3.6 mm strap counts in the top's share.
+On that feed the top reads 0.13% and the partition 0.04% on the worse rail (runs r34
+and r32).
 
 The block's power is that of sign-off's workload run at the signed-off core period on the
 final netlists, with the top counting each partition at its own run's figure. Release 1.1

@@ -136,3 +136,58 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ are served alike, so htrans[1] alone decides"
 
+[power]
+# Written by flow/power_feed.py from build/vpt_top/final.def: both ends of every TopMetal2 strap at the
+# outline, where the chip's grid joins the block
+sources.VDD = [
+  ["TopMetal2", 1.000, 83.780], ["TopMetal2", 3588.110, 83.780],
+  ["TopMetal2", 1.000, 183.780], ["TopMetal2", 3588.110, 183.780],
+  ["TopMetal2", 1.000, 283.780], ["TopMetal2", 3588.110, 283.780],
+  ["TopMetal2", 1.000, 383.780], ["TopMetal2", 3588.110, 383.780],
+  ["TopMetal2", 1.000, 483.780], ["TopMetal2", 3588.110, 483.780],
+  ["TopMetal2", 1.000, 583.780], ["TopMetal2", 3588.110, 583.780],
+  ["TopMetal2", 1.000, 683.780], ["TopMetal2", 3588.110, 683.780],
+  ["TopMetal2", 1.000, 783.780], ["TopMetal2", 3588.110, 783.780],
+  ["TopMetal2", 1.000, 883.780], ["TopMetal2", 3588.110, 883.780],
+  ["TopMetal2", 1.000, 983.780], ["TopMetal2", 3588.110, 983.780],
+  ["TopMetal2", 1.000, 1083.780], ["TopMetal2", 3588.110, 1083.780],
+  ["TopMetal2", 1.000, 1183.780], ["TopMetal2", 3588.110, 1183.780],
+  ["TopMetal2", 1.000, 1283.780], ["TopMetal2", 3588.110, 1283.780],
+  ["TopMetal2", 1.000, 1383.780], ["TopMetal2", 3588.110, 1383.780],
+  ["TopMetal2", 1.000, 1483.780], ["TopMetal2", 3588.110, 1483.780],
+  ["TopMetal2", 1.000, 1583.780], ["TopMetal2", 3588.110, 1583.780],
+  ["TopMetal2", 1.000, 1683.780], ["TopMetal2", 3588.110, 1683.780],
+  ["TopMetal2", 1.000, 1783.780], ["TopMetal2", 3588.110, 1783.780],
+  ["TopMetal2", 1.000, 1883.780], ["TopMetal2", 3588.110, 1883.780],
+  ["TopMetal2", 1.000, 1983.780], ["TopMetal2", 3588.110, 1983.780],
+  ["TopMetal2", 1.000, 2083.780], ["TopMetal2", 3588.110, 2083.780],
+  ["TopMetal2", 1.000, 2183.780], ["TopMetal2", 3588.110, 2183.780],
+  ["TopMetal2", 1.000, 2283.780], ["TopMetal2", 3588.110, 2283.780],
+  ["TopMetal2", 1.000, 2383.780], ["TopMetal2", 3588.110, 2383.780],
+]
+sources.VSS = [
+  ["TopMetal2", 1.000, 33.780], ["TopMetal2", 3588.110, 33.780],
+  ["TopMetal2", 1.000, 133.780], ["TopMetal2", 3588.110, 133.780],
+  ["TopMetal2", 1.000, 233.780], ["TopMetal2", 3588.110, 233.780],
+  ["TopMetal2", 1.000, 333.780], ["TopMetal2", 3588.110, 333.780],
+  ["TopMetal2", 1.000, 433.780], ["TopMetal2", 3588.110, 433.780],
+  ["TopMetal2", 1.000, 533.780], ["TopMetal2", 3588.110, 533.780],
+  ["TopMetal2", 1.000, 633.780], ["TopMetal2", 3588.110, 633.780],
+  ["TopMetal2", 1.000, 733.780], ["TopMetal2", 3588.110, 733.780],
+  ["TopMetal2", 1.000, 833.780], ["TopMetal2", 3588.110, 833.780],
+  ["TopMetal2", 1.000, 933.780], ["TopMetal2", 3588.110, 933.780],
+  ["TopMetal2", 1.000, 1033.780], ["TopMetal2", 3588.110, 1033.780],
+  ["TopMetal2", 1.000, 1133.780], ["TopMetal2", 3588.110, 1133.780],
+  ["TopMetal2", 1.000, 1233.780], ["TopMetal2", 3588.110, 1233.780],
+  ["TopMetal2", 1.000, 1333.780], ["TopMetal2", 3588.110, 1333.780],
+  ["TopMetal2", 1.000, 1433.780], ["TopMetal2", 3588.110, 1433.780],
+  ["TopMetal2", 1.000, 1533.780], ["TopMetal2", 3588.110, 1533.780],
+  ["TopMetal2", 1.000, 1633.780], ["TopMetal2", 3588.110, 1633.780],
+  ["TopMetal2", 1.000, 1733.780], ["TopMetal2", 3588.110, 1733.780],
+  ["TopMetal2", 1.000, 1833.780], ["TopMetal2", 3588.110, 1833.780],
+  ["TopMetal2", 1.000, 1933.780], ["TopMetal2", 3588.110, 1933.780],
+  ["TopMetal2", 1.000, 2033.780], ["TopMetal2", 3588.110, 2033.780],
+  ["TopMetal2", 1.000, 2133.780], ["TopMetal2", 3588.110, 2133.780],
+  ["TopMetal2", 1.000, 2233.780], ["TopMetal2", 3588.110, 2233.780],
+  ["TopMetal2", 1.000, 2333.780], ["TopMetal2", 3588.110, 2333.780],
+]
