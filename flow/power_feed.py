@@ -78,10 +78,10 @@ def main():
         return
 
     config = open(args.update).read()
-    head = config.split("\n[power]\n")[0].rstrip("\n")
-    if re.search(r"^\[", config.split("\n[power]\n", 1)[1] if "\n[power]\n" in config else "", re.M):
+    head, _, old_table = config.partition("\n[power]\n")
+    if re.search(r"^\[", old_table, re.M):
         sys.exit(f"power_feed: [power] must be the last table of {args.update}")
-    open(args.update, "w").write(head + "\n\n" + table)
+    open(args.update, "w").write(head.rstrip("\n") + "\n\n" + table)
 
 
 if __name__ == "__main__":
