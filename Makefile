@@ -143,11 +143,14 @@ ci: mutants coverage bench-vpt_top validate synth layout-vpt_part check-placed t
 # Both levels run whole even when the first fails, then the project's own checks of what sign-off does
 # not judge; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Make runs every line that names MAKE itself even under -n, so the own checks go through another name
+# and make -n signoff only prints.
+OWN_CHECKS_MAKE = $(MAKE)
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds) $(PART_VIEWS)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vpt_part.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) signoff/vpt_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(OWN_CHECKS_MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # The top's DRC with the deck's extra rules, which the whole run leaves out since they run on one core:
