@@ -80,7 +80,19 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports {scan_en test_mode}]
   source $platform/setRC.tcl
+  set_estimate_capacitance
   set_dont_use $dont_use_cells
+}
+
+# The level's own capacitance of some layers for the estimates, from the clock tree's repair on
+proc set_estimate_capacitance {} {
+  global estimate_layer_capacitance
+  if {![info exists estimate_layer_capacitance] || ![info exists ::clock_tree_built]} {
+    return
+  }
+  dict for {layer capacitance} $estimate_layer_capacitance {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
 }
 
 # Loads the synthesized netlist with its libraries and constraints

@@ -157,6 +157,14 @@ set timing_corners {slow fast}
 set setup_slack_margin 0.3
 set hold_slack_margin 0.15
 set max_wire_length 800.0
+# Half of the spine's long wiring runs on Metal5 through the centre channel, where extraction gives it
+# about 0.15 fF/um at nominal against the platform's 0.086, the value of a wire with few neighbours. These
+# values are fitted to the extracted long nets at the slow corner, 1.12 times nominal, and serve both
+# corners, because global-route estimates of short nets came out up to twice too large once the corners'
+# layer values differed. Metal2 to Metal4 keep the platform's values, which read short nets within 5% of
+# slow extraction. The tree itself is balanced on the platform's values, since the clock's own Metal5
+# wires have fewer neighbours: balanced on these, it came out with 0.30 ns of spread instead of 0.19.
+set estimate_layer_capacitance {Metal5 1.65e-4 TopMetal1 1.20e-4}
 
 # Global route
 # The top's cells crowd the narrow centre channel, where the partition's wide reserves on Metal2 and Metal3
@@ -182,9 +190,9 @@ set route_seed 1
 
 # Repair and ECO on the routed layout
 # Both time the layout on its extracted parasitics, which read within about 0.02 ns of sign-off's. Hold
-# keeps only that much in hand. Setup keeps 0.2 ns, because the estimates of the earlier stages give the
-# long nets of the spine a third to a half less capacitance than extraction does, so their repair leaves
-# weak drivers there, and this stage resizes them on the extracted wires.
+# keeps only that much in hand. Setup keeps 0.2 ns, because the estimates of the earlier stages still read
+# single long nets of the spine up to a quarter below extraction, so their repair can leave a weak driver
+# there, and this stage resizes it on the extracted wires.
 set routed_setup_margin 0.2
 set routed_hold_margin 0.03
 set eco_rounds 3
