@@ -568,6 +568,69 @@ borrows the partition's average. The spine is about 3,481 x 818 = 2,847,000
 um\ :sup:`2`, of which the eight SRAMs take 1,204,000, so the top is set by the
 partitions and the SRAM rows rather than by its logic.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in the base layers, so that a late fix can be made in
+metal alone. They come in clusters of one mix, chosen for what a control fix in this
+design needs: a new register bit with its hold-or-load mux, a gate or two of decode,
+and a buffer or inverter to drive or invert a net.
+
+=========================== ===================== =============================================
+Kind                        Cell                  In a cluster
+=========================== ===================== =============================================
+scan flip-flop, async reset ``sg13g2_sdfrbpq_1``  2
+2:1 mux                     ``sg13g2_mux2_1``     2
+NAND2, NOR2                 ``sg13g2_nand2_1``,   1 each
+                            ``sg13g2_nor2_1``
+inverter                    ``sg13g2_inv_1``,     1 each
+                            ``sg13g2_inv_4``
+buffer                      ``sg13g2_buf_2``,     1 each
+                            ``sg13g2_buf_8``
+AOI21, OAI21                ``sg13g2_a21oi_1``,   1 each
+                            ``sg13g2_o21ai_1``
+tie cells                   ``sg13g2_tielo``,     3 and 1, the cluster's own
+                            ``sg13g2_tiehi``
+=========================== ===================== =============================================
+
+Every input is tied from the cluster's own tie cells and every output is open, except
+that the flops sit on the level's root core clock and scan enable and take their place
+in the scan chains. A flop's reset pin is tied high, and a fix moves it to the nearest
+leaf of the reset tree. The spares are placed after the first global placement, ahead
+of stitching and the clock tree, so the tree clocks the flops like any other sink. They
+are fixed in place (FIRM), and the combinational spares are kept out of repair and hold
+fixing, so they draw only leakage.
+
+The count follows the logic that a fix is likely to touch. The core is cut into 50 um
+bins, and a bin is control where at least half of its registers belong to control
+logic: at the top the engine block's units (loop engine, register file, host interface,
+AHB slave, pass sequencer) and the context links, in the partition each lane's state,
+tag, request and drain counters and SRAM bases, and the port logic of the context unit,
+the result path and the pass inputs. A level gets clusters for 3% of the cells in its
+control bins and 0.25% of the rest, and then more control clusters until every control
+register lies within 150 um (top) or 175 um (partition) of one. Timing-driven placement
+moves registers by up to 80 um afterwards, so the routed level must keep every control
+register within 250 um of a spare flop and a spare mux. Each cluster goes to the cell
+farthest from every cluster so far, which spreads them evenly.
+
+=============================== =============== =============== =========================
+Figure (run r37)                ``vpt_top``     ``vpt_part``    Rule
+=============================== =============== =============== =========================
+control bins' cells             9,973           1,599           at the first placement
+other cells                     3,200           23,569
+clusters by share               19 + 1          3 + 4           3% and 0.25%
+clusters placed                 33              10              with the distance rule
+spare flops and muxes           66 and 66       20 and 20       two each a cluster
+other spare gates               33 of each kind 10 of each kind one each a cluster
+spare area                      9,041 um2       2,740 um2
+share of standard-cell area     2.30%           0.67%
+largest distance, routed        229 um          184 um          at most 250 um
+=============================== =============== =============== =========================
+
+The partition's spares take 0.24% of its core, and its utilization stays under 53%.
+``make spares`` checks these rules on each routed level and draws where the clusters
+sit.
+
 Clock tree
 ----------
 
