@@ -50,4 +50,7 @@ r30 both     CI            n/a                        n/a                       
 r31 vpt_top  GDS, slack    +0.239 / 0 (8.00 ns)       +0.118                    0        n/a              3,589 x 2,393 um      engine block mid-spine; skew 0.329 ns
 r32 vpt_part GDS, sign-off +1.098 / 0 (8.00 ns)       +0.083                    0        0                52.44%                release 1.3: SIGNOFF PASS; 11.28 mW
 r32 vpt_top  GDS, sign-off +0.471 / 0 (8.00 ns)       +0.114                    0        0                3,589 x 2,393 um      release 1.3: SIGNOFF PASS; 54.09 mW; 8.70 ns +0.990
+r33 vpt_top  parasitics    +1.009 / 0 (8.00 ns)       +0.097                    0        7 (router)       3,589 x 2,393 um      estimates on Metal5 fitted: 0.71 to 0.88 of extraction
+r34 vpt_top  sign-off, ir  n/a                        n/a                       n/a      n/a              3,589 x 2,393 um      fed at the TopMetal2 straps' ends: 0.132% and 0.126%
+r37 both     GDS, checks   +0.815 / 0 flat (8.00 ns)  +0.094 flat               0        0 (router)       52.74%                spare cells: 528 top, 160 partition; flat skew 0.271 ns
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
