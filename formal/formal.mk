@@ -19,6 +19,7 @@ endef
 $(eval $(call mutated_copy,late_q_finish,tests/cases/late_q_at_finish/late_q_sum.patch,$(PART_RTL)))
 $(eval $(call mutated_copy,load_wait_clear,tests/cases/load_wait_accumulates/clear.patch,$(PART_RTL)))
 $(eval $(call mutated_copy,rate_gate_clock,tests/cases/rate_gate_inverted/rate_clock.patch,$(PART_RTL)))
+$(eval $(call mutated_copy,rate_gate_part,tests/cases/rate_gate_inverted/rate_clock.patch,$(PART_RTL)))
 $(eval $(call mutated_copy,spoof_flags,tests/cases/spoof_clear_any_group/spoof_clear.patch,$(TOP_RTL)))
 $(eval $(call mutated_copy,loop_integral,tests/cases/integral_exponent_odd/exponent.patch,$(TOP_RTL)))
 $(eval $(call mutated_copy,integral_step,tests/cases/integral_step_every_cycle/step.patch,$(TOP_RTL)))
@@ -45,6 +46,7 @@ $(eval $(call proof_task,load_wait_clear,bounded))
 $(eval $(call proof_task,rate_gate_clock,bounded))
 $(foreach stage,1 2 3 4 5 6 7,$(eval $(call proof_task,rate_gate_clock,rules_$(stage))))
 $(eval $(call proof_task,rate_gate_clock,rules_cover))
+$(foreach task,lanes lanes_cover ports,$(eval $(call proof_task,rate_gate_part,$(task))))
 $(eval $(call proof_task,spoof_flags,bounded))
 $(eval $(call proof_task,spoof_flags,unbounded))
 $(eval $(call proof_task,loop_integral,bounded))
@@ -57,6 +59,9 @@ $(eval $(call control_task,load_wait_clear,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,control,failed assertion))
 $(eval $(call control_task,rate_gate_clock,unbounded,failed assertion))
 $(eval $(call control_task,rate_gate_clock,rules_control,failed assertion rate_gate_rules.copy_rate_loaded))
+$(eval $(call control_task,rate_gate_clock,rules_start_control,failed assertion rate_gate_rules.phase_same))
+$(eval $(call control_task,rate_gate_part,control_unread,failed assertion part_lane_checks.pass_start_when_ready))
+$(eval $(call control_task,rate_gate_part,control_any,failed assertion rate_gate_part_rules._witness_.assert_flatten_u_miter))
 $(eval $(call control_task,spoof_flags,control,failed assertion spoof_flag_env.clear_only_own_write))
 $(eval $(call control_task,spoof_flags,unbounded_control,failed assertion spoof_flag_env.clear_only_own_write))
 $(eval $(call control_task,loop_integral,control,failed assertion loop_engine_env.integral_))
@@ -66,10 +71,12 @@ $(eval $(call control_task,integral_step,induction_control,Found 20 unproven))
 
 PROOF_TASKS := late_q_finish/bounded late_q_finish/induction load_wait_clear/bounded \
   rate_gate_clock/bounded $(foreach stage,1 2 3 4 5 6 7,rate_gate_clock/rules_$(stage)) rate_gate_clock/rules_cover \
-  spoof_flags/bounded spoof_flags/unbounded loop_integral/bounded loop_integral/unbounded integral_step/bounded \
-  integral_step/induction
+  rate_gate_part/lanes rate_gate_part/lanes_cover rate_gate_part/ports spoof_flags/bounded spoof_flags/unbounded \
+  loop_integral/bounded loop_integral/unbounded integral_step/bounded integral_step/induction
 CONTROL_TASKS := late_q_finish/control late_q_finish/induction_control load_wait_clear/control \
-  rate_gate_clock/control rate_gate_clock/unbounded rate_gate_clock/rules_control spoof_flags/control \
+  rate_gate_clock/control rate_gate_clock/unbounded rate_gate_clock/rules_control rate_gate_clock/rules_start_control \
+  rate_gate_part/control_unread \
+  rate_gate_part/control_any spoof_flags/control \
   spoof_flags/unbounded_control \
   loop_integral/control loop_integral/unbounded_control integral_step/control integral_step/induction_control
 

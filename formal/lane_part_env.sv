@@ -1,5 +1,5 @@
 // The lane as the partition drives it: a gated lane clock, read data from flops on the
-// rising edge, and resets of at least four core cycles
+// rising edge, and resets of at least RESET_CYCLES core cycles (46 unless set)
 module lane_part_env (
   input  logic        reset_request_n,
   input  logic        start_choice,
@@ -27,22 +27,19 @@ module lane_part_env (
     clk <= !clk;
   end
 
-  // A core reset asserts in any step and holds for at least eight steps, four core
-  // cycles. The interface asks 400 ns (46 cycles). Both registers start at 0, in reset.
-  logic       rst_n;
-  logic       reset_released;
-  logic [3:0] reset_steps;
+  // A core reset of at least RESET_CYCLES cycles. The interface asks 400 ns, 46 cycles
+  // at the slow grade.
+`ifndef RESET_CYCLES
+`define RESET_CYCLES 46
+`endif
+  logic rst_n;
 
-  assign rst_n = reset_request_n && (reset_released || reset_steps == 4'd8);
-
-  always @($global_clock) begin
-    reset_released <= rst_n;
-    if (rst_n) begin
-      reset_steps <= 4'd0;
-    end else if (reset_steps != 4'd8) begin
-      reset_steps <= reset_steps + 4'd1;
-    end
-  end
+  core_reset #(
+    .CYCLES (`RESET_CYCLES)
+  ) u_reset (
+    .reset_request_n (reset_request_n),
+    .rst_n           (rst_n)
+  );
 
   // Pass start, lane clock enable and result flags, as the partition makes them
   logic pass_start;

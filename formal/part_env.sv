@@ -1,4 +1,7 @@
-// The partition with its inputs held to the interface rules, and a reset in the first cycle
+// The partition with its inputs held to the interface rules, and a reset in the first
+// cycle. SPECIFIED_RESET takes resets of at least 46 cycles in any step instead,
+// THERMOMETER_MASK holds the valid mask to the interface's codes, and READ_BEFORE_START
+// starts no pass before the last one's results are read.
 module part_env (
   input  logic        reset_request_n,
   input  logic [1:0]  smp_valid,
@@ -30,23 +33,45 @@ module part_env (
     clk <= !clk;
   end
 
-  // Every flop starts at any value, so rst_n is low in the first step and free after it
+  // Every flop starts at any value, so rst_n is low in the first step and free after it,
+  // unless the reset is the one of the lane proofs
   logic rst_n;
 
+`ifdef SPECIFIED_RESET
+  core_reset u_reset (
+    .reset_request_n (reset_request_n),
+    .rst_n           (rst_n)
+  );
+`else
   assign rst_n = reset_request_n && !$initstate;
+`endif
+
+  // Valid mask, held to a thermometer code (00, 01 or 11) under THERMOMETER_MASK
+  logic [1:0] beat_valid;
+
+`ifdef THERMOMETER_MASK
+  assign beat_valid = {smp_valid[1], smp_valid[1] | smp_valid[0]};
+`else
+  assign beat_valid = smp_valid;
+`endif
 
   // One context operation at a time, and no pass start while a RESULT is under way. The
   // top resets its side of the link with the partition. The control run leaves pass starts free.
-  logic operation_open;
-  logic result_open;
-  logic ctx_valid;
-  logic pass_start;
-  logic operation_end;
+  logic       operation_open;
+  logic       result_open;
+  logic [1:0] results_unread;
+  logic       ctx_valid;
+  logic       pass_start;
+  logic       operation_end;
+  logic       result_end;
 
   assign ctx_valid = ctx_valid_choice && !operation_open;
-  assign operation_end = ctx_ack || (corr_valid && corr_index == 4'd9);
+  assign result_end = corr_valid && corr_index == 4'd9;
+  assign operation_end = ctx_ack || result_end;
 `ifdef ANY_PASS_START
   assign pass_start = pass_start_choice;
+`elsif READ_BEFORE_START
+  assign pass_start = pass_start_choice && !result_open && results_unread == 2'b00;
 `else
   assign pass_start = pass_start_choice && !result_open;
 `endif
@@ -63,8 +88,23 @@ module part_env (
       end
       if (ctx_valid && ctx_op == OP_RESULT) begin
         result_open <= 1'b1;
-      end else if (corr_valid && corr_index == 4'd9) begin
+      end else if (result_end) begin
         result_open <= 1'b0;
+      end
+    end
+  end
+
+  // Lanes that the last pass enabled and whose results no RESULT has read since
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      results_unread <= 2'b00;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (pass_start) begin
+          results_unread[l] <= pass_enable[l];
+        end else if (result_end && corr_lane == 1'(l)) begin
+          results_unread[l] <= 1'b0;
+        end
       end
     end
   end
@@ -72,7 +112,7 @@ module part_env (
   vpt_part u_part (
     .clk         (clk),
     .rst_n       (rst_n),
-    .smp_valid   (smp_valid),
+    .smp_valid   (beat_valid),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
     .pass_start  (pass_start),

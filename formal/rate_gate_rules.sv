@@ -175,6 +175,19 @@ module rate_gate_rules (
     .\u_lane.g_sample[1].u_path.mix_q_sum_gate.i         (copy_mix_q)
   );
 
+  // Both copies start in the same state. The registers left out of the merge start at
+  // any value, but at the same one in each copy. UNEQUAL_START lets them differ.
+  always @* begin
+`ifndef UNEQUAL_START
+    if ($initstate) begin
+      assume (rate[0] == rate[1] && phase[0] == phase[1] && sample_phase[0] == sample_phase[1]
+              && primary_carrier[0] == primary_carrier[1] && replica[0] == replica[1]
+              && residual[0] == residual[1] && mix[0] == mix[1] && beats[0] == beats[1]
+              && sums[0] == sums[1] && kept_signs[0] == kept_signs[1]);
+    end
+`endif
+  end
+
   // Equal operands give equal products
   assign copy_replica_i = primary_carrier[0][13:7] == primary_carrier[1][13:7] ? replica_product[0]
                                                                                : copy_replica_own_i;
