@@ -47,6 +47,7 @@ include flow/handoff.mk
 include sim/sim.mk
 include checks/checks.mk
 include formal/formal.mk
+include flow/eco.mk
 
 # Synthesis
 synth: synth-part synth-top
