@@ -12,8 +12,8 @@ ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO_SRC)/build/vpt_top
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CELLS := eco/1.4_cells.tcl
-ECO_SOURCES := rtl tb sim tests design.json designs
-ECO_SCRIPTS := constraints tools flow checks signoff doc formal Makefile
+ECO_SOURCES := rtl tb sim tests design.json designs doc formal
+ECO_SCRIPTS := constraints tools flow checks signoff Makefile
 ECO_NETLIST := $(ECO)/synth/vpt_top.v
 PYTHON_EXE ?= python3
 
@@ -26,19 +26,19 @@ eco_make = $(MAKE) -C $(ECO_SRC) $(addprefix -o ,$(ECO_BASE)) PYTHON=$(PYTHON)
 
 .PHONY: eco eco-plan eco-signoff eco-checks eco-picture eco-wires eco-gds-layers test-eco-gds-layers eco-drc-extra
 
-# Patched copy of the sources, with the base partition's build folder linked in. The scripts, which the
-# patches do not touch, are copied in a step of their own, so that a change to them leaves the ECO's
-# synthesis and layout standing.
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/* sim/* tests/cases/*) design.json designs/vpt_part.json
+# Patched copy of the sources, the documents and proofs among them, with the base partition's build folder
+# linked in. The scripts, which the patches do not touch, are copied in a step of their own, so that a
+# change to them leaves the ECO's synthesis and layout standing.
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/* sim/* tests/cases/* doc/* formal/*) design.json designs/vpt_part.json
 	test -n "$(ECO_PATCHES)" || (echo "no patch in eco/"; exit 1)
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim $(ECO_SRC)/tests $(ECO_SRC)/designs
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_SOURCES))
 	mkdir -p $(ECO_SRC)/build
 	cp -r $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	test -e $(ECO_SRC)/build/vpt_part || ln -s $(CURDIR)/build/vpt_part $(ECO_SRC)/build/vpt_part
 	touch $@
 
-$(ECO_SRC)/.scripts: $(ECO_SRC)/.patched $(wildcard constraints/* tools/* flow/* checks/* checks/*/* signoff/* doc/* formal/*) Makefile
+$(ECO_SRC)/.scripts: $(ECO_SRC)/.patched $(wildcard constraints/* tools/* flow/* checks/* checks/*/* signoff/*) Makefile
 	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_SCRIPTS))
 	cp -r $(ECO_SCRIPTS) $(ECO_SRC)/
 	touch $@
