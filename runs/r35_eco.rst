@@ -5,10 +5,11 @@ Release 1.4 gives the loop engine epoch copies of KP, KF, KC, KO and AMP_SHIFT (
 in the cycle in which the pass sequencer's ``seq_epoch_start`` is 1, so that every update of an
 epoch uses one set of gains. The copies are built from the base's spare cells and wiring only:
 ``make eco`` on the base's routed top (``build/vpt_top/final.odb``), built in the same clone from
-main at d7b55a5e, the first head with the spare population. The patched RTL that sign-off compares
-the layout with was a stand-in (the copies in ``vpt_top``, the loop engine reading them), written
-for this run and not committed, since the release's patch was not yet in ``eco/``. Its
-synthesized netlist serves as ``files.synth``.
+main at d7b55a5e, the first head with the spare population. Most checks ran with a stand-in of the
+patched RTL (the copies in ``vpt_top``, the loop engine reading them), written for this run and not
+committed, since the release's patch was not yet in ``eco/``; the release's patch, once it was
+ready, passed the logic checks, bench and netlist simulation on the same layout (below). The
+patched top's synthesized netlist serves as ``files.synth``.
 
 The cell patch
 --------------
@@ -140,6 +141,17 @@ netlists, the ECO's routed netlist among them, with an epoch of 106,410 cycles::
     PASS  bench        17 of 17 items passed, 377 s
     PASS  gatesim      24 of 24 items passed, 634 s
 
+The release's patch (``eco/1.4.patch`` of the ECO's RTL branch at 682380c, with the patched
+model, bench and interface text) then replaced the stand-in in the copy, on the same layout.
+Synthesis of the patched top and ``--only logic,design,bench,gatesim`` passed: equiv and rtl proved
+3,245 of 3,245 registers' next states and resets, and the patched bench, with its capture-cycle and
+mid-update writes, passed on the RTL and on both netlists at an epoch of 106,406 cycles::
+
+    PASS  equiv        6 of 6 items passed, 722 s
+    PASS  rtl          6 of 6 items passed, 731 s
+    PASS  bench        17 of 17 items passed, 754 s
+    PASS  gatesim      24 of 24 items passed, 805 s
+
 A run of drc, lvs, levels and goals failed where the partition's own passing sign-off run was
 missing from this build: the deck flagged the kit's context SRAM pins off grid inside the
 partitions (8,192 markers of ``metal1_pin_Offgrid``, r26), lvs found nothing that shows
@@ -161,9 +173,9 @@ own failing case failed as it must.
 What is not done
 ----------------
 
-- The release's RTL patch, model and bench were not in ``eco/``: equivalence was proved against
-  the stand-in, bench and gatesim ran the locked bench rather than the patched one, and coverage
-  and mutants were not run.
+- The release's patch is not in this branch's ``eco/``; it was applied from its own branch. The
+  timing, layout and project checks above ran with the stand-in, whose netlist has the same 24
+  copies, and coverage and mutants were not run.
 - Sign-off of ``vpt_part_eco`` and the whole ``make eco-signoff`` were not run, so the top's
   drc, lvs and levels stay unjudged with the partition as a checked block.
 - The neighbours that the routers move cannot be held; they changed no held mask here.
