@@ -276,7 +276,21 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      end
      reg_read(REG_IRQ_STATUS, value);
      if (value[0] !== 1'b1)
-@@ -920,6 +946,8 @@
+@@ -727,7 +753,12 @@
+     bit [SLOTS-1:0] enables;
+     enables = model.slot_enable;
+     model.slot_enable = started_enables;
+-    model.run_epoch(stream, epoch_sample(stream_epoch, 0));
++    if (setting_writes.size() > 0) begin
++      logged_settings(stream_epoch, epoch_cycles);
++      model.run_epoch(stream, epoch_sample(stream_epoch, 0), 0);
++    end else begin
++      model.run_epoch(stream, epoch_sample(stream_epoch, 0));
++    end
+     model.slot_enable = enables;
+     model.irq_status[0] = 0;
+     expect_register("EPOCH_COUNT", REG_EPOCH_COUNT, 32'(model.epoch_count));
+@@ -920,6 +951,8 @@
    task automatic hold_after_start(int stream_epoch, bit clear_run = 1);
      bit [31:0] status;
      real start;
@@ -285,7 +299,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      start = $realtime;
      do begin
        reg_read(REG_STATUS, status);
-@@ -1751,7 +1779,7 @@
+@@ -1751,7 +1784,7 @@
      write_slot_enables();
  
      // RUN set after stream epoch 0 is complete, so that epoch is dropped
@@ -294,7 +308,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      for (int step = 0; step < 3; step++) begin
        parity = model.epoch_count & 1;
        loaded_primary = model.read_record(1, 0, parity);
-@@ -2378,7 +2406,7 @@
+@@ -2378,7 +2411,7 @@
      // Epoch 0 runs with RUN left set; epoch 1 completes and waits, then epoch 2 takes its place
      start_epoch(first);
      check_value("first stream epoch", 0, first);
@@ -303,7 +317,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      expect_register("STATUS while the first epoch runs", REG_STATUS, 1);
      expect_register("OVERRUN_COUNT once epoch 2 replaced epoch 1", REG_OVERRUN_COUNT, 1);
      expected_overruns = 1;
-@@ -2389,7 +2417,7 @@
+@@ -2389,7 +2422,7 @@
      model_epoch(first);
      compare_lane(0);
      compare_loop_banks(0);
@@ -312,7 +326,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      expect_register("STATUS after the waiting epoch was dropped", REG_STATUS, 0);
      expect_register("EPOCH_COUNT after the waiting epoch was dropped", REG_EPOCH_COUNT, 1);
    endtask
-@@ -2425,7 +2453,7 @@
+@@ -2425,7 +2458,7 @@
      start_epoch(first);
      check_value("first stream epoch", 0, first);
      hold_after_start(first, 0);
@@ -321,7 +335,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      wait_ns(last_core_rise + core_period - 0.3 - $realtime);
      old_origin = stream_origin;
      pulse_sample_reset(RESET_MINIMUM);
-@@ -2446,7 +2474,7 @@
+@@ -2446,7 +2479,7 @@
      // Only the partial epoch is dropped: nothing starts before the new stream's first epoch is complete
      stream_origin = new_origin;
      if (epoch_complete_time(0) - 5000.0 > $realtime)
@@ -330,7 +344,43 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      else
        fail("read-back ran past the new stream's first epoch");
      expect_register("STATUS before the new stream's first epoch", REG_STATUS, 0);
-@@ -2606,6 +2634,208 @@
+@@ -2524,8 +2557,13 @@
+       upload_loop_words(lane);
+     end
+     write_slot_enables();
++
++    // Each epoch also takes a LOOP_GAINS or AMP_SHIFT write at its capture and the other register in its work
++    start_settings_writes();
++    case_wanted = 6'b111000;
+     for (int step = 0; step < 2; step++) begin
+       start_epoch(epoch);
++      settings_writes_into(epoch, 0);
+       hold_after_start(epoch);
+       if (step == 0) begin
+         disable_one_primary(0);
+@@ -2534,6 +2572,7 @@
+       wait_epoch_done(epoch);
+       model_epoch(epoch);
+       compare_all();
++      check_settings_read_back();
+     end
+ 
+     // Primaries alone. A primary's updates end with AMP_SMOOTH, and the passes of its disabled
+@@ -2545,10 +2584,13 @@
+         model.slot_enable[PASSES * lane + 10 * g] = 1;
+     write_slot_enables();
+     start_epoch(epoch);
++    settings_writes_into(epoch, 0);
+     hold_after_start(epoch);
+     wait_epoch_done(epoch);
+     model_epoch(epoch);
+     compare_all();
++    check_settings_read_back();
++    check_capture_cases();
+ 
+     // The flags under test are set in every word
+     for (int n = 0; n < ENABLE_WORDS; n++)
+@@ -2606,6 +2648,233 @@
      irq_spoof_before = irq_spoof;
    end
  
@@ -373,6 +423,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
 +  int next_shift = 0;
 +  int capture_delay = CAPTURE_DELAY_FIRST;
 +  bit [CAPTURE_CASES-1:0] case_met = '0;
++  bit [CAPTURE_CASES-1:0] case_wanted = '0;
 +  bit [1:0] update_split_met = '0;
 +
 +  function automatic string setting_name(bit shift);
@@ -460,17 +511,19 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
 +    setting_write(shift);
 +  endtask
 +
-+  // Writes into stream epoch e: the first capture case not yet met at its capture, then one register in
-+  // the middle of slot 0's update and the other in mid-epoch
-+  task automatic settings_writes_into(int stream_epoch);
++  // Writes into stream epoch e: the first wanted capture case not yet met at its capture, then with `split`
++  // one register in the middle of slot 0's update and the other in mid-epoch, else the other in mid-epoch
++  task automatic settings_writes_into(int stream_epoch, bit split);
 +    real capture;
 +    int c;
 +    capture = predicted_capture(stream_epoch);
 +    c = 0;
-+    while (c < CAPTURE_CASES - 1 && case_met[c])
++    while (c < CAPTURE_CASES - 1 && (case_met[c] || !case_wanted[c]))
 +      c++;
 +    aimed_setting_write(CASE_SHIFT[c], capture + real'(CASE_OFFSET[c]) * core_period);
-+    if (stream_epoch % 2 == 0) begin
++    if (!split) begin
++      aimed_setting_write(!CASE_SHIFT[c], capture + real'(MID_EPOCH) * core_period);
++    end else if (stream_epoch % 2 == 0) begin
 +      aimed_setting_write(0, capture + real'(SLOT_0_AID_END) * core_period);
 +      aimed_setting_write(1, capture + real'(MID_EPOCH) * core_period);
 +    end else begin
@@ -485,18 +538,16 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
 +    quiet_wait(2.0 * HCLK_PERIOD + real'($urandom % 1000) * HCLK_PERIOD / 1000.0);
 +  endtask
 +
-+  // After stream epoch e: its capture edge from EPOCH_CYCLES and the irq_epoch rise, the settings in use
-+  // from the writes before that edge, the model's epoch on them, lane 0 against the model, and read-back
-+  task automatic settle_settings_epoch(int stream_epoch);
-+    bit [31:0] value;
++  // Model settings for stream epoch e, which has just raised irq_epoch: its capture edge from EPOCH_CYCLES
++  // and the pin's rise, the copies from the writes before that edge, and the registers from all writes
++  function automatic void logged_settings(int stream_epoch, int cycles);
 +    bit [31:0] gains_used;
 +    bit [31:0] gains_now;
 +    int shift_used;
 +    int shift_now;
 +    int offset;
 +    real capture;
-+    reg_read(REG_EPOCH_CYCLES, value);
-+    capture = epoch_rise_time - 0.5 * core_period - real'(value + 1) * core_period;
++    capture = epoch_rise_time - 0.5 * core_period - real'(cycles + 1) * core_period;
 +    capture_delay = int'($floor((capture - core_edge_after(epoch_complete_time(stream_epoch) + SAMPLE_PERIOD))
 +                                / core_period + 0.5));
 +    settings_before(capture, gains_used, shift_used);
@@ -529,28 +580,52 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
 +    model.capture_settings();
 +    model.set_loop_gains(gains_now);
 +    model.amp_shift = shift_now;
++  endfunction
++
++  task automatic check_settings_read_back();
++    expect_register("LOOP_GAINS after the writes", REG_LOOP_GAINS,
++                    {3'd0, 5'(model.gain_ko), 3'd0, 5'(model.gain_kc), 3'd0, 5'(model.gain_kf), 3'd0, 5'(model.gain_kp)});
++    expect_register("AMP_SHIFT after the writes", REG_AMP_SHIFT, 32'(model.amp_shift));
++  endtask
++
++  // Lane 0 against the model after stream epoch e of the flag race
++  task automatic settle_settings_epoch(int stream_epoch);
++    bit [31:0] value;
++    reg_read(REG_EPOCH_CYCLES, value);
++    logged_settings(stream_epoch, int'(value));
 +    model.run_epoch(stream, epoch_sample(stream_epoch, 0), 0);
 +    compare_lane(0);
 +    compare_loop_banks(0);
-+    expect_register("LOOP_GAINS after the writes", REG_LOOP_GAINS, gains_now);
-+    expect_register("AMP_SHIFT after the writes", REG_AMP_SHIFT, 32'(shift_now));
++    check_settings_read_back();
++  endtask
++
++  task automatic start_settings_writes();
++    gains_start = {3'd0, 5'(model.gain_ko), 3'd0, 5'(model.gain_kc), 3'd0, 5'(model.gain_kf), 3'd0, 5'(model.gain_kp)};
++    shift_start = model.amp_shift;
++  endtask
++
++  task automatic check_capture_cases();
++    for (int c = 0; c < CAPTURE_CASES; c++)
++      if (case_wanted[c] && !case_met[c])
++        fail($sformatf("no %s write landed %0d core edges from a capture edge", setting_name(CASE_SHIFT[c]),
++                       CASE_OFFSET[c]));
 +  endtask
 +
    // Every epoch ends with EPOCH_DONE set, and the test writes ones to both IRQ_STATUS bits so that the
    // clear lands in the cycle of that set. IRQ_STATUS.SPOOF is set earlier in the same epoch and marks
    // the cycle of the clear on irq_spoof, while irq_epoch marks the set. The clear is aimed from the
-@@ -2650,21 +2880,28 @@
+@@ -2650,21 +2919,28 @@
      upload_loop_words(0);
      write_slot_enables();
  
 -    // The first epoch gives the delay from an epoch's last sample to its EPOCH_DONE
 +    // The first epoch gives the delay from an epoch's last sample to its EPOCH_DONE. Every epoch also takes
 +    // writes of LOOP_GAINS and AMP_SHIFT at its capture and in the middle of slot updates.
-+    gains_start = {3'd0, 5'(model.gain_ko), 3'd0, 5'(model.gain_kc), 3'd0, 5'(model.gain_kf), 3'd0, 5'(model.gain_kp)};
-+    shift_start = model.amp_shift;
++    start_settings_writes();
++    case_wanted = 6'b000111;
      rise_before = epoch_rise_cycle;
      start_epoch(first);
-+    settings_writes_into(first);
++    settings_writes_into(first, 1);
      deadline = epoch_complete_time(first) + 1.2 * real'(EPOCH_CYCLE_LIMIT) * core_period;
 +    hclk_pause = 1;
      while (epoch_rise_cycle == rise_before && $realtime < deadline)
@@ -566,19 +641,19 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
      same_cycle = 0;
  
 -    for (int attempt = 1; attempt <= ATTEMPTS && same_cycle == 0; attempt++) begin
-+    for (int attempt = 1; attempt <= ATTEMPTS && (same_cycle == 0 || !(&case_met) || !(&update_split_met)); attempt++) begin
++    for (int attempt = 1; attempt <= ATTEMPTS && (same_cycle == 0 || (case_wanted & ~case_met) != 0 || !(&update_split_met)); attempt++) begin
        stream_epoch = first + attempt;
        predicted = epoch_complete_time(stream_epoch) + done_delay;
  
-@@ -2674,6 +2911,7 @@
+@@ -2674,6 +2950,7 @@
        reg_write(REG_IRQ_STATUS, 32'h3);
        reg_read(REG_EPOCH_COUNT, value);
        check_value("EPOCH_COUNT before the attempt", 32'(attempt), value);
-+      settings_writes_into(stream_epoch);
++      settings_writes_into(stream_epoch, 1);
  
        while (irq_spoof !== 1'b1 && $realtime < predicted - 20000.0)
          @(posedge core_clk);
-@@ -2726,9 +2964,18 @@
+@@ -2726,9 +3003,15 @@
        // Aim of the next attempt
        clear_latency = spoof_fall_time - launch;
        done_delay = epoch_rise_time - epoch_complete_time(stream_epoch);
@@ -590,10 +665,7 @@ diff -ruN a/tb/vpt_tb.sv b/tb/vpt_tb.sv
 +      fail("no LOOP_GAINS write landed between slot 0's KC reads");
 +    if (!update_split_met[1])
 +      fail("no AMP_SHIFT write landed between slot 0's AMP_SHIFT reads");
-+    for (int c = 0; c < CAPTURE_CASES; c++)
-+      if (!case_met[c])
-+        fail($sformatf("no %s write landed %0d core edges from a capture edge", setting_name(CASE_SHIFT[c]),
-+                       CASE_OFFSET[c]));
++    check_capture_cases();
    endtask
  
    initial begin
