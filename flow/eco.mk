@@ -24,7 +24,7 @@ ECO_BASE := $(foreach file,final.odb final.def final.v final.gds final_slow.spef
   final_typ.spef final.spef vpt_top.lef vpt_top_slow.lib vpt_top_fast.lib 9_repair.odb,build/vpt_top/$(file))
 eco_make = $(MAKE) -C $(ECO_SRC) $(addprefix -o ,$(ECO_BASE)) PYTHON=$(PYTHON)
 
-.PHONY: eco eco-plan eco-signoff eco-checks eco-picture eco-wires eco-gds-layers test-eco-gds-layers eco-drc-extra
+.PHONY: eco eco-handoff eco-plan eco-signoff eco-checks eco-picture eco-wires eco-gds-layers test-eco-gds-layers eco-drc-extra
 
 # Patched copy of the sources, the documents and proofs among them, with the base partition's build folder
 # linked in. The scripts, which the patches do not touch, are copied in a step of their own, so that a
@@ -148,7 +148,7 @@ eco-signoff: eco
 	status=0; \
 	$(SIGNOFF_RUN) signoff/vpt_part_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF_RUN) signoff/vpt_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(OWN_CHECKS_MAKE) eco-checks || status=1; \
 	exit $$status
 
 # The top's DRC with the deck's extra rules, which its whole sign-off run leaves out (they run on one core)
@@ -160,3 +160,7 @@ $(ECO)/vpt_top_eco_extra.toml: signoff/vpt_top_eco.toml
 eco-drc-extra: eco $(ECO)/vpt_top_eco_extra.toml
 	$(SIGNOFF_VALIDATE) $(ECO)/vpt_top_eco_extra.toml
 	$(SIGNOFF_RUN) $(ECO)/vpt_top_eco_extra.toml --only drc --out $(BUILD)/signoff/vpt_top_eco.extra
+
+# Hand-off views of release 1.4: the ECO's top with the base's partition, in a folder of their own
+eco-handoff: eco
+	$(MAKE) handoff RELEASE_vpt_top=$(ECO_TOP) HANDOFF=$(BUILD)/handoff-1.4
