@@ -24,7 +24,7 @@ ECO_BASE := $(foreach file,final.odb final.def final.v final.gds final_slow.spef
   final_typ.spef final.spef vpt_top.lef vpt_top_slow.lib vpt_top_fast.lib 9_repair.odb,build/vpt_top/$(file))
 eco_make = $(MAKE) -C $(ECO_SRC) $(addprefix -o ,$(ECO_BASE)) PYTHON=$(PYTHON)
 
-.PHONY: eco eco-handoff eco-plan eco-signoff eco-checks eco-picture eco-wires eco-gds-layers test-eco-gds-layers eco-drc-extra
+.PHONY: eco eco-bench eco-faults test-eco-faults eco-handoff eco-plan eco-signoff eco-checks eco-picture eco-wires eco-gds-layers test-eco-gds-layers eco-drc-extra
 
 # Patched copy of the sources, the documents and proofs among them, with the base partition's build folder
 # linked in. The scripts, which the patches do not touch, are copied in a step of their own, so that a
@@ -140,8 +140,23 @@ test-eco-gds-layers: build/vpt_top/final.gds $(ECO_TOP)/final.gds checks/gds_lay
 # the base build, whose placed layouts the ECO does not have.
 ECO_CHECKS := sim-checks flat-timing test-flat-timing clock-table test-clock-table hold-area test-hold-area
 eco-checks: eco $(ECO_SRC)/.scripts
-	status=0; $(MAKE) eco-gds-layers test-eco-gds-layers || status=1; $(eco_make) -k $(ECO_CHECKS) || status=1; \
+	status=0; $(MAKE) eco-gds-layers test-eco-gds-layers eco-faults test-eco-faults || status=1; $(eco_make) -k $(ECO_CHECKS) || status=1; \
 	exit $$status
+
+# The patched bench as sign-off runs it, for CI
+eco-bench: $(ECO)/design.json $(ECO)/vpt_part.json
+	$(SIGNOFF_RUN) signoff/vpt_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/vpt_top_eco.bench
+
+# Mutants of the new logic, each on a fresh patched copy through the bench's sign-off
+eco-faults: $(ECO_PATCHES) $(wildcard eco/faults/*) checks/eco_faults.sh
+	sh checks/eco_faults.sh $(ECO)/faults
+
+# With an empty survivor list, the mutant that no run sees must fail the check
+test-eco-faults: $(ECO_PATCHES) $(wildcard eco/faults/*) checks/eco_faults.sh tests/cases/eco_faults_unlisted/survivors.txt
+	if SURVIVORS=tests/cases/eco_faults_unlisted/survivors.txt sh checks/eco_faults.sh $(ECO)/faults_unlisted \
+	  kc_copy_reset_lost > $(ECO)/faults_unlisted.log 2>&1; then \
+	  echo "the mutant check passed a survivor that its list leaves out"; exit 1; fi
+	grep '^FAIL kc_copy_reset_lost survived' $(ECO)/faults_unlisted.log
 
 # Sign-off of 1.4 at both levels, then the project's own checks
 eco-signoff: eco
