@@ -137,7 +137,7 @@ validate:
 # Continuous integration
 # Every step that one needs before it is a prerequisite, so the list runs under make -j. It starts with the
 # longest sign-off sessions, which need only the sources, then the layout and its checks.
-ci: mutants coverage bench-vpt_top validate synth layout-vpt_part check-placed test-check-placed equivalence \
+ci: mutants coverage bench-vpt_top eco-bench validate synth layout-vpt_part check-placed test-check-placed equivalence \
   test-equivalence signoff-early check-floorplan test-check-floorplan bench-vpt_part
 
 # Sign-off of both levels from a clean build, the partition first
