@@ -11,6 +11,13 @@ engine (an integral term in the code loop and a rounded amplitude), held on the
 proposed change before it was written, against the requirements and the two
 specifications.
 
+Rows L1 to L15 come from a review of release 1.4's change, which takes the loop gains
+and ``AMP_SHIFT`` once an epoch as a metal-only ECO on spare cells. It was held on the
+proposed change before the patch was written, against the requirements, the
+specification and the interface specification, with the RTL at hand to check each
+claim. The runs that cover these rows are those of the patched copy (``eco/1.4.patch``)
+and of the ECO's build, recorded in r35 and r38.
+
 The last column names the runs that cover each case. A run named ``test=...`` is a
 run of the self-checking testbench on the RTL at S = 2, and every one named here
 passes.
@@ -296,6 +303,127 @@ build).
        sequential equivalence proof between the two releases was run.
      - sign-off ``bench`` and ``gatesim`` at both levels (runs r23, r24), the long
        clean and spoofer runs (run r22)
+   * - L1
+     - The routed top held no spare cells, so a fix in metal alone had nothing to
+       use, and the reason given for leaving 49 threshold bits out did not stand.
+     - high
+     - The base now carries spare clusters at both levels (specification, section
+       Spare cells): 66 flops and 66 muxes at the top. The thresholds stay out on
+       their own case (L9), not for want of spares.
+     - ``make spares`` on r38's base; the ECO's ``[frozen]`` check of
+       ``base_layers`` (r38)
+   * - L2
+     - Copies on the loop engine's gated clock would never load, since that clock
+       is stopped in the capture cycle, and every gain would stay 0.
+     - high
+     - The copies sit in ``vpt_top`` on the free core clock; the spare flops are on
+       the root clock from placement on.
+     - ``test=flag_race`` and ``test=limits`` of the patched bench; the mutant with
+       the capture select stuck at 0 (``make eco-faults``)
+   * - L3
+     - Comparing loop words alone sees only KF and the integral clamp; KP, KO, the
+       KC code terms and ``AMP_SHIFT`` reach only the context records.
+     - high
+     - The patched bench compares every loop word and every context record of the
+       enabled slots with the model after each epoch.
+     - ``test=flag_race``, ``test=limits`` (patched bench); on release 1.3's RTL both
+       stop at 60 check failures
+   * - L4
+     - The model held one set of settings, and a write crossing the bus handshake
+       cannot be placed in a chosen core cycle from ``hclk``.
+     - high
+     - The model keeps registers and epoch copies apart. The bench predicts each
+       write's landing edge, checks it against the acknowledge, and aims writes at
+       the cycles before, on and after the capture and into one slot's update. Writes
+       in ``test=overrun``, a core reset in mid-epoch and writes with an epoch already
+       waiting are not aimed (eco/README.rst).
+     - ``test=flag_race`` (LOOP_GAINS one edge before and on the capture, AMP_SHIFT
+       one before, both inside one update), ``test=limits`` (AMP_SHIFT on the
+       capture, LOOP_GAINS two before and one after); each run fails where a case is
+       not met
+   * - L5
+     - The new flops must be on the scan chains.
+     - medium
+     - The spare flops were stitched into chains 16 and 17 with the base and stay
+       there when the ECO uses them.
+     - scan shift through all 20 chains on the ECO's netlist (``make eco-checks``,
+       r38)
+   * - L6
+     - Register outputs reach the engine and the read path through shared buffers,
+       so the engine's loads cannot be found by name, and nothing proved the ECO's
+       netlist equal to the patched RTL.
+     - high
+     - The ECO's plan classes each load by the registers it reaches, opens shared
+       buffers and splits shared inverters onto spare inverters.
+     - sign-off ``equiv`` and ``rtl`` of the ECO's configuration against the patched
+       RTL, ``gatesim`` with the patched bench (r38)
+   * - L7
+     - The outcome of a write must be given at the ports, for every register read
+       during an epoch.
+     - medium
+     - The patched interface specification adds the section Settings in use during
+       an epoch: a write while ``STATUS.BUSY`` is 0 is used by the next epoch to
+       start, one while it is 1 from the epoch after; reads return the value
+       written. The base's document keeps release 1.3's rule, since the base's RTL
+       has it.
+     - the bench cases of L4
+   * - L8
+     - The slot enables are sampled one edge before the gains' copies.
+     - low
+     - Kept, since the ECO's select must be an existing flop; the interface
+       specification gives both boundaries.
+     - ``test=flag_race`` (LOOP_GAINS on the last cycle with BUSY at 0)
+   * - L9
+     - ``LOCK_THRESHOLD``, ``LOCK_EPOCHS`` and ``SPOOF_THRESHOLD`` are each read once
+       in a slot's update, but a write in mid-epoch reaches the slots after it, and a
+       pair of writes can split across one lock decision.
+     - medium
+     - Not copied; the interface specification keeps the rule that software changes
+       them only while ``BUSY`` is 0 and states the case. Listed as open.
+     - none: no bench run writes a threshold in mid-epoch
+   * - L10
+     - 24 new clock pins and paths need the tree, setup and hold checked; on the free
+       clock they break the gating rule.
+     - medium
+     - The spares were clocked by the base's tree. The copies are a free-clock
+       exception in the specification's clock gating section.
+     - sign-off ``slack`` and ``clocks`` of the ECO (r38); flat timing and clock
+       table on the ECO's build
+   * - L11
+     - Resetting the copies loads the reset tree.
+     - medium
+     - Each copy's reset pin moves from its tie cell to the nearest core reset net;
+       leaves near the engine are full, so some go to inner tree nets (r35).
+     - sign-off recovery and removal of the ECO at both corners (r38)
+   * - L12
+     - Survivor 105's proof gains a condition on when an epoch may start.
+     - medium
+     - The patched proof lets KC change at every edge and assumes that an epoch
+       starts only with no slot update open. That assumption is not proved on the
+       sequencer and engine together; listed as open.
+     - ``formal/integral_step.sby`` in the patched copy: bounded and induction pass,
+       controls fail (eco/README.rst)
+   * - L13
+     - Confirmed: at the capture the engine is idle with no pass pending, clearing
+       RUN lets the running epoch finish, an overrun replaces only the waiting epoch,
+       and a core reset clears sequencer, engine, registers and copies together.
+     - note
+     - The interface specification adds that clearing RUN does not abort a running
+       epoch.
+     - ``test=overrun``, the reset runs, on the patched RTL
+   * - L14
+     - Confirmed: the read cycles of KC (three) and ``AMP_SHIFT`` (two), the single
+       reads of the thresholds, and readback from the registers. Software cannot see
+       which epoch first used a write.
+     - note
+     - The interface specification says how software learns it (``STATUS`` and
+       ``EPOCH_COUNT`` read around the write).
+     - register readback in ``test=flag_race`` and ``test=limits``
+   * - L15
+     - The specification, the design review and the records need the change.
+     - low
+     - Done in the patched specifications, this table and records r35 and r38.
+     - this review's rows
 
 The review also recomputed and confirmed the pass length, the slot count, the ring's
 capacity, both outlines, the SRAM read paths, the four-cycle replay path, the pin
