@@ -29,10 +29,12 @@ gave SIGNOFF PASS for ``vpt_part`` (29 checks) and for ``vpt_top`` (30 checks) u
 locked limits with the lock check, and every project check passed on the same build. The
 clock table, the flat timing and the scan figures come from the project's own checks in
 the same run, and the pin tables were written from its final DEFs. Figures of the top
-after the ECO are marked as the ECO's. They come from the ECO's trial build of main at
-commit 4c3fccc, made from the same sources on a base of the same content as r38's, since
-the release's own ECO build and its sign-off (``make eco-signoff`` in the checkout of
-r38) have not run yet. The hand-off views are those of the trial build. Figures of
+after the ECO are marked as the ECO's. They come from the same checkout, updated to
+commit 877bd92, whose base sources equal those of 2c0b8b5: ``make eco-signoff`` gave
+SIGNOFF PASS for ``vpt_part_eco`` (29 checks) and ``vpt_top_eco`` (31 checks, its
+frozen items among them), and ``make eco-handoff`` wrote the hand-off views. The ECO's
+layout in r38 is byte for byte that of an earlier trial build of commit 4c3fccc, from
+which some of these figures were first read. Figures of
 release 1.3 are those of its sign-off build, run r32 (commit 35bd4f6), and stand only
 where they are compared.
 
@@ -223,7 +225,7 @@ Level and registers                Clock          Mean latency, slow (ns) Mean l
 ``vpt_top``, 179 flops             ``sample_clk`` 0.730                   0.305                    r38
 ``vpt_top``, 106 flops             ``hclk``       0.747                   0.300                    r38
 ``vpt_part``, 2,617 flops          ``clk``        1.479                   0.608                    r38
-``vpt_top`` after the ECO, 3,002   ``core_clk``   2.958                   1.274                    ECO trial build
+``vpt_top`` after the ECO, 3,002   ``core_clk``   2.958                   1.274                    r38 (ECO)
 own flops
 ================================== ============== ======================= ======================== ===============
 
@@ -352,10 +354,12 @@ it with +2.787 ns or more (+2.418 ns in release 1.3, run r32). The worst path is
 partitions with +3.490 ns or more. The top's sign-off times the partitions by their
 Liberty views and so leaves out the paths inside them, which only this flat check sees.
 
-The flat checks have not been run on the ECO's top. The layout flow times the top on
+On the ECO's top, run r38's flat checks give the base's figures: functional setup +0.815 ns
+and hold +0.094 ns, shift +2.786 and +0.094 ns, +1.343 ns at 8.70 ns, and core skew 0.271
+and 0.125 ns, since the worst paths lie inside the partitions. The layout flow times the top on
 its own extraction, with the partitions as their timing views, before and after the
 ECO, and finds the same worst slacks on both: setup +1.020 ns and hold +0.237 ns at slow,
-setup +2.634 ns and hold +0.098 ns at fast (ECO trial build). The paths from the copies
+setup +2.634 ns and hold +0.098 ns at fast (r38, ECO). The paths from the copies
 into the loop engine keep +1.707 ns of setup at slow and those into the copies +5.117 ns,
 and at fast they hold by +0.237 and +0.208 ns. The ECO leaves every path inside the
 partitions as it was.
@@ -436,9 +440,8 @@ with ``BUSY`` at 0. Software written for release 1.3's rules runs unchanged on r
 The patched testbench writes ``LOOP_GAINS`` and ``AMP_SHIFT`` on the capture edge, one
 and two edges before it, one after it and in the middle of one slot's update, and compares
 every loop word and context record with the model after each epoch. It passed on release
-1.4's RTL and on both netlists of the ECO's layout in run r35, on an earlier base of the
-same RTL. The ECO's trial build on the present base has not been through the bench or
-its sign-off yet.
+1.4's RTL and on both netlists of the ECO's layout in run r38, at both levels (sign-off
+``bench`` and ``gatesim``).
 
 Scan
 ----
@@ -453,7 +456,7 @@ run r38 a partition's four chains hold 654, 654, 654 and 655 flops, and the top'
 chains 1,501 and 1,501 on ``core_clk``, 179 on ``sample_clk`` and 106 on ``hclk``
 (649, 649, 649 and 650, and 1,468 and 1,468, in release 1.3). The ECO rewires only the
 copies' data and reset pins, so the chains and their order are the base's in release
-1.4. The scan shift simulation has not been run on the ECO's trial build.
+1.4. Run r38 shifted all 20 chains on the ECO's netlist over 4,506 shifts.
 
 Spare cells
 -----------
@@ -585,7 +588,7 @@ release 1.3. Release 1.4 keeps the base's masks and replaces only the top's inte
 from Metal1 to Metal5. The ECO's own check (``make eco-gds-layers``) compares the base's
 and the ECO's top GDS cell by cell and layer by layer, with an XOR of each cell's shapes
 and a comparison of its instances, and fails where a layer below Metal1 or a held layer
-differs. On the ECO's trial build it compared 523 cells and 2,497 cell layers:
+differs. In run r38 it compared 523 cells and 2,497 cell layers:
 
 =========== =========== ======= ===============================================
 Mask        GDS layer   Changes Shapes or via instances that differ
@@ -635,7 +638,7 @@ from an existing layout. The slow corner is 1.08 V and 125 C with wire capacitan
 above nominal, the fast corner 1.32 V and -40 C with it 12% below, and the typical corner
 1.20 V and 25 C at nominal. The parasitics are the final stage's own extraction of each
 level's DEF with the kit's rules, written for each corner. Every view in the table is of
-release 1.4, written from the ECO's trial build, and its constraints and timing views are
+release 1.4, written in run r38 by ``make eco-handoff``, and its constraints and timing views are
 at 8.00 ns.
 
 ======================================== ========== ============= ========================== ==================================================
@@ -675,7 +678,7 @@ each clock, with its early and late arrival and the mean over the level's regist
 Because the arrival differs between corners, each mode has a file for each corner.
 ``make check-handoff-sdc`` reads every file on the final netlist with the parasitics
 of its corner and requires that nothing is left unmatched and that every port has the
-slack that the project's constraints give it. On the views of the ECO's trial build all
+slack that the project's constraints give it. On the views of run r38 all
 eight files agreed with the project's constraints within 0.000004 ns, with no negative
 slack. The worst slacks that they give in functional mode are the partition's sign-off
 figures, +0.815 ns setup and +0.090 ns hold, and at the top +1.058 ns setup and

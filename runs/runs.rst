@@ -52,5 +52,10 @@ r32 vpt_part GDS, sign-off +1.098 / 0 (8.00 ns)       +0.083                    
 r32 vpt_top  GDS, sign-off +0.471 / 0 (8.00 ns)       +0.114                    0        0                3,589 x 2,393 um      release 1.3: SIGNOFF PASS; 54.09 mW; 8.70 ns +0.990
 r33 vpt_top  parasitics    +1.009 / 0 (8.00 ns)       +0.097                    0        7 (router)       3,589 x 2,393 um      estimates on Metal5 fitted: 0.71 to 0.88 of extraction
 r34 vpt_top  sign-off, ir  n/a                        n/a                       n/a      n/a              3,589 x 2,393 um      fed at the TopMetal2 straps' ends: 0.132% and 0.126%
+r35 vpt_top  ECO, sign-off +0.327 / 0 (8.00 ns)       +0.119                    0        0 (router)       3,589 x 2,393 um      metal-only ECO: 53 spares, 146 nets, Metal1 to Metal5
+r36 RTL      proofs        n/a                        n/a                       n/a      n/a              n/a                   survivor 8: 46-cycle resets, any start, partition ports
 r37 both     GDS, checks   +0.815 / 0 flat (8.00 ns)  +0.094 flat               0        0 (router)       52.74%                spare cells: 528 top, 160 partition; flat skew 0.271 ns
+r38 vpt_part GDS, sign-off +0.815 / 0 (8.00 ns)       +0.090                    0        0                52.74%                release 1.4 base: SIGNOFF PASS; 11.81 mW; spares
+r38 vpt_top  GDS, sign-off +1.068 / 0 (8.00 ns)       +0.098                    0        0                3,589 x 2,393 um      release 1.4 base: SIGNOFF PASS; 56.95 mW; skew 0.271 ns
+r38 vpt_top  ECO, sign-off +1.058 / 0 (8.00 ns)       +0.098                    0        0                3,589 x 2,393 um      release 1.4: SIGNOFF PASS, frozen held; 153 nets rewired
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================
