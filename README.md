@@ -8,10 +8,86 @@ loops of 160 slots every epoch: 16 signals, each with nine secondaries within ±
 Doppler rate is compared with their primary's to flag a spoofer. Software reaches it through a
 32-bit AHB-Lite slave.
 
-<img src="runs/r32_vpt_top_routed.png" width="480" alt="vpt_top of release 1.3 routed: four partitions around the spine, ring SRAMs to the west, the engine block in the middle, loop SRAMs to the east">
+<img src="runs/r38_vpt_top_routed.png" width="480" alt="vpt_top of release 1.4 routed: four partitions around the spine, ring SRAMs to the west, the engine block in the middle, loop SRAMs to the east">
 
-The head of main builds **release 1.3**: `make signoff` builds it from RTL to GDS and signs
-both levels off. Releases 1.0 to 1.2 are rebuilt from their own commits (below).
+The head of main builds **release 1.4**. `make signoff` builds its base from RTL to GDS and
+signs both levels off; `make eco-signoff` then puts the release's fix into the base's routed
+top in metal alone and signs that off. Releases 1.0 to 1.3 are rebuilt from their own commits
+(below).
+
+## Release 1.4
+
+Release 1.4 makes two changes, so that late fixes can be made in metal alone and the loop
+gains can be changed safely while the block runs.
+
+**The base** is release 1.3 rebuilt with a designed population of spare cells at both levels,
+with 1.3's RTL, function, bench and targets. Each cluster holds two scan flops of the design's
+reset style, two 2:1 muxes, a NAND2, a NOR2, inverters and buffers of two strengths, an AOI21
+and an OAI21, with its own tie cells; the flops sit on the root clock and in the scan chains,
+and the other spares are kept out of repair. The count follows a share of each region's cells
+(3% of control logic, 0.25% of the rest) and a largest distance of 250 um from any control
+register to a spare flop and mux, which `make spares` checks: 33 clusters at the top (528 cells,
+2.3% of its standard-cell area) and 10 in each partition (160 cells, 0.67%); the rule and its
+figures are in the specification's section Spare cells (run r37). The rebuild also corrects the
+top's estimates before routing, which had read the spine's long nets 40 to 85% low in
+capacitance because the platform gives Metal5 the value of a wire with few neighbours (r33), and
+feeds sign-off's IR drop at the TopMetal2 straps' ends, where the chip joins the block, instead
+of along every strap (r34).
+
+**Release 1.4** takes the four loop gains (KP, KF, KC, KO) and `AMP_SHIFT` once an epoch, at the
+cycle after the epoch begins, so that every update of an epoch uses one set of values; a write
+while `STATUS.BUSY` is 0 is used by the next epoch to start, one while it is 1 by the epoch after,
+and a read returns the value written. The change is a patch in `eco/` (RTL, model, bench,
+proof and interface specification), applied to a copy of the sources, and the layout is a
+metal-only ECO of the base's routed top: 24 spare flops and 24 spare muxes hold the copies, with
+3 spare buffers on the select and 2 spare inverters where an inverter fed both the engine and the
+read path (r35, r38). No cell is added, removed, moved or resized; the partition is untouched.
+Metal1 to Metal5 and their vias change, and TopVia1, TopMetal1, TopVia2, TopMetal2 and every
+layer below Metal1 stay as they were. Metal4 and Metal5 could not be held, because nets whose
+loads move run on Metal5 in the base and the router routes each touched net again whole.
+
+The base is **signed off** (run r38, a clean checkout of commit 2c0b8b5): SIGNOFF PASS for
+`vpt_part` (29 checks) and `vpt_top` (30 checks) with the lock check, every project check passing
+on the same build. Release 1.4 is **signed off** from the same checkout, updated to commit
+877bd92, whose base sources are those of 2c0b8b5: SIGNOFF PASS for `vpt_part_eco` (29 checks) and
+`vpt_top_eco` (31 checks, its `[frozen]` items and goals among them), and every project check of
+the ECO passing (`make eco-checks`, inside `make eco-signoff`).
+
+## Targets of release 1.4
+
+Measured on the base's build (run r38, commit 2c0b8b5) and on release 1.4's ECO of it in the same
+checkout (run r38, commit 877bd92) unless another run is named. Sign-off figures are sign-off's;
+flat figures come from the project's flat timing script over both levels.
+
+| Target | Limit | Base | Release 1.4 (ECO) |
+|---|---|---|---|
+| Core clock setup at slow (1.08 V, 125 C), sign-off | WNS ≥ 0 at 8.00 ns | +0.815 ns partition, +1.068 ns top (func); +4.822 ns top (shift) | +0.815 ns partition (untouched), +1.058 ns top (func); +4.669 ns top (shift) |
+| Setup and hold, flat over both levels | ≥ 0 in both modes, slow and fast | func setup +0.815 ns, hold +0.094 ns; shift +2.787 / +0.094 ns | func setup +0.815 ns, hold +0.094 ns; shift +2.786 / +0.094 ns |
+| The same layout flat at 8.70 ns | ≥ 0 | +1.343 ns | +1.343 ns (`flat-timing-115mhz` in the ECO's copy) |
+| Hold at the fast corner, sign-off | ≥ 0, 50 ps uncertainty | +0.090 ns partition, +0.098 ns top | +0.090 ns partition, +0.098 ns top |
+| Recovery and removal, both modes | ≥ 0 | top +2.368 / +0.255 ns; partition +2.200 / +0.128 ns | top +2.199 / +0.255 ns; partition as the base |
+| Scan shift at 20 MHz | every chain | 20 chains over 4,506 shifts | 20 chains over 4,506 shifts on the ECO's netlist |
+| Block power on the workload at 125 MHz, sign-off | at most 59.4 mW | 56.95 mW; partition 11.81 mW; the spares draw 0.79 mW on their flops' clock pins and leak 0.26 uW | 56.89 mW; partition 11.80 mW with the patched bench's workload |
+| Core skew over all flops of both levels, flat | ≤ 0.6 ns (specification's target 0.4 ns) | 0.271 ns slow, 0.126 ns fast (13,470 registers) | 0.271 ns slow, 0.125 ns fast |
+| Insertion delay | ≤ 5.1 ns | 3.089 ns slow, 1.340 ns fast | 3.089 ns slow, 1.340 ns fast |
+| Hold buffers | < 10% of standard-cell area | 0.86% partition, 2.10% top | 0.86% partition, 2.10% top (no cell added) |
+| Partition utilization, spares counted | 53% on the frozen outline | 52.74% (sign-off) | unchanged (partition untouched) |
+| Global route | no overflow at both levels | 0 and 0 | 0; the ECO's incremental global route cleared its overflow by moving nearby nets, and the router ended with 0 violations |
+| Plain channels between partitions | ≤ 30 um | 29.88 um | unchanged |
+| Keep-out at the south-west corner | empty | empty, blocked on every signal layer | unchanged (no cell moved; floorplan check on the ECO) |
+| Static IR drop per rail (1.5% top + 1.5% partition) | each share | top 0.159% fed at the TopMetal2 straps' ends (r34), partition 0.023% | top 0.158%, partition 0.023% |
+| TopMetal2 spacing, port budgets | TM2.bR; samples 44 ns, AHB 8.0 ns, interrupts 4.3 ns, links 3.87 ns | met | TopMetal2 unchanged; budgets met at sign-off |
+| Ring read to every lane's input | ≤ 4 core cycles, equal in every partition | 4 (RTL unchanged) | 4 (the ECO touches only the loop settings) |
+| One partition model in all four placements | one model | sign-off's level check, flat timing over four copies | the same |
+| Epoch work | ≤ 115,000 core cycles | 106,406 | 106,406 (patched bench) |
+| Spare cells | the specification's rule | 528 top, 160 partition; every control register within 250 um of a spare flop and mux (229 um top, 184 um partition) | 53 used, 475 free at the top |
+| Cells added, removed, moved or resized by the fix | 0 | | 0 added, 0 removed, 0 moved, 0 resized; 153 nets rerouted (sign-off `frozen` and goals) |
+| Masks that change | as few as the fix allows; none below Metal1 | | Metal1 to Metal5 and Via1 to Via4; TopVia1 to TopMetal2 and everything below Metal1 unchanged (GDS layer check) |
+| Function | every bench run on the RTL and both netlists | locked bench passes on the RTL and both netlists at both levels | patched bench passes on the patched RTL and both netlists at both levels (sign-off `bench` and `gatesim`) |
+| Long clean and spoofer runs on the RTL | no flag in 1,200 epochs; spoofers flagged | as release 1.3 (RTL unchanged) | on the patched RTL: 0 flags in 1,200 epochs, spoofers flagged in 5, 15, 11 and 9 epochs, equal to r32 |
+| Equivalence with the RTL | proved | sign-off `equiv` and `rtl` | sign-off `equiv` and `rtl` of the ECO's netlist against the patched RTL |
+| Mutants | 26 of 30, 14 of 20 control | 28 / 26 of 30 (partition / top) | 28 / 26 of 30 on the patched RTL; the new logic's own mutants: 5 of 6 caught, 1 listed (`make eco-faults`) |
+| Sign-off command | SIGNOFF PASS | PASS, PASS with the lock check | PASS `vpt_part_eco` (29 checks), PASS `vpt_top_eco` (31 checks, `[frozen]` 11 of 11 and goals 7 of 7) |
 
 ## Release 1.3
 
@@ -85,7 +161,8 @@ column times the same layout at the 115 MHz grade with the project's flat timing
 
 | Release | Commit | Rebuild there | Signed off | Time on a 15-core machine |
 |---|---|---|---|---|
-| 1.3 | the head of main; its layout is that of 35bd4f6, since later commits change only the project's proofs, a test case, documents and records | `make signoff`, then `make handoff` | r32 | 124 minutes (r32, beside CI and other runs), then 5 |
+| 1.4 | the head of main; its base is that of 2c0b8b5, since later commits add only the ECO's files, proofs, documents and records | `make signoff` (the base), then `make eco-signoff` (the ECO and its sign-off) and `make eco-handoff` | r38 | 116 minutes for the base's sign-off and checks after a 10-minute build (r38, beside the ECO's development), then 133 minutes for `make eco-signoff` and 4 for `make eco-handoff` |
+| 1.3 | 0ef02c5; its layout is that of 35bd4f6 | `make signoff`, then `make handoff` | r32 | 124 minutes (r32, beside CI and other runs), then 5 |
 | 1.2 | 63e44ed; its layout is that of fca52ef | `make signoff`, then `make handoff` | r24 | 100 minutes (r24), then 4 |
 | 1.1 | f5c175a | `make signoff` (builds 1.0), then `make eco-signoff` (the ECO of 1.1 on 1.0's routed top) and `make handoff` | r17, repeated in r19 | 75 to 79 minutes, then 77 to 90 minutes (r19 and a later clean checkout) |
 | 1.0 | 831b39e | `make signoff` | r14, repeated in r19 | 75 to 79 minutes (r19 and a later clean checkout), 77 (r14) |
@@ -102,54 +179,66 @@ every SRAM taken as a black box; its GDS holds the same kit context SRAM layout 
 
 ## Open items and weaknesses
 
-- Surviving mutants of sign-off's draw. The bench misses four survivors, and each now has a
-  project check (r29), which `make proofs test-proofs` runs with controls that must fail. In
-  the partition, survivor 8 (the clock of a lane's primary-carrier rate gate inverted) changes
-  no output that the partition lets out: proved at any length by induction over the lane with
-  the partition's result gating (`formal/rate_gate_clock.sby`, tasks `rules_1` to `rules_7`),
-  from the all-zero start with resets of 4 cycles rather than the specified 46; the step from
-  the lane to the partition's ports is argued, not proved. At the top, survivor 3 is caught by
-  `formal/spoof_flags.sby`, and survivor 0 (bit 0 of the integral exponent stuck at 1) by the
-  integral bound of `formal/loop_integral.sby`. Survivor 105 (the integral step loaded outside
-  AID) is proved equal only while KC does not change at the edge that ends AID
-  (`formal/integral_step.sby`). Sign-off's check runs the bench alone and still lists all four.
-- A write of `LOOP_GAINS` during an epoch's work gives that epoch's updates a mix of old and
-  new gains, because one update takes KC from three different cycles (r29). The interface
-  specification now tells software to change the gains only while `STATUS.BUSY` is 0; the
-  engine does not sample KC once a slot.
+- Surviving mutants of sign-off's draw. The bench misses four survivors, and each has a
+  project check, which `make proofs test-proofs` runs with controls that must fail. In the
+  partition, survivor 8 (the clock of a lane's primary-carrier rate gate inverted) is proved to
+  change no partition output: by induction over the lane with resets of the specified 46 cycles
+  from any start in reset, and at the partition's ports with the lanes as black boxes
+  (`formal/rate_gate_part.sby`), joined by an assume-guarantee argument written in r36, not by
+  one tool run. Both cover functional mode only, and the partition's proof assumes the
+  interface rule that no pass starts before the last results are read, which was not checked
+  on the pass sequencer. At the top, survivors 0 and 3 are caught by proofs (r29). Survivor 105
+  (the integral step loaded outside AID) is proved equal on the base only while KC does not
+  change at the edge that ends AID; release 1.4's patched proof lets KC change at every edge
+  but assumes that an epoch starts only with no slot update open, which is not proved on the
+  sequencer and engine together. Sign-off's check runs the bench alone and still lists all four.
+- The base keeps release 1.3's loop-gains hazard and its software rule (change `LOOP_GAINS`
+  only while `STATUS.BUSY` is 0); release 1.4 removes it. `LOCK_THRESHOLD`, `LOCK_EPOCHS` and
+  `SPOOF_THRESHOLD` are each read once in a slot's update and are not copied: a write in
+  mid-epoch reaches the slots after it, and a pair of writes can split across one slot's lock
+  decision, so the rule stays for them, and no bench run writes them in mid-epoch (design
+  review row L9).
+- The mutant of the new logic that drops the KC copy's reset passes every bench run. It is
+  argued equal (every epoch loads the copies before the engine's first update, and a core reset
+  also idles the sequencer and engine), not proved, and `eco/faults/survivors.txt` lists it.
+- The ECO's reset taps: the core reset tree's leaves near the engine were full, so seven copy
+  resets hang on an inner tree net and five on a net that also drives `u_part1`'s reset. The
+  base reserves no reset capacity for its spares (r35).
+- The ECO changes nine masks, Metal1 to Metal5 with Via1 to Via4: nets whose loads move run on
+  Metal5 in the base, and the router also moves neighbouring nets (153 nets have other wiring,
+  125 of them reconnected).
+- The top's corrected estimates bring the spine's long nets to within 2% of extraction at the
+  median and 12% over the 200 largest, but only about two nets in five lie within 10% one by
+  one (crowding in the channel, layer changes in detailed routing). The partition's estimates
+  were not measured. The routed stage still keeps 0.2 ns of setup in hand (r33).
 - Clean operation relies on the specified lock settings as well as release 1.1's fix: at one
   epoch over 400 both releases flag a clean slot within a few hundred epochs (r16). Locks
   still gather half a chip after the primary.
 - The detector has no frequency discriminator: a spoofer more than about 500 Hz from its
   host is not seen by a secondary that follows its primary (r16, r22). No run starts from a
   stale code loop integral.
-- The register groups at the partition boundary stay ungated, because they must stay on
-  their partition's branch of the H (design review row G8): the context links and launch
-  registers draw 2.67 mW at the top and the partition's port registers 0.71 mW in each
-  copy (r23). The correlator sums keep the lane's gate only.
-- The layout's estimates before routing give the spine's long nets a third to a half less
-  capacitance than extraction (r31), so the repairs before routing see up to 0.7 ns more slack
-  than the routed top has; the routed stage keeps 0.2 ns of setup in hand to make up for it.
-  The estimates themselves were not corrected.
-- The `hclk` port skew rose from 0.043 ns (r24) to 0.190 ns (limit 0.5 ns), since the AHB
-  slave moved with the engine block to the middle of the spine, 800 um from its pins.
+- The register groups at the partition boundary stay ungated (design review row G8), and the
+  spare flops and release 1.4's copies run on the free clock: the 146 spare flops draw 0.79 mW.
+- The `hclk` port skew is 0.190 ns (limit 0.5 ns), since the AHB slave sits with the engine
+  block in the middle of the spine, 800 um from its pins.
 - The reset trees are kept out of every later repair, so a removal shortfall would have to
   be mended in their own stage; their buffers are sized by a simple load rule.
-- The partition's tightest global-route area is now its port area, at 87% to 96% of what
+- The partition's tightest global-route area is its port area, at 87% to 96% of what
   detailed routing can fill (r28). The project's congestion pictures come out empty, since
   OpenROAD draws no heat map without its GUI (r28 gives the commands that drew its pictures).
-- The bench's twelve runs take 39.8 s at 8.00 ns of the 40 s that sign-off allows them; the
-  bench is locked.
+- The locked bench's twelve runs took 41.0 s on an idle machine (this session's measurement,
+  sign-off 1.6d, before any run started), 1.0 s over the 40 s that sign-off allows without
+  slowing its netlist and mutant runs; r38's sign-off read 36.7 and 37.8 s. The bench is
+  locked. Release 1.4's patched bench stops the bus clock while it waits on the core and reads
+  39.8 s (partition run) and 43.9 s (top run) in r38's ECO sign-off on a loaded machine; not measured idle s in r38.
 - The kit's context SRAM layout holds Metal1 pin vertices 1 nm off the 5 nm grid (1,024 a
-  copy, 8,192 in the top). `make drc-extra` now waits for the partition's passing sign-off
-  run, so that the deck takes the partitions, and with them the kit's SRAM layouts, as
-  checked blocks, as release 1.1's run did (r26). A deck run that opens the partitions
-  flags them, with the main rules too.
-- Density rules were not run. Static IR drop is read with every top strap as an ideal feed
-  (edge-fed estimate in the integration notes).
-- `make -n signoff` runs sign-off for real, since its recipe calls make for the own checks.
+  copy, 8,192 in the top). `make drc-extra` waits for the partition's passing sign-off run, so
+  that the deck takes the partitions, and with them the kit's SRAM layouts, as checked blocks
+  (r26). In r38 the base's top passed them (`make drc-extra`, 862 rules, 0 markers, 2,502 s)
+  and so did release 1.4's (`make eco-drc-extra`, 862 rules, 0 markers, 2,476 s).
+- Density rules were not run.
 - The duplicate-code scan lists the formal harnesses' port and declaration lists, which mirror
-  the RTL's ports (43 pairs, r29); the changes since release 1.2 add no other repeat.
+  the RTL's ports; the changes of release 1.4 add no other repeat.
 
 ## Using the repository
 
@@ -167,8 +256,12 @@ clean checkout of e4ba1a6 beside the release run (r32); run one after another, t
 
 | Target | What it does | Time on a 15-core machine |
 |---|---|---|
-| `make signoff` | builds release 1.3 from a clean checkout to GDS, signs off both levels at 8.00 ns and runs the project's own checks (flat timing in both modes and at 8.70 ns, clock table, hold area, floorplan and scan, scan shift, four-state reset, bench from random starts, the proofs for surviving mutants) | 124 minutes (r32, beside CI, the long clean run and the top's extra DRC rules) |
-| `make handoff` | writes the hand-off views into `build/handoff` | a few minutes after the layout |
+| `make signoff` | builds release 1.4's base from a clean checkout to GDS, signs off both levels at 8.00 ns and runs the project's own checks (flat timing in both modes and at 8.70 ns, clock table, hold area, floorplan and scan, scan shift, four-state reset, bench from random starts, the proofs for surviving mutants, the spare cells' rules) | 116 minutes after a 10-minute build (r38) |
+| `make eco-signoff` | after `make signoff`: applies `eco/1.4.patch` to a copy of the sources, rewires the base's routed top on its spare cells (`eco/1.4_cells.tcl`), signs off both levels of release 1.4 and runs the ECO's own checks (masks that change, mutants of the new logic, flat timing, clock table, hold area, scan shift, four-state reset, bench starts) | 133 minutes (r38, beside the extra DRC runs and the proofs) |
+| `make eco-plan` | writes the ECO's cell patch again from the base's routed top, after a change to the base; read it and commit it | 1 minute |
+| `make eco-handoff` | writes release 1.4's hand-off views into `build/handoff-1.4` | a few minutes after `make eco-signoff` |
+| `make spares` | the spare cells' rules on each routed level, and their pictures | 1 minute |
+| `make handoff` | writes the base's hand-off views into `build/handoff` | a few minutes after the layout |
 | `make power-breakdown` | the power of each level by kind, unit and register group, from sign-off's tables (run r21) | a minute after sign-off |
 | `make drc-extra` | the top's DRC with the deck's extra rules, which the whole run leaves out; after `make signoff` | 39 minutes (r32) |
 | `make long-clean` | 1,200 epochs of the clean workload on the RTL, at 8.00 ns | 42 (r16) to 84 minutes (r32, niced) |
