@@ -80,9 +80,12 @@ epoch to start), and the epoch-done wait no longer wakes at every core edge.
 
 Survivor 105's proof (``formal/integral_step.sby``) now lets KC change at every edge. The engine
 takes KC from the epoch copy, which the harness loads as the top does, and an epoch may start
-only while no slot update is open, as the pass sequencer ensures. The control tasks let an epoch
+only while no slot update is open, as the pass sequencer ensures (argued from the RTL; no proof
+covers the sequencer and engine together). The control tasks let an epoch
 start in any cycle and fail.
 
 The faults in ``faults/`` each change the new logic of a patched copy: the capture select stuck
 at 0 and at 1, one KC copy bit loaded inverted, the engine reading the KC register, the KC copy
-without reset, and the engine reading the ``AMP_SHIFT`` register.
+without reset, and the engine reading the ``AMP_SHIFT`` register. ``make eco-faults`` runs each
+through the bench's sign-off: all are caught except the KC copy without reset, which
+``faults/survivors.txt`` lists with its reason (run r38).

@@ -143,9 +143,12 @@ s, with the partition and the kit's SRAMs as black boxes). So did release 1.4's 
 (``make eco-drc-extra``: 862 rules, 0 markers, 2,476 s, the partition taken as the block that
 its own sign-off in this run passed).
 
-What was not run: density rules; the patched bench on an idle machine (sign-off read 39.8 and
-43.9 s for its runs on a loaded machine, the locked bench 36.7 and 37.8 s in the base's run and
-41.0 s on the idle machine before this run started); a proof that the copies' lost reset
-changes no output.
+Bench time: sign-off read 39.8 and 43.9 s for the patched bench's runs on a loaded machine,
+and 36.7 and 37.8 s for the locked bench in the base's run. After the run, on the nearly idle
+machine, the locked bench took 52.1 s and the patched bench 45.9 s back to back (``make
+bench-vpt_top``, ``make eco-bench``), where the locked bench had taken 41.0 s on the idle machine
+before the run started. Neither was seen under 40 s in the same hour.
+
+What was not run: density rules; a proof that the copies' lost reset changes no output.
 
 

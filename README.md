@@ -226,11 +226,13 @@ every SRAM taken as a black box; its GDS holds the same kit context SRAM layout 
 - The partition's tightest global-route area is its port area, at 87% to 96% of what
   detailed routing can fill (r28). The project's congestion pictures come out empty, since
   OpenROAD draws no heat map without its GUI (r28 gives the commands that drew its pictures).
-- The locked bench's twelve runs took 41.0 s on an idle machine (this session's measurement,
-  sign-off 1.6d, before any run started), 1.0 s over the 40 s that sign-off allows without
-  slowing its netlist and mutant runs; r38's sign-off read 36.7 and 37.8 s. The bench is
-  locked. Release 1.4's patched bench stops the bus clock while it waits on the core and reads
-  39.8 s (partition run) and 43.9 s (top run) in r38's ECO sign-off on a loaded machine; not measured idle s in r38.
+- Bench time against sign-off's 40 s allowance, which is a note, not a check: the locked bench's
+  twelve runs took 41.0 s on the idle machine before any run of this release (17:58 UTC) and
+  52.1 s on the same machine, nearly idle, after the release run; r38's sign-off read 36.7 and
+  37.8 s. Release 1.4's patched bench, which stops the bus clock while it waits on the core,
+  took 45.9 s right after that 52.1 s (12% less), and 39.8 and 43.9 s in r38's ECO sign-off on a
+  loaded machine. So the machine's speed moves these figures by a quarter, and neither bench
+  was seen under 40 s on an idle machine in the same hour; the locked bench cannot change.
 - The kit's context SRAM layout holds Metal1 pin vertices 1 nm off the 5 nm grid (1,024 a
   copy, 8,192 in the top). `make drc-extra` waits for the partition's passing sign-off run, so
   that the deck takes the partitions, and with them the kit's SRAM layouts, as checked blocks
