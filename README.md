@@ -240,7 +240,9 @@ every SRAM taken as a black box; its GDS holds the same kit context SRAM layout 
   and so did release 1.4's (`make eco-drc-extra`, 862 rules, 0 markers, 2,476 s).
 - Density rules were not run.
 - The duplicate-code scan lists the formal harnesses' port and declaration lists, which mirror
-  the RTL's ports; the changes of release 1.4 add no other repeat.
+  the RTL's ports (release 1.4's partition proof adds a black box of the lane and two wrappers of
+  the partition's harness), and one shape match between the ECO's load walk and the floorplan
+  check's (`flow/eco_spares.tcl`, `flow/check_floorplan.tcl`).
 
 ## Using the repository
 
