@@ -58,4 +58,5 @@ r37 both     GDS, checks   +0.815 / 0 flat (8.00 ns)  +0.094 flat               
 r38 vpt_part GDS, sign-off +0.815 / 0 (8.00 ns)       +0.090                    0        0                52.74%                release 1.4 base: SIGNOFF PASS; 11.81 mW; spares
 r38 vpt_top  GDS, sign-off +1.068 / 0 (8.00 ns)       +0.098                    0        0                3,589 x 2,393 um      release 1.4 base: SIGNOFF PASS; 56.95 mW; skew 0.271 ns
 r38 vpt_top  ECO, sign-off +1.058 / 0 (8.00 ns)       +0.098                    0        0                3,589 x 2,393 um      release 1.4: SIGNOFF PASS, frozen held; 153 nets rewired
+r39 both     CI            n/a                        n/a                       n/a      n/a              n/a                   3d47dd3 failed in CI, passed again; bench 35 to 47 s idle
 === ======== ============= ========================== ========================= ======== ================ ===================== =======================================================

@@ -231,8 +231,14 @@ every SRAM taken as a black box; its GDS holds the same kit context SRAM layout 
   52.1 s on the same machine, nearly idle, after the release run; r38's sign-off read 36.7 and
   37.8 s. Release 1.4's patched bench, which stops the bus clock while it waits on the core,
   took 45.9 s right after that 52.1 s (12% less), and 39.8 and 43.9 s in r38's ECO sign-off on a
-  loaded machine. So the machine's speed moves these figures by a quarter, and neither bench
-  was seen under 40 s on an idle machine in the same hour; the locked bench cannot change.
+  loaded machine. On the idle machine in r39, the twelve runs one after another took 38.0 to
+  47.4 s for the locked bench and 35.5 to 39.6 s for release 1.4's, and sign-off's own figure
+  48.4 and 44.1 s; readings of the same build moved by up to 16% two minutes apart. So the
+  machine's speed moves these figures by a quarter, and neither bench is held under 40 s in every
+  reading; the locked bench cannot change.
+- CI failed once on a clean checkout of 3d47dd3, in the partition's routed repair step after its
+  extraction had begun, and passed on the same commit when run again (r39). The cause was not
+  established; the build machine's disk was nearly full when the failure was read.
 - The kit's context SRAM layout holds Metal1 pin vertices 1 nm off the 5 nm grid (1,024 a
   copy, 8,192 in the top). `make drc-extra` waits for the partition's passing sign-off run, so
   that the deck takes the partitions, and with them the kit's SRAM layouts, as checked blocks
@@ -254,9 +260,10 @@ It runs the bench, coverage and mutants through the sign-off command, synthesis,
 partition's layout with its placed-layout checks, equivalence of the placed partition with its
 RTL (`make equivalence test-equivalence`), the early constraint checks of both levels, and the
 floorplan and scan check on the placed and routed layouts of both levels with the bad inputs
-it must fail on. CI runs four steps at a time (`make -k -j 4 ci`), which took 786 s on a
-clean checkout of e4ba1a6 beside the release run (r32); run one after another, the steps take about
-27 minutes (r30).
+it must fail on. CI runs four steps at a time (`make -k -j 4 ci`), which took 771 s on a
+clean checkout of 3d47dd3, and 856 s with the package installation on one of f1cf9eb (r39); run
+one after another, the steps take about 27 minutes (r30). When the target fails, `.ci/run`
+repeats make's errors, the steps' error lines and the free disk space at the end of its output.
 
 | Target | What it does | Time on a 15-core machine |
 |---|---|---|
