@@ -18,6 +18,9 @@ specification and the interface specification, with the RTL at hand to check eac
 claim. The runs that cover these rows are those of the patched copy (``eco/1.4.patch``)
 and of the ECO's build, recorded in r35 and r38.
 
+Row D1 records a reset-domain crossing that a reading of release 1.4's documents
+against its RTL found. It changes no logic.
+
 The last column names the runs that cover each case. A run named ``test=...`` is a
 run of the self-checking testbench on the RTL at S = 2, and every one named here
 passes.
@@ -424,6 +427,22 @@ build).
      - low
      - Done in the patched specifications, this table and records r35 and r38.
      - this review's rows
+   * - D1
+     - In each SRAM wrapper (context, loop and ring) the flops that drive the macro's
+       ``A_MEN`` and ``A_WEN`` pins directly are cleared by the core reset's
+       asynchronous assertion. If ``core_rst_n`` asserts just before the edge of a
+       write (a lane's write-back, an engine update, a loop bank write, a window write
+       or a ring write), MEN and WEN fall inside the macro's setup and hold window and
+       the word being written is left neither old nor new. Zero-delay SRAM models do
+       not show it.
+     - low
+     - No logic change: after a core reset software writes every slot again before it
+       enables it, the ring restarts with the stream, and a window write cut by the
+       reset ends with ERROR. The interface specification states that the word being
+       written is undefined (sections Clocks and resets, Memory windows and AHB-Lite
+       slave).
+     - none: no bench run models the macro's timing, and a reset's assertion is not
+       timed
 
 The review also recomputed and confirmed the pass length, the slot count, the ring's
 capacity, both outlines, the SRAM read paths, the four-cycle replay path, the pin

@@ -149,10 +149,10 @@ spares' share. The 146 spare flops (66 at the top and 20 in each partition) draw
 1,168 spare cells of the block leak 0.26 uW in all, and the combinational spares draw
 nothing else. The power of this layout at 115 MHz was not measured.
 
-The ECO's power was not measured, since its sign-off has not run. Its copies are spare
-flops that the base already clocks, so the ECO adds only the epoch-start select, which
-switches twice an epoch into 24 muxes through three buffers, and the copies' own
-toggling when the gains change.
+Release 1.4's ECO draws 56.89 mW (partition 11.80 mW) in run r38's sign-off, on the
+patched bench's workload. Its copies are spare flops that the base already clocks, so
+the ECO adds only the epoch-start select, which switches twice an epoch into 24 muxes
+through three buffers, and the copies' own toggling when the gains change.
 
 The block's supply pins are its TopMetal2 straps. They run east to west across the
 whole outline, the keep-out included, and reach both the west and the east edge, where
@@ -194,7 +194,7 @@ The top's worst points lie where release 1.3's did (run r34), at the west edge o
 engine block just east of the north row's last ring SRAM: at (2,233.55, 1,376.25) um for
 VDD and (2,249.68, 1,371.45) um for VSS. The chip's own drop up to the
 block's edge comes on top. The ECO rewires signal nets only and changes no supply
-shape, and its drop was not computed.
+shape; its top drops 0.158% in run r38's sign-off.
 
 Clocks
 ------
@@ -392,7 +392,9 @@ What the chip must do
   most two ``core_clk`` and three ``hclk`` cycles later, so software waits for that
   before programming the block. A core reset clears every core register, the epoch
   copies of the gains among them, so software programs the slot enables, gains and
-  thresholds again. SRAM contents are kept.
+  thresholds again. What a core reset leaves in the SRAMs, and what software writes
+  before it enables a slot again after a core or sample reset, are given in the
+  interface specification, sections Clocks and resets and Memory windows.
 - Let software write the loop gains and ``AMP_SHIFT`` at any time, and the lock and
   spoof thresholds only while ``STATUS.BUSY`` is 0 (see Loop settings and software).
 - Keep its own routing out of the keep-out, and its TopMetal2 5 um from the block's

@@ -51,7 +51,8 @@ Reset             Effect when asserted alone
                   Every core-domain register of the top and of the partitions (``rst_n``) returns
                   to its reset value, so slot enables, gains, flags and counters are cleared and
                   software must program them again. SRAM contents are kept, the code loop
-                  integrals too (section Memory windows). The sample FIFO is
+                  integrals too, except a word being written when ``core_rst_n`` asserts, which
+                  is undefined (section Memory windows). The sample FIFO is
                   reset as one unit, the ring write address returns to 0 and the sample stream
                   restarts. The core-ready flag falls, so the AHB slave answers ERROR.
 ``sample_rst_n``  Asynchronous assertion, release through a two-flop synchronizer on
@@ -59,7 +60,9 @@ Reset             Effect when asserted alone
                   synchronized into ``core_clk`` (both edges) and acts there as a synchronous
                   clear: the FIFO read side is flushed and the epoch sample count restarts, so
                   the partial epoch is dropped. The ring write address keeps its value, so an
-                  epoch being replayed is not disturbed.
+                  epoch being replayed is not disturbed. ``STREAM_BASE`` takes the new stream's
+                  base and ``STREAM_WORDS`` reads 0 by the fourth ``core_clk`` edge after
+                  ``sample_rst_n`` falls.
 ``hresetn``       Resets the AHB slave directly, without a synchronizer, because AHB releases it
                   synchronously to ``hclk``; recovery and removal are timed at the port. The core
                   domain is not affected. A transfer that was outstanding is either performed
@@ -123,8 +126,11 @@ A sample code ``b`` on ``sample_i`` or ``sample_q`` stands for the value ``2b - 
 ``sample_clk``.
 
 Once the front end sees the FIFO read side ready, the next sample it captures is
-stream sample 0. Eight samples form a 32-bit word, oldest in the low bits: bits
-``4k+1:4k`` hold the I code and bits ``4k+3:4k+2`` the Q code of sample ``k``.
+stream sample 0. Stream sample 0 is presented within six ``sample_clk`` cycles of the
+later release of ``core_rst_n`` and ``sample_rst_n``, and ``STREAM_WORDS`` counts a word
+within two ``sample_clk`` cycles of its last sample. Eight samples form a 32-bit word,
+oldest in the low bits: bits ``4k+1:4k`` hold the I code and bits ``4k+3:4k+2`` the Q
+code of sample ``k``.
 Epoch ``e`` is stream samples ``10230e`` to ``10230e + 10229``. Because 10,230 is
 not a multiple of 8, an epoch starts at sample offset ``(10230e) mod 8`` of a word.
 
@@ -173,7 +179,7 @@ Offset          Name                          Access Fields
 0x0004          ``CTRL``                      RW     [0] RUN
 0x0008          ``STATUS``                    RO     [0] BUSY (an epoch's work is in progress)
 0x000C          ``EPOCH_COUNT``               RO     epochs processed since core reset
-0x0010          ``OVERRUN_COUNT``             RO     complete epochs skipped
+0x0010          ``OVERRUN_COUNT``             RO     waiting epochs replaced by a newer one
 0x0014          ``EPOCH_CYCLES``              RO     core cycles of the last epoch's work
 0x0018          ``STREAM_BASE``               RO     [11:0] ring address of stream word 0
 0x001C          ``STREAM_WORDS``              RO     stream words written since the stream started
@@ -218,12 +224,16 @@ Software rewrites a slot's context or loop words only while the slot is disabled
 after the ``EPOCH_DONE`` event that follows the disable. A primary's record has two
 copies and software must write both before it enables the primary, because the
 next epoch may load either. Before it enables a slot ``s``, software also writes 0 to
-loop bank word ``8N + s``, the slot's code loop integral, since the engine reads it
-from the first epoch on and an SRAM holds any value after power-up and keeps it
-through a reset. A write to an enabled slot is performed when it
-arrives, and the slot's write-back or update may then overwrite any of the fields
-it wrote; the slot may run one pass with a mix of old and new fields. No other
-slot is affected.
+loop bank word ``8N + s``, the slot's code loop integral, and to bits 63:32 of loop word
+``s``, which hold its lock count, since the engine reads both from the first epoch on and
+an SRAM holds any value after power-up and keeps it through a reset. A sample or core
+reset restarts the stream at an unknown sample, so no record then matches its signal.
+Software disables the slots (a sample reset keeps the enables), writes each one again as
+before enabling it, and disregards spoof flags raised before that. A write to an enabled
+slot is performed when it arrives, and the slot's write-back or update may then overwrite
+any of the fields it wrote; the slot may run one pass with a mix of old and new fields.
+No other slot is affected, except that a write to the copy ``p`` of an enabled primary
+also reaches its secondaries' passes in that epoch.
 
 AHB-Lite slave
 --------------
@@ -236,8 +246,9 @@ side acknowledges. A transfer whose ``hsize`` is not a word, or whose ``haddr[1:
 is not zero, ends with the two-cycle ERROR response and does nothing. While the
 synchronized core-ready flag is low, every transfer ends with the two-cycle ERROR
 response and raises no request; a transfer already waiting when the flag falls
-ends the same way. The slave raises a new request only after it has seen the
-acknowledge low. IDLE and BUSY transfers get a zero-wait OKAY.
+ends the same way, and a write that ends so may or may not have been performed. The
+slave raises a new request only after it has seen the acknowledge low. IDLE and BUSY
+transfers get a zero-wait OKAY.
 
 The slave's request, address and data registers keep their values through
 ``hresetn`` (only the handshake and response state is reset), so a transfer cut by
@@ -460,21 +471,22 @@ Loop engine
 After a pass, the engine reads each enabled lane's results with ``RESULT`` and
 stores them, with ``sat16(v) = v`` clamped to [-32768, 32767]:
 
-=========================== ==========================================================
+=========================== =====================================================================
 Bank word                   Contents
-=========================== ==========================================================
+=========================== =====================================================================
 correlation ``s``           ``{PQ16, PI16, EQ16, EI16}``, each ``sat16(word >>> 8)``
 loop ``s`` [31:0]           ``{LQ16, LI16}``
 loop ``s`` [55:32]          carrier rate copy (written by processing)
 loop ``s`` [63:56]          lock count (written by processing)
 loop ``8N + s`` [31:0]      code loop integral ``I`` of slot ``s`` (written by processing): bits
                             29:0 signed; bits 31:30 are written with its sign and not read
-correlation ``8N + 2L``     ``{code rate, carrier rate}`` of lane ``L``'s last pass
-correlation ``8N + 2L + 1`` ``{programmed offset, measured offset}`` of lane ``L``'s last pass
-=========================== ==========================================================
+correlation ``8N + 2L``     ``{code rate, carrier rate}`` of lane ``L``'s last enabled pass
+correlation ``8N + 2L + 1`` ``{programmed offset, measured offset}`` of lane ``L``'s last enabled pass
+=========================== =====================================================================
 
 Then it processes the lanes in order 0 to 7. For slot ``s`` (lane ``L``, ``j = 10g + k``,
-primary slot ``sp = NL + 10g``), with all arithmetic signed:
+primary slot ``sp = NL + 10g``), with all arithmetic signed, and ``rate``, ``measured`` and
+``programmed`` the slot's result words 6, 8 and 9:
 
 - ``mag = |PI16| + |PQ16|``; the lock count becomes ``min(count + 1, 255)`` if
   ``mag > LOCK_THRESHOLD``, else 0; the slot is locked when the new count is at
@@ -501,7 +513,8 @@ primary slot ``sp = NL + 10g``), with all arithmetic signed:
   primary ``AMP_SMOOTH`` with ``x = min(clamp((PI16 * 13 + 256) >>> 9, 0, 1023) + h, 1023)``
   and ``k = AMP_SHIFT``, where ``h = 2^(k - 1)`` for ``k`` of 1 and more and 0 for ``k = 0``.
 
-Shifts by ``KP``, ``KF``, ``KC`` and ``KO`` take 32-bit operands.
+Shifts by ``KP``, ``KF``, ``KC`` and ``KO`` take 32-bit operands, and
+``programmed - measured`` is wrapped to 32 bits before its shift by ``KO``.
 
 The integral term lets the code loop hold a code rate that falls between the NCO's
 steps of 2^-22 chip per sample by alternating the two nearest steps, so that the

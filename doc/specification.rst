@@ -67,12 +67,11 @@ to its primary, and only enabled and locked secondaries are compared for the spo
 flag.
 
 Slot enables are sampled once, at the start of each epoch, and disabling a primary
-disables its whole signal. Software rewrites a slot only while it is disabled, and
-it writes both copies of a primary's record before it enables the primary, because
-the next epoch may load either copy. The outcome of a write to an enabled slot, and
-the order of every pair of requests that can meet on one memory or register, are
-given in the Valerian-VPT interface specification, sections Memory windows and
-Ordering where requests meet.
+disables its whole signal. Software rewrites a slot only while it is disabled. What it
+writes before it enables a slot, what it writes again after a sample or core reset, the
+outcome of a write to an enabled slot, and the order of every pair of requests that can
+meet on one memory or register are given in the Valerian-VPT interface specification,
+sections Memory windows and Ordering where requests meet.
 
 Replay path
 ~~~~~~~~~~~
@@ -139,7 +138,8 @@ model flags a clean slot after epoch 105.
 
 A spoofer is flagged once its secondary has locked, three epochs, and its carrier loop
 has pulled the rate more than 40,000 from the primary's, at least three more. The
-spoofer runs of r16 took 5 to 15 epochs at 150 Hz from the host. The carrier loop has no
+spoofer runs of r16 took 5 to 15 epochs at 150 Hz from the host. These are runs, not a
+bound: the time to flag depends on the scene and is not limited. The carrier loop has no
 frequency discriminator, so a spoofer 300 Hz or more from its host is pulled in slowly
 (16 to 29 epochs in those runs), and one more than about 500 Hz away is not seen by a
 secondary that follows its primary's carrier.
@@ -739,7 +739,9 @@ flop skew, flat                0.4 ns target                                    
 SRAM input hold                taps 0.8 ns early (slow), 0.4 ns (fast)           delay cells where short
 hold buffers                   about 2% of standard-cell area (estimate)         about 8% of the area
 static IR drop                 1.5% top, 1.5% partition                          none, shared out
-partition utilization          52.8% on 1,476.48 x 737.10 um (run r02)           0.2%
+partition utilization          52.74% of the core of the frozen                  0.26%
+                               1,519.56 x 759.78 um outline, spares counted
+                               (run r38)
 channel between partitions     29.88 um between the columns (run r02)            0.12 um
 epoch work                     106,406 cycles (``test=workload``)                8,594 cycles (7.5%)
 ============================== ================================================= ===========================

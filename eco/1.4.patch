@@ -803,18 +803,27 @@ diff -ruN a/formal/loop_engine_env.sv b/formal/loop_engine_env.sv
      .reg_lock_threshold  (reg_lock_threshold),
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -49,8 +49,8 @@
+@@ -49,12 +49,13 @@
  ================= ================================================================================
  ``core_rst_n``    Asynchronous assertion, release through a two-flop synchronizer on ``core_clk``.
                    Every core-domain register of the top and of the partitions (``rst_n``) returns
 -                  to its reset value, so slot enables, gains, flags and counters are cleared and
 -                  software must program them again. SRAM contents are kept, the code loop
+-                  integrals too, except a word being written when ``core_rst_n`` asserts, which
+-                  is undefined (section Memory windows). The sample FIFO is
+-                  reset as one unit, the ring write address returns to 0 and the sample stream
+-                  restarts. The core-ready flag falls, so the AHB slave answers ERROR.
 +                  to its reset value, so slot enables, gains and their epoch copies, flags and
-+                  counters are cleared and software must program them again. SRAM contents are kept, the code loop
-                   integrals too (section Memory windows). The sample FIFO is
-                   reset as one unit, the ring write address returns to 0 and the sample stream
-                   restarts. The core-ready flag falls, so the AHB slave answers ERROR.
-@@ -135,7 +135,8 @@
++                  counters are cleared and software must program them again. SRAM contents are
++                  kept, the code loop integrals too, except a word being written when
++                  ``core_rst_n`` asserts, which is undefined (section Memory windows). The
++                  sample FIFO is reset as one unit, the ring write address returns to 0 and the
++                  sample stream restarts. The core-ready flag falls, so the AHB slave answers
++                  ERROR.
+ ``sample_rst_n``  Asynchronous assertion, release through a two-flop synchronizer on
+                   ``sample_clk``. The front end drops its partial word. Its level is also
+                   synchronized into ``core_clk`` (both edges) and acts there as a synchronous
+@@ -141,7 +142,8 @@
  written.
  
  An epoch that completes while ``CTRL.RUN`` is 1 waits to be replayed; one that
@@ -824,7 +833,7 @@ diff -ruN a/formal/loop_engine_env.sv b/formal/loop_engine_env.sv
  The sequencer starts the waiting epoch when it is idle and ``RUN`` is 1. If an
  epoch completes while another is still waiting, the newer one takes its place and
  the older counts once in ``OVERRUN_COUNT``. An epoch that was waiting at a sample
-@@ -197,10 +198,39 @@
+@@ -203,10 +205,39 @@
  cycle, the set wins. ``IRQ_STATUS.SPOOF`` is set whenever a spoof flag goes from 0
  to 1.
  
@@ -868,7 +877,7 @@ diff -ruN a/formal/loop_engine_env.sv b/formal/loop_engine_env.sv
  
  Memory windows
  --------------
-@@ -265,6 +295,12 @@
+@@ -276,6 +307,12 @@
                                                                           an undefined value.
  ``IRQ_STATUS``, ``SPOOF_FLAG``   hardware set, software clear            set wins in the same cycle.
  Slot enables                     software write, epoch-start sample      the value before the write's edge is sampled.
@@ -881,19 +890,19 @@ diff -ruN a/formal/loop_engine_env.sv b/formal/loop_engine_env.sv
  ================================ ======================================= ========================================
  
  Partition ports
-@@ -501,7 +537,8 @@
-   primary ``AMP_SMOOTH`` with ``x = min(clamp((PI16 * 13 + 256) >>> 9, 0, 1023) + h, 1023)``
+@@ -514,7 +551,8 @@
    and ``k = AMP_SHIFT``, where ``h = 2^(k - 1)`` for ``k`` of 1 and more and 0 for ``k = 0``.
  
--Shifts by ``KP``, ``KF``, ``KC`` and ``KO`` take 32-bit operands.
-+Shifts by ``KP``, ``KF``, ``KC`` and ``KO`` take 32-bit operands. ``KP`` to ``KO`` and ``k`` are the
-+epoch's copies (section Settings in use during an epoch).
+ Shifts by ``KP``, ``KF``, ``KC`` and ``KO`` take 32-bit operands, and
+-``programmed - measured`` is wrapped to 32 bits before its shift by ``KO``.
++``programmed - measured`` is wrapped to 32 bits before its shift by ``KO``. ``KP`` to
++``KO`` and ``k`` are the epoch's copies (section Settings in use during an epoch).
  
  The integral term lets the code loop hold a code rate that falls between the NCO's
  steps of 2^-22 chip per sample by alternating the two nearest steps, so that the
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -101,7 +101,11 @@
+@@ -100,7 +100,11 @@
  -------------
  
  Software sets the loop gains and the lock rule in registers (Valerian-VPT interface
